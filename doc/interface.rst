@@ -1,0 +1,215 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and reset behaviour of the decoder
+.. ============================================================================
+
+=====================================
+Firth-SCL Interface Description
+=====================================
+
+1. Ports
+========
+
+Every port of ``polar_decoder`` is listed below. The data interfaces are
+valid/ready: a beat is transferred in a cycle in which both are high at the
+rising edge of ``clk``. A source keeps its beat stable while valid is high
+and ready is low.
+
+=====================  =====  =====  =========  =======================================
+Port                   Dir    Width  Clock      Description
+=====================  =====  =====  =========  =======================================
+``clk``                in     1                 decoder clock, 900 MHz
+``rst_n``              in     1      async      decoder reset, active low
+``reg_clk``            in     1                 register port clock, 100 MHz
+``reg_rst_n``          in     1      async      register port reset, active low
+``llr_valid``          in     1      clk        LLR beat valid
+``llr_ready``          out    1      clk        LLR beat accepted
+``llr_data``           in     128    clk        16 LLRs, LLR 16b + i in bits 8i+7 to 8i
+``llr_last``           in     1      clk        last beat of a codeword
+``desc_valid``         in     1      clk        descriptor beat valid
+``desc_ready``         out    1      clk        descriptor beat accepted
+``desc_data``          in     64     clk        header or mask beat
+``desc_last``          in     1      clk        last beat of a descriptor
+``dec_valid``          out    1      clk        output beat valid
+``dec_ready``          in     1      clk        output beat taken
+``dec_data``           out    64     clk        payload bits
+``dec_last``           out    1      clk        last beat of a codeword
+``dec_crc_ok``         out    1      clk        survivor passed its CRC
+``dec_error``          out    1      clk        descriptor refused
+``reg_req``            in     1      reg_clk    request, four-phase
+``reg_ack``            out    1      reg_clk    acknowledge
+``reg_write``          in     1      reg_clk    1 write, 0 read
+``reg_addr``           in     8      reg_clk    register address
+``reg_wdata``          in     32     reg_clk    write data
+``reg_rdata``          out    32     reg_clk    read data, valid while ``reg_ack`` is high
+``test_mode``          in     1      static     0 in functional use
+``scan_en``            in     1      clk        0 in functional use
+``scan_in``            in     48     clk        scan chain inputs (chain 47 on reg_clk)
+``scan_out``           out    48     clk        scan chain outputs
+=====================  =====  =====  =========  =======================================
+
+2. Channel LLRs
+===============
+
+A codeword of N LLRs arrives as N/16 beats, LLR 16b + i in bits 8i + 7 to 8i
+of beat b, with ``llr_last`` on the last beat. LLRs are two's complement, and
+-128 is read as -127. The input takes one beat a cycle.
+
+The LLR input holds two codewords. ``llr_ready`` is high while a slot is
+free. A slot is freed once the decoding of its codeword has made its last
+read of the channel, or once a refused descriptor has discarded it. The
+i-th LLR codeword since reset belongs to the i-th descriptor, and either may
+arrive first.
+
+The codeword ends at ``llr_last``. Beats after the 64th of one codeword are
+dropped until ``llr_last``. A codeword with fewer than N/16 beats decodes from
+undefined LLRs but keeps the pairing of later codewords.
+
+3. Descriptor
+=============
+
+A descriptor is one header beat followed by max(1, N/64) mask beats, with
+``desc_last`` on the last mask beat.
+
+=========  ===========  ===================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================
+3:0        n            log2 N, 5 to 10
+14:4       K            information bits, CRC included
+31:16      tag          user value, readable as LAST_TAG once output
+63:32      reserved     0
+=========  ===========  ===================================================
+
+Mask beat m holds mask bits 64m to 64m + 63, bit i for u[i], 1 for an
+information bit. For N = 32 bits 63 to 32 of the single mask beat are
+ignored. The descriptor ends at ``desc_last``. Mask beats after the last one
+that N needs are ignored, and missing beats read as frozen.
+
+``desc_ready`` rises for a header only when no codeword is in flight, that is
+once the previous codeword's last output beat has been taken, and stays high
+for the mask beats. A header is refused as described in section 4.
+
+4. Decoded bits
+===============
+
+Each descriptor gives exactly one output codeword, in descriptor order. A
+decoded codeword is ceil((K - 11)/64) beats, payload bit a[i] in bit i mod 64
+of beat i / 64, unused bits 0, with ``dec_crc_ok`` on every beat and
+``dec_last`` on the last.
+
+A descriptor is refused when n is outside 5 to 10, when K < 12, when K
+differs from the number of ones in the mask bits that N uses, or when the
+mask needs more than 256 leaves. It gives one beat with ``dec_error`` = 1,
+``dec_last`` = 1, ``dec_crc_ok`` = 0 and data 0, and consumes exactly one
+LLR codeword (up to ``llr_last``), discarded whether it has arrived, is
+arriving or has yet to arrive.
+
+The output waits without limit while ``dec_ready`` is low. No further header
+is accepted until the last beat has been taken.
+
+5. Register port
+================
+
+5.1 Protocol
+------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The master sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holding
+them until it sees ``reg_ack`` high. The decoder performs the access in the
+``clk`` domain, then raises ``reg_ack`` with ``reg_rdata`` valid for a read.
+The master lowers ``reg_req``, and the decoder lowers ``reg_ack``. A new
+request may start once ``reg_ack`` is low. An access takes at most 12
+``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+5.2 Registers
+-------------
+
+Addresses are word addresses. Unlisted addresses read as 0 and ignore
+writes. Counters are 32 bits and wrap.
+
+=======  ===============  ======  ==================================================
+Addr     Name             Access  Content
+=======  ===============  ======  ==================================================
+0x00     ID               R       0x53434C38
+0x01     STATUS           R       bit 0 codeword in flight, bit 1 slot 0 full,
+                                  bit 2 slot 1 full, bit 3 MBIST running,
+                                  bit 4 MBIST done, bit 5 MBIST start refused,
+                                  bit 6 MBIST failure in the last test
+0x02     MBIST_CTRL       R/W     write: bit 0 start, bit 1 inject a fault,
+                                  bit 2 clear the refused bit, bits 12:8 macro
+                                  to inject; read: bit 0 running, bits 1 and
+                                  12:8 as last written
+0x03     MBIST_PASS       R       bit i: macro i passed the last test
+0x04     MBIST_CYCLES     R       cycles from start to done of the last test
+0x05     CW_COUNT         R       output codewords since reset, refused included
+0x06     ERR_COUNT        R       refused descriptors since reset
+0x07     CRC_FAIL_COUNT   R       decoded codewords whose survivor failed its CRC
+0x08     LAST_TAG         R       tag of the last output codeword
+0x09     SCRATCH          R/W     32 bits, no function
+=======  ===============  ======  ==================================================
+
+The macros are numbered as follows: for slice j, 5j is path 2j's lo bank
+macro, 5j + 1 its hi bank macro, 5j + 2 the partial-sum memory, and 5j + 3
+and 5j + 4 path 2j + 1's lo and hi macros. Macro 20 and 21 are the channel
+buffer macros 0 and 1, and macro 22 the node list.
+
+5.3 MBIST
+---------
+
+A write of MBIST_CTRL with bit 0 set is a start. The list manager decides it
+in one cycle. The start is accepted only if no codeword is in flight, both
+LLR slots are empty, no LLR codeword is partly loaded, no output is pending,
+no test is running, and no LLR or descriptor beat is transferred in that
+cycle. Otherwise it is refused, STATUS bit 5 is set and nothing else changes.
+
+An accepted test lowers ``llr_ready`` and ``desc_ready`` from the next cycle
+until it is done. It runs March C- on all 23 macros in parallel and ends
+within 2,700 cycles of the start. At the end MBIST_PASS, MBIST_CYCLES and
+STATUS bits 4 and 6 are updated, and the inputs open again. With bit 1 set,
+the collar of the macro named in bits 12:8 inverts one bit of its compare
+data, so that the test reports that macro alone as failed. The memories hold
+no decoder data after a test.
+
+6. Resets
+=========
+
+6.1 Reset of the decoder domain
+-------------------------------
+
+``rst_n`` is asserted asynchronously. From the third ``clk`` edge after it
+falls, the decoder logic is in reset: ``llr_ready``, ``desc_ready`` and
+``dec_valid`` are 0 and stay 0 until the reset ends. Everything in flight is
+dropped: buffered LLRs, descriptors, outputs, a running test and its results.
+Registers in the ``clk`` domain return to their reset values (SCRATCH and the
+counters to 0). The register port's ``reg_clk`` side returns to idle and
+gives no ``reg_ack`` while the decoder domain is in reset. A request held
+across the reset is served after it.
+
+``rst_n`` must be held low for at least 64 ``clk`` cycles. After it rises,
+``llr_ready`` and ``desc_ready`` rise within 8 ``clk`` cycles, and a beat
+offered in any cycle before that is not accepted.
+
+6.2 Reset of the register domain
+--------------------------------
+
+``reg_rst_n`` is asserted asynchronously and resets the register port front
+end: ``reg_ack`` is 0 while it is low. The ``clk`` side of the crossing
+returns to idle, and an access in progress is abandoned. A write so
+abandoned either takes effect completely or not at all. Decoding is not
+affected. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles.
+A request raised in the first cycle after it rises is served.
+
+6.3 Both resets
+---------------
+
+Both resets together give the union of the two cases. They may be asserted
+and released in any order and at any time relative to each other.
+
+7. Test ports
+=============
+
+``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` =
+1 the reset synchronizers are bypassed and the resets come from the pins.
+``scan_in`` and ``scan_out`` carry the 48 scan chains: chains 0 to 7 in
+``u_slice0`` up to 24 to 31 in ``u_slice3``, 32 to 39 in ``u_list_manager``,
+40 to 46 in the top's ``clk`` domain and 47 in its ``reg_clk`` domain.

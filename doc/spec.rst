@@ -1,0 +1,475 @@
+.. ============================================================================
+.. spec.rst
+.. Firth-SCL decoder specification and plan
+.. ============================================================================
+
+===================================
+Firth-SCL Polar Decoder
+===================================
+
+1. Design
+=========
+
+Firth-SCL is a successive-cancellation list decoder for 5G NR uplink CA-polar
+codewords of N = 32 to 1,024 bits, with a list of eight paths and Fast-SSC node
+processing. It takes channel LLRs and a descriptor (N, K and the frozen mask)
+and returns the A = K - 11 payload bits of the best path, with the result of
+its CRC-11 check. It runs at 900 MHz in ASAP7 and contains 23 SRAM macros.
+
+The design is built as three levels, each signed off on its own. The top is
+also timed flat. The levels are listed below.
+
+=================  ==================  ==============================  =============  ======
+Level              Module              Instances                       Planned cells  Macros
+=================  ==================  ==============================  =============  ======
+``path_slice``     ``path_slice``      ``u_slice0`` to ``u_slice3``    20,000 each    5 each
+``list_manager``   ``list_manager``    ``u_list_manager``              20,000         3
+``polar_decoder``  ``polar_decoder``   top                             12,000 own     none
+=================  ==================  ==============================  =============  ======
+
+A path slice holds two list paths (slice j holds paths 2j and 2j+1). The
+list manager holds the path metrics, sort and prune, pointer tables, CRC
+units, node sequencer, node list and channel buffer. The top holds the
+crossbar between the slices' bank lanes, the register port, the MBIST
+sequencer and the reset synchronizers.
+
+The sizing parameter is ``FG_PER_SLICE``, the number of f/g elements in a
+slice. It takes the value 8 or 16 (section 10).
+
+2. Data formats and storage
+===========================
+
+2.1 Number formats
+------------------
+
+LLRs are 8-bit two's complement values in the range -127 to +127. A positive
+LLR favours bit 0. A channel LLR of -128 is read as -127. The hard decision
+HD(a) is 1 for a < 0 and 0 otherwise.
+
+Path metrics are 16-bit unsigned values. Every addition saturates at 65,535.
+
+2.2 Tree stages
+---------------
+
+With n = log2 N, stage n is the channel and a node at stage s holds 2^s LLRs
+(alpha) and, once decided, 2^s partial-sum bits (beta). Stages n - 1 down to
+0 are held in the path banks, and stage n in the channel buffer.
+
+2.3 LLR bank
+------------
+
+Each path has one bank, built from two ``fakeregfile_64x64`` macros (lo and
+hi) that are read and written at the same address. A bank word holds 16 LLRs,
+lanes 0 to 7 in the lo macro and lanes 8 to 15 in the hi macro, lane k in bits
+8k+7 to 8k of its macro word. The regions of the stages are fixed and do not
+depend on N.
+
+=======  ================  ==============================================
+Stage    Words             Content of word base + w
+=======  ================  ==============================================
+9 to 4   base(s) = 64 - 2^(s-3), 2^(s-4) words
+                           lo lanes k: alpha[8w + k]; hi lanes k: alpha[2^(s-1) + 8w + k]
+3        63 (lo)           lanes 0 to 7: alpha[0..7]
+2        63 (hi)           lanes 8 to 11: alpha[0..3]
+1        63 (hi)           lanes 12 and 13: alpha[0..1]
+0        63 (hi)           lane 14: alpha[0]
+=======  ================  ==============================================
+
+One read of a stage s word (s >= 4) therefore gives the eight pairs
+(alpha[8w + k], alpha[8w + k + 2^(s-1)]) that an f or g step combines. Stage 3
+pairs are lanes k and k + 4, stage 2 pairs lanes 8 + k and 10 + k, and stage 1
+lanes 12 and 13.
+
+A write always covers a whole macro word. A write to stage 2, 1 or 0 writes
+the hi macro of word 63 with the new lanes and the other lanes of the same
+read, so that stages 2 to 0 of a path always form one consistent group. They
+share one pointer (section 3.7).
+
+2.4 Partial-sum memory
+----------------------
+
+Each slice has one ``fakeregfile_64x64`` for the partial sums of both its
+paths. Bits 31 to 0 of word a are chunk a of the slice's first path and bits
+63 to 32 chunk a of its second path, so both paths are read and written in
+one access. Each path has 64 chunks of 32 bits.
+
+==========  ====================  ===========================================
+Chunks      Content               Use
+==========  ====================  ===========================================
+0 to 31     x, stage n estimate   written by the closing of the last leaf
+32 to 47    L9 (16 chunks)        beta of the left child at stage 9
+48 to 55    L8                    beta of the left child at stage 8
+56 to 59    L7
+60 and 61   L6
+62          L5
+63          group: L4 to L0       stage i in bits 2^(i+1) - 2 to 2^i - 1
+==========  ====================  ===========================================
+
+The base of stage i (5 to 9) is 64 - 2^(i-4). Once the codeword estimate is
+complete, chunks 32 to 63 are free and hold the u vector (chunk 32 + w holds
+u[32w + 31 .. 32w]).
+
+2.5 Channel buffer
+------------------
+
+The channel buffer has two slots of 1,024 LLRs in two ``fakeregfile_128x64``
+macros. An LLR beat b (16 LLRs) is split into words 2b and 2b + 1 of 8 LLRs.
+Word w is stored at address 64 x slot + (w >> 1) of macro P(w), where P(w) is
+the parity (XOR of all bits) of w. Words w and w + N/16 then lie in different
+macros for every N, so one read of both macros gives the eight pairs
+(alpha[8w + k], alpha[8w + k + N/2]) of a root step, and a beat is written
+into both macros in one cycle. The writer needs no N.
+
+2.6 Node list
+-------------
+
+The node list is one ``fakeram7_256x32`` and holds one leaf a word, in
+decoding order.
+
+=======  =========  ===================================================
+Bits     Field      Meaning
+=======  =========  ===================================================
+1:0      type       0 Rate-0, 1 repetition, 2 Rate-1, 3 single parity check
+5:2      stage      s, 0 to 9
+15:6     position   p, first u index of the leaf
+19:16    steps      sort steps T (0 to 8)
+31:20    reserved   written as 0
+=======  =========  ===================================================
+
+The descriptor's frozen mask (1,024 bits) is also kept in registers of the
+list manager from its acceptance until the last output beat of its codeword.
+It gives the information positions for extraction.
+
+3. Decoding
+===========
+
+3.1 Encoding convention
+-----------------------
+
+The codeword is x = u G_N with G_N the n-fold Kronecker power of
+[[1, 0], [1, 1]], without bit reversal. Mask bit i is 1 where u[i] carries
+information. The first A information positions carry the payload a[0] to
+a[A-1] and the last 11 the CRC bits, so that the K information bits, taken in
+increasing position and fed first bit first into a CRC-11 register with
+polynomial D^11 + D^10 + D^9 + D^5 + 1 and zero initial state, leave a zero
+remainder.
+
+3.2 Node decomposition
+----------------------
+
+The root is always split. Every other node of size 2^s at position p is
+classified from its mask bits, in this order:
+
+1. Rate-0 (R0): all bits frozen.
+2. Repetition (REP): only the last bit carries information. This includes a
+   single information bit (s = 0).
+3. Rate-1 (R1): all bits carry information (s >= 1).
+4. Single parity check (SPC): only the first bit is frozen, with s >= 2.
+
+A node of none of these kinds is split into its two halves, left first. The
+leaves, in increasing position, form the node list. Every mask decomposes,
+since a single bit is always R0 or REP. A mask that needs more than 256
+leaves is refused (section 3.10).
+
+3.3 f and g
+-----------
+
+For a pair (a, b):
+
+- f(a, b) = sign(a) x sign(b) x min(|a|, |b|), negative exactly when one and
+  only one of a and b is negative, and zero if either is zero;
+- g(a, b, u) = sat(b + a) for u = 0 and sat(b - a) for u = 1, where sat
+  clamps to -127 to +127.
+
+The left child of a node at stage s + 1 has alpha_L[j] = f(alpha[j],
+alpha[j + 2^s]), and the right child alpha_R[j] = g(alpha[j], alpha[j + 2^s],
+beta_L[j]).
+
+3.4 Leaf candidates
+-------------------
+
+Each leaf of stage s adds penalties to the path metric PM. Over the leaf's
+alpha, S0 is the sum of |alpha| over alpha < 0 and S1 the sum of |alpha| over
+alpha > 0. Each sum is at most 16 bits wide.
+
+- R0: PM becomes PM + S0 and beta is all zero. There is no sort.
+- REP: one sort step with candidates PM + S0 (choice 0, beta all zero) and
+  PM + S1 (choice 1, beta all one).
+- R1 and SPC: the leaf gives each path its eight smallest |alpha| as
+  m[0] <= m[1] <= ... <= m[7], with their positions q[0] to q[7] (equal
+  magnitudes in increasing position), and the parity P of its hard decisions.
+  A size below 8 leaves the later entries unused. Each slot keeps its
+  lineage (the path whose alpha it uses) and a flip set F over indices 0 to 7.
+  Its beta at the end is HD(alpha of the lineage) with the bits at the
+  positions q[i], i in F, inverted.
+- R1: T = min(7, 2^s) sort steps. Step k has candidates PM (choice 0) and
+  PM + m[k] (choice 1, adds k to F).
+- SPC: T = min(8, 2^s) sort steps. Step 0 has the single candidate PM + P x
+  m[0] (F becomes {0} if P = 1, else empty) and an invalid second candidate.
+  Step k >= 1 has candidates PM (choice 0) and PM + m[k] + m[0] if 0 is not
+  in F, or PM + m[k] - m[0] if it is (choice 1: k is added to F and 0 is
+  toggled). The result is clamped to 0 to 65,535.
+
+In R1 and SPC steps the m[k] and m[0] are those of the slot's lineage.
+
+3.5 Sort and prune
+------------------
+
+Candidate 2l + c is the choice c of slot l. Candidates of invalid slots, and
+the second candidate of SPC step 0, are invalid. The 16 candidates are
+ordered by metric, equal metrics by index, with every invalid candidate after
+every valid one. The first eight valid ones survive. Slots are then assigned
+as follows:
+
+1. Slot l takes candidate 2l if it survives, else candidate 2l + 1 if it
+   survives.
+2. The other survivors, in increasing index, take the slots left free, in
+   increasing slot number.
+3. A slot left without a survivor becomes invalid.
+
+A slot that takes a candidate of slot m copies m's path metric (updated),
+lineage, flip set, LLR pointer row and partial-sum pointer row. At the start
+of a codeword only slot 0 is valid, with PM = 0.
+
+3.6 Closing a leaf
+------------------
+
+When a leaf at stage s and position p is decided, its beta is combined with
+the stored left siblings up the tree. The closing stage k is the smallest
+k >= s for which bit k of p is 0, or n. The result x_k (2^k bits) is, for
+j = 0 to 2^k - 1,
+
+  x_k[j] = beta[j mod 2^s] XOR (XOR over i = s to k - 1, bit i of j = 0,
+  of L_i[j mod 2^i]).
+
+For k < n, x_k is written as L_k and is the partial sum of the g step that
+follows. For k = n it is the codeword estimate x.
+
+3.7 Lazy copy
+-------------
+
+All paths walk the tree in lock step, so every bank is read and written at
+the same address in the same cycle. The list manager keeps, for each slot, an
+LLR pointer for each of stages 9 to 3 and one for the group of stages 2 to 0,
+and a partial-sum pointer for each of L9 to L5 and one for the group L4 to
+L0. A read for slot l takes the data of the bank or partial-sum memory that
+its pointer names, through the crossbar. Writes go to the slot's own memory,
+and then set the pointer to the slot itself. A sort copies pointer rows
+(section 3.5).
+
+3.8 End of codeword
+-------------------
+
+Each path turns its estimate x into u. For u chunk w (32 bits), the chunks
+w' of x whose index is a bitwise superset of w (within n - 5 bits) are added
+modulo 2, and the 32-bit result is transformed by G_32. Only chunks with an
+information bit are produced. The information bits go to each slot's CRC-11
+unit in increasing position. The survivor is the valid slot with the lowest
+PM whose CRC passes, equal metrics to the lower slot, or the lowest-PM valid
+slot if none passes. Its first A information bits leave on the output port.
+
+3.9 Output format
+-----------------
+
+A decoded codeword leaves as ceil(A/64) beats. Payload bit a[i] is bit i mod
+64 of beat i / 64. Unused bits of the last beat are 0. ``dec_crc_ok`` is the
+survivor's CRC result on every beat, and ``dec_last`` marks the last beat.
+
+3.10 Refused descriptors
+------------------------
+
+A descriptor is refused when n is not 5 to 10, when K < 12, when K differs
+from the number of ones in the mask, or when the mask needs more than 256
+leaves. A refused descriptor gives one beat with ``dec_error`` = 1,
+``dec_last`` = 1 and data 0, starts no decoding, and consumes exactly one LLR
+codeword (up to ``llr_last``), which is discarded whether it has already
+arrived, is arriving or has yet to arrive.
+
+4. Schedule
+===========
+
+4.1 Command stream
+------------------
+
+The node sequencer in the list manager issues one command a cycle to all four
+slices. Every slice executes it with fixed latency, for both of its paths.
+The cycle count is set by the issue rules below, which the reference model
+follows exactly.
+
+============  ==========================================================
+Command       Action
+============  ==========================================================
+F, G          one f or g word: read 8 pairs of the source stage for every
+              path (from its pointer's bank, or the channel), compute, write
+              8 LLRs to stage t
+CLOSE_G       read the group chunk (63) through the pointer
+CLOSE_L       read chunk of L_i through the pointer
+CLOSE_B       read one half-word of the leaf's alpha through the pointer,
+              for its beta
+CLOSE_N       no read; ends a chunk whose result needs no read
+UT            read chunk w' of the slice's own x
+OUT           read u chunk w of the slice's own memory for output
+============  ==========================================================
+
+4.2 Latencies
+-------------
+
+Cycle 0 is the cycle in which a command leaves the list manager's output
+register.
+
+=============================================  =========  ====================
+Event                                          Cycle      Name
+=============================================  =========  ====================
+Macro read (address registered in wrapper)     3
+Crossbar input register, then output register  4, 5
+Slice input register (f/g operand)             6
+f/g output register                            7
+Macro write                                    9
+Read distance after write (bank or chunk)      7          RL
+Bypass distance (f/g output register reused)   2          BYP
+Leaf candidates in the list manager            11         L_CAND, from the last
+                                                          command of the step
+First sort decision                            14         from the same command
+Follow-on sort decision                        +4         SORT_LOOP
+Closing commands after the last decision       +1
+UT or OUT data in the list manager             9          L_BITS
+=============================================  =========  ====================
+
+4.3 Issue rules
+---------------
+
+With E = FG_PER_SLICE / 2 elements per path, a step producing stage t takes
+C(t) = max(1, 2^t / E) commands, one a cycle, in increasing word order.
+
+1. Decoding starts when the node list is built and the codeword's LLRs are
+   loaded. The first leaf's f steps run from stage n - 1 down to its stage.
+2. A step that follows a step of C commands starts BYP cycles after that
+   step's last command if C = 1, and otherwise max(1, 8 - C/2) cycles after
+   it. A step with C = 1 that follows takes its operands by bypass.
+3. The last step before a leaf feeds its special-node unit. A sorting leaf
+   makes its first decision 14 cycles after that step's last command, and each
+   later decision 4 cycles after the one before. Its closing commands start 1
+   cycle after the last decision. An R0 leaf's closing commands start 1 cycle
+   after the step's last command.
+4. The closing of a leaf starts at least RL cycles after the last command of
+   the closing before it.
+5. A closing is issued chunk by chunk: for k >= 5 chunks c = 0 to
+   2^(k-5) - 1, else one group chunk. A chunk's commands are, in order,
+   CLOSE_G if s <= 4, CLOSE_L for each i from max(s, 5) to k - 1 with bit
+   i - 5 of c equal to 0, and for R1 and SPC leaves CLOSE_B (one for s <= 4,
+   else four). A chunk with none of these has one CLOSE_N. The last command
+   of a chunk writes it.
+6. For k < n the g step at stage k + 1 follows. Its commands for chunk c
+   (four for k >= 5, else all C(k)) follow that chunk's last command at once.
+7. The following f steps run down to the next leaf's stage by rule 2, the g
+   step counting as the step before.
+8. After the final closing (k = n), UT commands start RL cycles after its
+   last command. For each chunk w with an information bit, in increasing w,
+   one UT command reads each superset chunk, and the last ends w. Ends of
+   chunks are at least 4 cycles apart (CRC rate).
+9. The survivor is chosen 14 cycles after the last UT command. OUT commands
+   for the information chunks follow, one a cycle. The last output beat is
+   presented 11 cycles after the last OUT command.
+
+4.4 Cycle budget
+----------------
+
+Codeword time runs from the first descriptor beat accepted to the last
+output beat taken, with both inputs always valid and the output always ready.
+The node list build takes the mask beats and two cycles a leaf. The reference
+model gives the count node by node (``model/polar_model.py --budget``).
+
+5. Partitions
+=============
+
+Partition ports are registered inside the partition, except the bank lanes
+``xbar_src_``. The port groups are listed below for one slice.
+
+============  =========  ==============  ====================================
+Port          Width      Direction       Content
+============  =========  ==============  ====================================
+cmd_*         see pkg    in              command (section 4.1)
+chan_data     128        in              channel pairs for root steps
+xbar_src_*    2 x 128    out             bank lane of each path
+xbar_dst_*    2 x 128    in              operands from the crossbar
+surv_*        per slice  in              choice and flip list of each slot
+cand_*        per slice  out             sums, magnitudes, positions, parity
+bits_*        2 x 32     out             u chunks for CRC and output
+mbist_*       bus        in / out        collar commands, fail bits
+scan_*                   in / out        scan chains, enable, test mode
+============  =========  ==============  ====================================
+
+The exact fields are in ``rtl/polar_pkg.sv``.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+=============  ===========  ==================  ============  ==================
+Clock          Port         Functional period   Shift period  Domain
+=============  ===========  ==================  ============  ==================
+``clk``        ``clk``      1,111 ps (900 MHz)  10 ns         decoder
+``reg_clk``    ``reg_clk``  10 ns (100 MHz)     10 ns         register port
+=============  ===========  ==================  ============  ==================
+
+The clocks are asynchronous. Setup uncertainty is 35 ps and hold uncertainty
+8 ps. On-chip variation is 5% on cells and nets and 10% on the SRAMs, whose
+views are typical only.
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset, ``rst_n`` and ``reg_rst_n``. Each is
+asserted asynchronously and released through a two-stage synchronizer of
+asynchronous-clear flops, followed by two plain flops, so that both edges of
+the reset seen by the logic are synchronous. Each domain also takes a
+synchronized copy of the other domain's reset for its side of the register
+crossing. In ``test_mode`` the synchronizers are bypassed. Partitions take
+the synchronized reset on ``rst_n`` and register it once. Datapath registers
+have no reset.
+
+The minimum lengths follow from these pipelines and are stated in the
+interface description.
+
+6.3 Modes
+---------
+
+======  ========  =============  ===========  ==============
+Mode    ``clk``   ``test_mode``  ``scan_en``  Collar select
+======  ========  =============  ===========  ==============
+func    1,111 ps  0              0            0
+mbist   1,111 ps  0              0            1
+capture 1,111 ps  1              0            free
+shift   10 ns     1              1            free
+======  ========  =============  ===========  ==============
+
+7. Test
+=======
+
+Scan chains are stitched after placement, by location, each chain within one
+partition or the top and one clock domain, with at most 450 flops. The plan
+is 8 chains per partition and 8 at the top (48). The top's ``reg_clk``
+flops form a chain of their own.
+
+MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
+r0) on all 23 macros in parallel over 256 addresses. Each collar skips
+addresses beyond its depth.
+
+8. Floorplan
+============
+
+To be completed with the floorplan scripts.
+
+9. Budgets
+==========
+
+Partition ports are budgeted against the mean clock arrival. A registered
+output uses at most 45% of the period inside the partition and a registered
+input at most 25%. The bank lane output may use up to 60%.
+
+10. Sizing
+==========
+
+To be completed at the first synthesis.
