@@ -1,0 +1,190 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+=========================
+Design Review Findings
+=========================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case are listed. The
+plan was then changed, and each finding names the test or run that covers
+it.
+
+2. Findings
+===========
+
+Findings R1 to R7 come from the review of the first plan, S1 to S5 from a
+second review of the plan, and A1 to A4 from the detailed design of the
+storage and schedule. The table gives the failing case, its severity, the fix
+and the covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+   * - R1
+     - In a sustained stream at N = 1,024 and A = 512 the second descriptor
+       is accepted a few cycles after the first and waits about 3,650
+       cycles, so its codeword time is about 7,600 cycles, and its 1,088
+       descriptor bits have nowhere to be stored.
+     - high
+     - A header is accepted only when no codeword is in flight. The mask
+       feeds the node-list build directly, and LLRs preload into the free
+       channel slot. Codeword time counts from the first descriptor beat.
+     - Testbench run ``workload`` (``FIGURE codeword_cycles`` and
+       ``codeword_interval``) and its assertion that no header is accepted
+       while a codeword is in flight.
+   * - R2
+     - Recounting the budget for N = 1,024 and K = 523 gives 243 f, g and
+       combine steps at a 7-cycle loop and 256 sort steps returning through
+       the slices, about 4,700 cycles.
+     - high
+     - The combine is folded into the partial-sum write of each closing
+       leaf. Follow-on sort steps of Rate-1 and SPC nodes run inside the
+       list manager from eight magnitudes sent at node start. An f/g output
+       bypass serves dependent single-word steps.
+     - Reference model cycle count (``model/polar_model.py --budget``) and
+       the RTL's count compared with it in run ``workload``.
+   * - R3
+     - Shortening with odd E gives an information bit followed by a frozen
+       bit (u1022 and u1023 at N = 1,024, E = 1,023), which no planned leaf
+       covers.
+     - high
+     - Leaves go down to size 1, so every mask decomposes. Only a mask of
+       more than 256 leaves is refused.
+     - Run ``mixed``: masks with (information, frozen) pairs including u1022
+       and u1023 at N = 1,024, and a mask of more than 256 leaves.
+   * - R4
+     - An MBIST start while one codeword decodes and another loads either
+       deadlocks the loading codeword or overwrites its buffer, and waiting
+       for both takes about 10,500 cycles against 8,000.
+     - high
+     - A start is accepted only when the decoder is idle, otherwise refused
+       with a readable bit. The inputs close only while an accepted test
+       runs.
+     - Runs ``mbist_idle`` (``FIGURE mbist_cycles``, every pass bit),
+       ``mbist_busy`` and ``mbist_fault``.
+   * - R5
+     - ``fakeregfile_64x64`` is 8.36 x 28 um with all 208 signal pins on one
+       28 um edge. Five macros turned to the spine need 140 um of a 124 um
+       edge, and upright in a row their pins face each other or the slice
+       side.
+     - medium
+     - Macros stand upright along the outer edge in mirrored pairs whose pin
+       edges face shared channels of at most 12 um that open toward the
+       logic.
+     - Floorplan check in CI (orientation, pin-edge direction, channel
+       widths).
+   * - R6
+     - With slices 0 and 1 both MX and 2 and 3 both R0, the east copies'
+       lane pins land at the east die edge and 1,024 lane nets run about
+       125 um along the spine.
+     - medium
+     - Orientations MX, R180, R0 and MY, so that all lane groups meet at the
+       die centre.
+     - Top floorplan check of orientations, and lane timing at the top's
+       placement.
+   * - R7
+     - In func and mbist modes only the collar select was held, so the live
+       ``test_mode`` bypass let the raw reset reach synchronous registers
+       and ``scan_en`` timed scan paths from an unconstrained port.
+     - medium
+     - Every mode sets ``test_mode`` and ``scan_en`` by case analysis, each
+       with its reason.
+     - ``signoff run --early`` on every level in CI, and sign-off crossings
+       in each mode.
+   * - S1
+     - Codeword A (N = 1,024) issues its last leaf step and header B
+       (N = 32, another mask) is accepted at once. B's build overwrites the
+       node list that A's extraction still needs, and B's leaf steps replace
+       the metrics that choose A's survivor. B's output can also overtake
+       A's.
+     - high
+     - A header is accepted only after the previous codeword's last output
+       beat has been taken. The mask is kept in registers until then. LLR
+       loading still overlaps decoding.
+     - Run ``mixed`` (N = 1,024 followed at once by N = 32 with another
+       mask), and the header assertion of ``workload``.
+   * - S2
+     - The planned channel layout puts LLR i in macro (i >= N/2), but N is
+       not known while the LLRs of the next codeword load, so a codeword of
+       another N is split at the wrong place.
+     - high
+     - 8-LLR word w is stored at address w >> 1 of the macro given by the
+       parity of w. Words w and w + N/16 are then in different macros for
+       every N. The pair order is restored on reading.
+     - Run ``mixed`` with LLRs of codewords of different N loaded ahead of
+       their descriptors.
+   * - S3
+     - The LLRs of a refused descriptor stay in their slot, so every later
+       codeword decodes with the LLRs of the one before it.
+     - high
+     - A refused descriptor consumes exactly one LLR codeword, up to
+       ``llr_last``, whether it has arrived, is arriving or has yet to
+       arrive.
+     - Run ``mixed``: refusals with their LLRs before, during and after the
+       refusal.
+   * - S4
+     - The list manager registers its idle status, so a start can be
+       accepted in the same cycle as the first LLR beat of a codeword, which
+       the test then overwrites.
+     - high
+     - The list manager decides a start in one cycle from its state and that
+       cycle's handshakes, and closes both inputs at the next edge.
+     - Run ``mbist_busy``: starts at several offsets around the first LLR
+       beat of a codeword.
+   * - S5
+     - The synchronizer's asynchronous clear reaches synchronously reset
+       flops directly, so some flops see the reset a cycle before others or
+       go metastable (``dec_last`` clearing while ``dec_valid`` stays high).
+     - medium
+     - Each synchronizer is followed by two plain flops, and every
+       synchronous reset is taken from the second, so both edges are
+       synchronous. The minimum reset lengths include this delay.
+     - Reset paths timed as ordinary paths at sign-off; runs
+       ``reset_decoder`` and ``reset_both`` check that all outputs change
+       in the same cycle.
+   * - A1
+     - With a 64-bit macro word and stages 3 to 0 sharing bank word 63, a
+       write of stage 1 clears stage 2 of the same path, and with lazy copy
+       a path that points to another bank would mix two lineages.
+     - high
+     - Stages 2 to 0 form one group with one pointer. A write to the group
+       copies its other lanes from the same read, so the group in a bank is
+       always one path's consistent state.
+     - Run ``mixed`` (masks with leaves of sizes 1 to 4 after sorts).
+   * - A2
+     - One 64-bit partial-sum macro serves two paths, so separate words per
+       path would need two accesses a cycle.
+     - medium
+     - Each 64-bit word holds a 32-bit chunk of both paths, which are read
+       and written together in lock step.
+     - Runs ``workload`` and ``mixed``.
+   * - A3
+     - A g step needs the partial sums of the left sibling, which the
+       closing of the previous leaf has only just produced, so reading them
+       from memory costs a full read loop for every leaf.
+     - medium
+     - The closing result is kept in the slice and used by the g step that
+       follows at once, chunk by chunk.
+     - Reference model cycle count; run ``workload``.
+   * - A4
+     - The closing of a left child at stage k reads stage k through the old
+       pointers while the interleaved g step already writes stage k, so
+       pointers updated at the first write would redirect the reads.
+     - medium
+     - Pointers of a written stage are set to the slot itself only after the
+       last command of the step.
+     - Run ``mixed`` (left-child Rate-1 and SPC leaves after sorts).
