@@ -350,9 +350,11 @@ C(t) = max(1, 2^t / E) commands, one a cycle, in increasing word order.
    makes its first decision 14 cycles after that step's last command, and each
    later decision 4 cycles after the one before. Its closing commands start 1
    cycle after the last decision. An R0 leaf's closing commands start 1 cycle
-   after the step's last command.
-4. The closing of a leaf starts at least RL cycles after the last command of
-   the closing before it.
+   after the step's last command. Both are delayed further where rule 4
+   requires it.
+4. The closing of a leaf starts at least RL cycles after the last closing
+   command (not counting the interleaved G commands) of the closing before
+   it.
 5. A closing is issued chunk by chunk: for k >= 5 chunks c = 0 to
    2^(k-5) - 1, else one group chunk. A chunk's commands are, in order,
    CLOSE_G if s <= 4, CLOSE_L for each i from max(s, 5) to k - 1 with bit
@@ -360,24 +362,52 @@ C(t) = max(1, 2^t / E) commands, one a cycle, in increasing word order.
    else four). A chunk with none of these has one CLOSE_N. The last command
    of a chunk writes it.
 6. For k < n the g step at stage k + 1 follows. Its commands for chunk c
-   (four for k >= 5, else all C(k)) follow that chunk's last command at once.
+   (32/E for k >= 5, else all C(k)) follow that chunk's last command at
+   once.
 7. The following f steps run down to the next leaf's stage by rule 2, the g
    step counting as the step before.
 8. After the final closing (k = n), UT commands start RL cycles after its
-   last command. For each chunk w with an information bit, in increasing w,
-   one UT command reads each superset chunk, and the last ends w. Ends of
-   chunks are at least 4 cycles apart (CRC rate).
-9. The survivor is chosen 14 cycles after the last UT command. OUT commands
-   for the information chunks follow, one a cycle. The last output beat is
-   presented 11 cycles after the last OUT command.
+   last command. For each chunk w with an information bit (payload or CRC),
+   in increasing w, one UT command reads each superset chunk w' in
+   increasing w', and the last ends w. The end of a chunk is at least 4
+   cycles after the end of the chunk before it (CRC rate).
+9. The survivor is chosen 14 cycles after the last UT command, and the
+   first OUT command follows 1 cycle later. OUT commands for the information
+   chunks follow, one a cycle. The last output beat is presented 11 cycles
+   after the last OUT command.
 
 4.4 Cycle budget
 ----------------
 
 Codeword time runs from the first descriptor beat accepted to the last
 output beat taken, with both inputs always valid and the output always ready.
-The node list build takes the mask beats and two cycles a leaf. The reference
-model gives the count node by node (``model/polar_model.py --budget``).
+The header is taken in cycle 0 and the max(1, N/64) mask beats in the
+cycles after it. The node list build takes 2 cycles a leaf and 4 more, and
+the first command follows in the next cycle. The codeword time is the cycle
+of the last output beat.
+
+The reference model gives the count node by node (``model/polar_model.py
+--budget``). For N = 1,024, A = 512 (K = 523) with the polarization-weight
+frozen set the mask decomposes into 82 leaves (18 R0, 22 REP, 19 R1 and 23
+SPC) with 256 sort steps. The parts of the count are given below.
+
+==================================  ================  ===============
+Part                                FG_PER_SLICE 16   FG_PER_SLICE 8
+==================================  ================  ===============
+Header and mask beats               16                16
+Node list build                     168               168
+f and g steps                       955               1,631
+Leaf sort steps                     1,664             1,664
+Closings                            528               521
+End phase (UT, survivor, OUT)       201               201
+Total                               3,532             4,201
+==================================  ================  ===============
+
+At 16 f/g elements a slice the count is 22% inside the 4,500-cycle target.
+At 8 it exceeds the 4,100 cycles allowed for margin. The count grows with
+the number of leaves: a mask of 256 leaves takes 6,818 cycles, so the target
+holds for the polarization-weight sets of the workload and not for every
+accepted mask.
 
 5. Partitions
 =============

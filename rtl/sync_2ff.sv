@@ -10,4 +10,16 @@ module sync_2ff (
   output logic q
 );
 
+  logic capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      q       <= 1'b0;
+    end else begin
+      capture <= d;
+      q       <= capture;
+    end
+  end
+
 endmodule
