@@ -363,7 +363,11 @@ C(t) = max(1, 2^t / E) commands, one a cycle, in increasing word order.
    of a chunk writes it.
 6. For k < n the g step at stage k + 1 follows. Its commands for chunk c
    (32/E for k >= 5, else all C(k)) follow that chunk's last command at
-   once.
+   once. Where the g step's source stage (k + 1 <= 3) was written less than
+   RL cycles before its first command, which happens after the closing of
+   an R0 left child of size 4 or less, the G command takes its operands by
+   bypass. The f/g output register then holds the source word, because the
+   feeding step copied the lanes it did not write.
 7. The following f steps run down to the next leaf's stage by rule 2, the g
    step counting as the step before.
 8. After the final closing (k = n), UT commands start RL cycles after its

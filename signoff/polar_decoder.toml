@@ -1,0 +1,133 @@
+# ============================================================================
+# polar_decoder.toml
+# Sign-off configuration of the decoder top
+# ============================================================================
+
+include  = "signoff/polar_decoder.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/polar_decoder/synth.v"
+odb   = "build/polar_decoder/final.odb"
+gds   = "build/polar_decoder/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/polar_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/polar_decoder_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/polar_decoder_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/polar_decoder_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in and stitched by location after placement, so the RTL ports stay unconnected until then."
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port*request"]
+reason = "The registered four-phase request level is brought into clk by the sync_2ff u_request_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port*done"]
+reason = "The access done level returns into reg_clk through the sync_2ff u_done_sync and becomes reg_ack."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata", "u_register_port*read_data*"]
+reason = "The master holds write, address and write data until reg_ack, and read data is held from done until the next access, so each is captured under an enable from the synchronized request or done level."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "mbist"]
+reason = "Each reset pin is asserted asynchronously and released through a reset_sync in each of the two domains."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["capture", "shift"]
+reason = "In test mode reset_sync passes the pin straight to the logic, and the tester drives it on the clock of its domain."
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test and held for all of it, and every mode holds it by case analysis."
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "path_slice"
+lef  = "build/path_slice/views/path_slice.lef"
+gds  = "build/path_slice/final.gds"
+lib  = { slow = "build/path_slice/views/path_slice_slow.lib", typical = "build/path_slice/views/path_slice_typical.lib", fast = "build/path_slice/views/path_slice_fast.lib" }
+
+[[macro]]
+name = "list_manager"
+lef  = "build/list_manager/views/list_manager.lef"
+gds  = "build/list_manager/final.gds"
+lib  = { slow = "build/list_manager/views/list_manager_slow.lib", typical = "build/list_manager/views/list_manager_typical.lib", fast = "build/list_manager/views/list_manager_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bump sites on M9, 40 um apart for each rail, VSS offset by 20 um in x and y
+[power]
+sources.VDD = [
+  ["M9",  20.0,  20.0], ["M9",  60.0,  20.0], ["M9", 100.0,  20.0], ["M9", 140.0,  20.0], ["M9", 180.0,  20.0], ["M9", 220.0,  20.0],
+  ["M9",  20.0,  60.0], ["M9",  60.0,  60.0], ["M9", 100.0,  60.0], ["M9", 140.0,  60.0], ["M9", 180.0,  60.0], ["M9", 220.0,  60.0],
+  ["M9",  20.0, 100.0], ["M9",  60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
+  ["M9",  20.0, 140.0], ["M9",  60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0],
+  ["M9",  20.0, 180.0], ["M9",  60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0],
+]
+sources.VSS = [
+  ["M9",  40.0,  40.0], ["M9",  80.0,  40.0], ["M9", 120.0,  40.0], ["M9", 160.0,  40.0], ["M9", 200.0,  40.0], ["M9", 240.0,  40.0],
+  ["M9",  40.0,  80.0], ["M9",  80.0,  80.0], ["M9", 120.0,  80.0], ["M9", 160.0,  80.0], ["M9", 200.0,  80.0], ["M9", 240.0,  80.0],
+  ["M9",  40.0, 120.0], ["M9",  80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
+  ["M9",  40.0, 160.0], ["M9",  80.0, 160.0], ["M9", 120.0, 160.0], ["M9", 160.0, 160.0], ["M9", 200.0, 160.0], ["M9", 240.0, 160.0],
+]
