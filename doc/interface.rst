@@ -176,7 +176,7 @@ no decoder data after a test.
 6.1 Reset of the decoder domain
 -------------------------------
 
-``rst_n`` is asserted asynchronously. From the fourth ``clk`` edge after it
+``rst_n`` is asserted asynchronously. From the third ``clk`` edge after it
 falls, the decoder logic is in reset: ``llr_ready``, ``desc_ready`` and
 ``dec_valid`` are 0 and stay 0 until the reset ends. Everything in flight is
 dropped: buffered LLRs, descriptors, outputs, a running test and its results.

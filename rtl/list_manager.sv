@@ -86,6 +86,7 @@ module list_manager
 
   // Input control
   logic                            hold;
+  logic                            input_hold;
   logic                            quiet;
   logic                            beat_now;
   logic [1:0]                      slot_full;
@@ -209,6 +210,10 @@ module list_manager
     .hold      (hold)
   );
 
+  // Inputs close in the edge at which the partition's reset register takes
+  // the reset, so that no beat is accepted while the logic is in reset
+  assign input_hold = hold | ~rst_n;
+
   // ==========================================================================
   // Channel LLRs
   // ==========================================================================
@@ -221,7 +226,7 @@ module list_manager
     .llr_ready    (llr_ready),
     .beat_fire    (llr_fire_q),
     .beat_last    (llr_last_q),
-    .hold         (hold),
+    .hold         (input_hold),
     .release_slot (chan_release),
     .refuse       (refuse),
     .decode_slot  (decode_slot),
@@ -262,7 +267,7 @@ module list_manager
     .beat_fire  (desc_fire_q),
     .beat_last  (desc_last_q),
     .beat_data  (desc_data_q),
-    .hold       (hold),
+    .hold       (input_hold),
     .open       (open),
     .header     (header),
     .header_ok  (header_ok),

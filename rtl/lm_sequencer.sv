@@ -339,7 +339,9 @@ module lm_sequencer
           next_cmd.word       = 6'(walk_index >> HALF_BITS);
           next_cmd.half       = (HALF_BITS == 1) ? walk_index[0] : 1'b0;
           next_cmd.chan       = walk_stage + 4'd1 == code_stage;
-          next_cmd.bypass     = walk_last == '0;
+          // The step before produced stage walk_stage + 1; only a single
+          // command step leaves its whole output in the f/g output register
+          next_cmd.bypass     = walk_stage + 4'd1 <= 4'(WIDTH_LOG2);
           next_cmd.leaf       = walk_leaf;
           next_cmd.leaf_first = walk_leaf && walk_index == '0;
           next_cmd.leaf_last  = walk_leaf && walk_end;
