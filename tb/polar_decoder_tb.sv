@@ -13,101 +13,101 @@ module polar_decoder_tb;
   // Limits and register map
   // ==========================================================================
 
-  localparam int          LLR_DEPTH        = 4096;
-  localparam int          DESC_DEPTH       = 1024;
-  localparam int          OUT_DEPTH        = 1024;
-  localparam int          CW_DEPTH         = 128;
-  localparam int          SEQ_DEPTH        = 256;
+  localparam int LLR_DEPTH  = 4096;
+  localparam int DESC_DEPTH = 1024;
+  localparam int OUT_DEPTH  = 1024;
+  localparam int CW_DEPTH   = 128;
+  localparam int PLAN_DEPTH = 256;
 
-  localparam real         REG_PERIOD_NS    = 10.0;
-  localparam real         REG_DRIVE_NS     = 1.0;
-  localparam int          RST_MIN_CYCLES   = 64;
-  localparam int          REG_RST_MIN      = 4;
-  localparam int          RESET_ACT_EDGE   = 3;
-  localparam int          READY_RISE_MAX   = 8;
-  localparam int          REG_LATENCY_MAX  = 12;
-  localparam int          REG_RESET_SLACK  = 6;
-  localparam int          REG_TIMEOUT      = 1000;
-  localparam int          CW_CYCLES_MAX    = 4500;
-  localparam int          MODEL_TOL_PCT    = 2;
-  localparam int          MBIST_MIN        = 2560;
-  localparam int          MBIST_MAX        = 2700;
-  localparam int          MBIST_GOAL       = 8000;
-  localparam int          MBIST_WINDOW_TOL = 4;
+  localparam real REG_PERIOD_NS    = 10.0;
+  localparam real REG_DRIVE_NS     = 1.0;
+  localparam int  RST_MIN_CYCLES   = 64;
+  localparam int  REG_RST_MIN      = 4;
+  localparam int  RESET_ACT_EDGE   = 3;
+  localparam int  READY_RISE_MAX   = 8;
+  localparam int  REG_LATENCY_MAX  = 12;
+  localparam int  REG_RESET_SLACK  = 6;
+  localparam int  REG_TIMEOUT      = 1000;
+  localparam int  CW_CYCLES_MAX    = 4500;
+  localparam int  MODEL_TOL_PCT    = 2;
+  localparam int  MBIST_MIN        = 2560;
+  localparam int  MBIST_MAX        = 2700;
+  localparam int  MBIST_GOAL       = 8000;
+  localparam int  MBIST_WINDOW_TOL = 4;
 
-  localparam logic [7:0]  A_ID             = 8'h00;
-  localparam logic [7:0]  A_STATUS         = 8'h01;
-  localparam logic [7:0]  A_MBIST_CTRL     = 8'h02;
-  localparam logic [7:0]  A_MBIST_PASS     = 8'h03;
-  localparam logic [7:0]  A_MBIST_CYCLES   = 8'h04;
-  localparam logic [7:0]  A_CW_COUNT       = 8'h05;
-  localparam logic [7:0]  A_ERR_COUNT      = 8'h06;
-  localparam logic [7:0]  A_CRC_FAIL       = 8'h07;
-  localparam logic [7:0]  A_LAST_TAG       = 8'h08;
-  localparam logic [7:0]  A_SCRATCH        = 8'h09;
+  localparam logic [7:0] A_ID           = 8'h00;
+  localparam logic [7:0] A_STATUS       = 8'h01;
+  localparam logic [7:0] A_MBIST_CTRL   = 8'h02;
+  localparam logic [7:0] A_MBIST_PASS   = 8'h03;
+  localparam logic [7:0] A_MBIST_CYCLES = 8'h04;
+  localparam logic [7:0] A_CW_COUNT     = 8'h05;
+  localparam logic [7:0] A_ERR_COUNT    = 8'h06;
+  localparam logic [7:0] A_CRC_FAIL     = 8'h07;
+  localparam logic [7:0] A_LAST_TAG     = 8'h08;
+  localparam logic [7:0] A_SCRATCH      = 8'h09;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5343_4C38;
-  localparam logic [31:0] PASS_ALL         = 32'h007F_FFFF;
-  localparam logic [31:0] CTRL_START       = 32'h0000_0001;
-  localparam logic [31:0] CTRL_INJECT      = 32'h0000_0002;
-  localparam logic [31:0] CTRL_CLEAR       = 32'h0000_0004;
-  localparam logic [31:0] CTRL_READ_MASK   = 32'h0000_1F02;
+  localparam logic [31:0] ID_VALUE       = 32'h5343_4C38;
+  localparam logic [31:0] PASS_ALL       = 32'h007F_FFFF;
+  localparam logic [31:0] CTRL_START     = 32'h0000_0001;
+  localparam logic [31:0] CTRL_INJECT    = 32'h0000_0002;
+  localparam logic [31:0] CTRL_CLEAR     = 32'h0000_0004;
+  localparam logic [31:0] CTRL_READ_MASK = 32'h0000_1F02;
 
-  localparam int          ST_FLIGHT        = 0;
-  localparam int          ST_SLOT0         = 1;
-  localparam int          ST_SLOT1         = 2;
-  localparam int          ST_RUNNING       = 3;
-  localparam int          ST_DONE          = 4;
-  localparam int          ST_REFUSED       = 5;
-  localparam int          ST_FAILED        = 6;
+  localparam int ST_FLIGHT  = 0;
+  localparam int ST_SLOT0   = 1;
+  localparam int ST_SLOT1   = 2;
+  localparam int ST_RUNNING = 3;
+  localparam int ST_DONE    = 4;
+  localparam int ST_REFUSED = 5;
+  localparam int ST_FAILED  = 6;
 
-  localparam int          LLR_FREE         = 0;
-  localparam int          LLR_AFTER_HEADER = 1;
-  localparam int          LLR_AFTER_OUTPUT = 2;
-  localparam int          LLR_SPLIT        = 3;
-  localparam int          DESC_FREE        = 0;
-  localparam int          DESC_AFTER_LLR   = 1;
-  localparam int          READY_ALWAYS     = 0;
-  localparam int          READY_RANDOM     = 1;
-  localparam int          READY_LOW        = 2;
+  localparam int LLR_FREE         = 0;
+  localparam int LLR_AFTER_HEADER = 1;
+  localparam int LLR_AFTER_OUTPUT = 2;
+  localparam int LLR_SPLIT        = 3;
+  localparam int DESC_FREE        = 0;
+  localparam int DESC_AFTER_LLR   = 1;
+  localparam int READY_ALWAYS     = 0;
+  localparam int READY_RANDOM     = 1;
+  localparam int READY_LOW        = 2;
 
   // ==========================================================================
   // Clocks, resets and design
   // ==========================================================================
 
-  real                    clk_period_ns    = 1.111;
-  real                    reg_phase_ns     = 3.0;
-  real                    drive_ns         = 0.2;
+  real clk_period_ns = 1.111;
+  real reg_phase_ns  = 3.0;
+  real drive_ns      = 0.2;
 
-  logic                   clk              = 1'b0;
-  logic                   reg_clk          = 1'b0;
-  logic                   rst_n            = 1'b1;
-  logic                   reg_rst_n        = 1'b1;
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n     = 1'b1;
+  logic reg_rst_n = 1'b1;
 
-  logic                   llr_valid        = 1'b0;
-  logic                   llr_ready;
-  logic [127:0]           llr_data         = '0;
-  logic                   llr_last         = 1'b0;
-  logic                   desc_valid       = 1'b0;
-  logic                   desc_ready;
-  logic [63:0]            desc_data        = '0;
-  logic                   desc_last        = 1'b0;
-  logic                   dec_valid;
-  logic                   dec_ready        = 1'b0;
-  logic [63:0]            dec_data;
-  logic                   dec_last;
-  logic                   dec_crc_ok;
-  logic                   dec_error;
-  logic                   reg_req          = 1'b0;
-  logic                   reg_ack;
-  logic                   reg_write        = 1'b0;
-  logic [7:0]             reg_addr         = '0;
-  logic [31:0]            reg_wdata        = '0;
-  logic [31:0]            reg_rdata;
-  logic                   test_mode        = 1'b0;
-  logic                   scan_en          = 1'b0;
-  logic [TOP_CHAINS-1:0]  scan_in          = '0;
-  logic [TOP_CHAINS-1:0]  scan_out;  // not observed in functional runs
+  logic                  llr_valid  = 1'b0;
+  logic                  llr_ready;
+  logic [127:0]          llr_data   = '0;
+  logic                  llr_last   = 1'b0;
+  logic                  desc_valid = 1'b0;
+  logic                  desc_ready;
+  logic [63:0]           desc_data  = '0;
+  logic                  desc_last  = 1'b0;
+  logic                  dec_valid;
+  logic                  dec_ready  = 1'b0;
+  logic [63:0]           dec_data;
+  logic                  dec_last;
+  logic                  dec_crc_ok;
+  logic                  dec_error;
+  logic                  reg_req    = 1'b0;
+  logic                  reg_ack;
+  logic                  reg_write  = 1'b0;
+  logic [7:0]            reg_addr   = '0;
+  logic [31:0]           reg_wdata  = '0;
+  logic [31:0]           reg_rdata;
+  logic                  test_mode  = 1'b0;
+  logic                  scan_en    = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in    = '0;
+  logic [TOP_CHAINS-1:0] scan_out;  // not observed in functional runs
 
   polar_decoder dut (
     .clk        (clk),
@@ -164,11 +164,11 @@ module polar_decoder_tb;
   // Reporting
   // ==========================================================================
 
-  string       test_name = "";
-  int unsigned seed      = 1;
-  int          errors    = 0;
+  string       test_name   = "";
+  int unsigned seed        = 1;
+  int          errors      = 0;
   int          print_limit = 40;
-  bit          finishing = 1'b0;
+  bit          finishing   = 1'b0;
 
   task automatic fail(input string msg);
     errors++;
@@ -223,33 +223,33 @@ module polar_decoder_tb;
   // Test vectors
   // ==========================================================================
 
-  logic [131:0] llr_mem   [LLR_DEPTH];
-  logic [67:0]  desc_mem  [DESC_DEPTH];
-  logic [67:0]  out_mem   [OUT_DEPTH];
-  logic [135:0] info_mem  [CW_DEPTH];
+  logic [131:0] llr_mem [LLR_DEPTH];
+  logic [67:0]  desc_mem [DESC_DEPTH];
+  logic [67:0]  out_mem [OUT_DEPTH];
+  logic [135:0] info_mem [CW_DEPTH];
   logic [31:0]  count_mem [1];
 
-  string case_dir    = "tests/cases/";
-  string case_name   = "";
-  int    cw_count    = 0;
-  int    llr_lines   = 0;
-  int    desc_lines  = 0;
-  int    out_lines   = 0;
-  int    info_lines  = 0;
-  int    info_low    = 0;
+  string case_dir   = "tests/cases/";
+  string case_name  = "";
+  int    cw_count   = 0;
+  int    llr_lines  = 0;
+  int    desc_lines = 0;
+  int    out_lines  = 0;
+  int    info_lines = 0;
+  int    info_low   = 0;
 
-  int    cw_desc_start [CW_DEPTH] = '{default: 0};
-  int    cw_desc_beats [CW_DEPTH] = '{default: 0};
-  int    cw_llr_start  [CW_DEPTH] = '{default: 0};
-  int    cw_llr_beats  [CW_DEPTH] = '{default: 0};
-  int    cw_out_start  [CW_DEPTH] = '{default: 0};
-  int    cw_out_beats  [CW_DEPTH] = '{default: 0};
-  int    cw_model      [CW_DEPTH] = '{default: 0};
-  int    cw_n          [CW_DEPTH] = '{default: 0};
-  int    cw_k          [CW_DEPTH] = '{default: 0};
-  int    cw_tag        [CW_DEPTH] = '{default: 0};
-  bit    cw_refused    [CW_DEPTH] = '{default: 1'b0};
-  bit    cw_crc_ok     [CW_DEPTH] = '{default: 1'b0};
+  int cw_desc_first [CW_DEPTH] = '{default: 0};
+  int cw_desc_beats [CW_DEPTH] = '{default: 0};
+  int cw_llr_first [CW_DEPTH]  = '{default: 0};
+  int cw_llr_beats [CW_DEPTH]  = '{default: 0};
+  int cw_out_first [CW_DEPTH]  = '{default: 0};
+  int cw_out_beats [CW_DEPTH]  = '{default: 0};
+  int cw_model [CW_DEPTH]      = '{default: 0};
+  int cw_n [CW_DEPTH]          = '{default: 0};
+  int cw_k [CW_DEPTH]          = '{default: 0};
+  int cw_tag [CW_DEPTH]        = '{default: 0};
+  bit cw_refused [CW_DEPTH]    = '{default: 1'b0};
+  bit cw_crc_ok [CW_DEPTH]     = '{default: 1'b0};
 
   function automatic int info_field(input int index, input int lsb, input int width);
     logic [135:0] word;
@@ -358,26 +358,26 @@ module polar_decoder_tb;
       cw_k[i]          = info_field(i, info_low + 16, 16);
       cw_refused[i]    = info_field(i, info_low, 16) % 2 == 1;
       cw_crc_ok[i]     = (info_field(i, info_low, 16) / 2) % 2 == 1;
-      cw_desc_start[i] = i == 0 ? 0 : cw_desc_start[i-1] + cw_desc_beats[i-1];
-      cw_llr_start[i]  = i == 0 ? 0 : cw_llr_start[i-1] + cw_llr_beats[i-1];
-      cw_out_start[i]  = i == 0 ? 0 : cw_out_start[i-1] + cw_out_beats[i-1];
-      cw_tag[i]        = int'(desc_mem[cw_desc_start[i]][31:16]);
+      cw_desc_first[i] = i == 0 ? 0 : cw_desc_first[i-1] + cw_desc_beats[i-1];
+      cw_llr_first[i]  = i == 0 ? 0 : cw_llr_first[i-1] + cw_llr_beats[i-1];
+      cw_out_first[i]  = i == 0 ? 0 : cw_out_first[i-1] + cw_out_beats[i-1];
+      cw_tag[i]        = int'(desc_mem[cw_desc_first[i]][31:16]);
     end
 
     // Beat framing
     for (int i = 0; i < cw_count; i++) begin
       for (int b = 0; b < cw_desc_beats[i]; b++)
-        if (desc_mem[cw_desc_start[i] + b][67:64] != 4'(b == cw_desc_beats[i] - 1))
+        if (desc_mem[cw_desc_first[i] + b][67:64] != 4'(b == cw_desc_beats[i] - 1))
           fail($sformatf("case %s codeword %0d: desc_last framing wrong at beat %0d", name, i, b));
       for (int b = 0; b < cw_llr_beats[i]; b++)
-        if (llr_mem[cw_llr_start[i] + b][131:128] != 4'(b == cw_llr_beats[i] - 1))
+        if (llr_mem[cw_llr_first[i] + b][131:128] != 4'(b == cw_llr_beats[i] - 1))
           fail($sformatf("case %s codeword %0d: llr_last framing wrong at beat %0d", name, i, b));
       for (int b = 0; b < cw_out_beats[i]; b++) begin
-        if (out_mem[cw_out_start[i] + b][64] != (b == cw_out_beats[i] - 1) || out_mem[cw_out_start[i] + b][67])
+        if (out_mem[cw_out_first[i] + b][64] != (b == cw_out_beats[i] - 1) || out_mem[cw_out_first[i] + b][67])
           fail($sformatf("case %s codeword %0d: dec_last framing wrong at beat %0d", name, i, b));
-        if (out_mem[cw_out_start[i] + b][66] != cw_refused[i])
+        if (out_mem[cw_out_first[i] + b][66] != cw_refused[i])
           fail($sformatf("case %s codeword %0d: error flag disagrees with the info line", name, i));
-        if (!cw_refused[i] && out_mem[cw_out_start[i] + b][65] != cw_crc_ok[i])
+        if (!cw_refused[i] && out_mem[cw_out_first[i] + b][65] != cw_crc_ok[i])
           fail($sformatf("case %s codeword %0d: crc flag disagrees with the info line", name, i));
       end
     end
@@ -385,7 +385,7 @@ module polar_decoder_tb;
     // Codeword sizes
     for (int i = 0; i < cw_count; i++) begin
       if (cw_refused[i]) begin
-        if (cw_out_beats[i] != 1 || out_mem[cw_out_start[i]][65:0] != 66'h1_0000_0000_0000_0000)
+        if (cw_out_beats[i] != 1 || out_mem[cw_out_first[i]][65:0] != 66'h1_0000_0000_0000_0000)
           fail($sformatf("case %s codeword %0d: refused output is not one error beat", name, i));
         if (cw_model[i] != 0)
           fail($sformatf("case %s codeword %0d: refused but has a model time", name, i));
@@ -400,7 +400,7 @@ module polar_decoder_tb;
           fail($sformatf("case %s codeword %0d: %0d output beats for K %0d", name, i, cw_out_beats[i], cw_k[i]));
         words = cw_out_beats[i];
         used  = (cw_k[i] - 11) - 64 * (words - 1);
-        if (used < 64 && (out_mem[cw_out_start[i] + words - 1][63:0] >> used) != 0)
+        if (used < 64 && (out_mem[cw_out_first[i] + words - 1][63:0] >> used) != 0)
           fail($sformatf("case %s codeword %0d: unused payload bits are not 0", name, i));
       end
     end
@@ -414,39 +414,39 @@ module polar_decoder_tb;
   // Stream plan
   // ==========================================================================
 
-  int  seq_cw        [SEQ_DEPTH] = '{default: 0};
-  int  seq_llr_mode  [SEQ_DEPTH] = '{default: 0};
-  int  seq_llr_delay [SEQ_DEPTH] = '{default: 0};
-  int  seq_desc_mode [SEQ_DEPTH] = '{default: 0};
-  int  seq_len                   = 0;
+  int plan_cw [PLAN_DEPTH]        = '{default: 0};
+  int plan_llr_mode [PLAN_DEPTH]  = '{default: 0};
+  int plan_llr_delay [PLAN_DEPTH] = '{default: 0};
+  int plan_desc_mode [PLAN_DEPTH] = '{default: 0};
+  int plan_len                    = 0;
 
-  bit  stream_run     = 1'b0;
-  bit  restart_req    = 1'b0;
-  bit  llr_pause      = 1'b0;
-  bit  desc_pause     = 1'b0;
-  int  llr_stop_entry = -1;
-  int  llr_stop_beat  = 0;
-  int  llr_gap_pct    = 0;
-  int  desc_gap_pct   = 0;
-  int  ready_mode     = READY_ALWAYS;
-  int  ready_pct      = 100;
-  bit  junk_mode      = 1'b0;
+  bit stream_run     = 1'b0;
+  bit restart_req    = 1'b0;
+  bit llr_pause      = 1'b0;
+  bit desc_pause     = 1'b0;
+  int llr_stop_entry = -1;
+  int llr_stop_beat  = 0;
+  int llr_gap_pct    = 0;
+  int desc_gap_pct   = 0;
+  int ready_mode     = READY_ALWAYS;
+  int ready_pct      = 100;
+  bit junk_mode      = 1'b0;
 
   task automatic plan_clear();
-    seq_len = 0;
+    plan_len = 0;
   endtask
 
   task automatic plan_add(input int cw, input int llr_mode = LLR_FREE, input int llr_delay = 0,
                           input int desc_mode = DESC_FREE);
-    if (seq_len >= SEQ_DEPTH)
+    if (plan_len >= PLAN_DEPTH)
       fatal("stream plan too long");
     if (cw < 0 || cw >= cw_count)
       fatal($sformatf("stream plan names codeword %0d of %0d", cw, cw_count));
-    seq_cw[seq_len]        = cw;
-    seq_llr_mode[seq_len]  = llr_mode;
-    seq_llr_delay[seq_len] = llr_delay;
-    seq_desc_mode[seq_len] = desc_mode;
-    seq_len++;
+    plan_cw[plan_len]        = cw;
+    plan_llr_mode[plan_len]  = llr_mode;
+    plan_llr_delay[plan_len] = llr_delay;
+    plan_desc_mode[plan_len] = desc_mode;
+    plan_len++;
   endtask
 
   task automatic plan_case(input int repeats = 1);
@@ -459,62 +459,62 @@ module polar_decoder_tb;
   // Decoder clock domain: sources, sink and checks
   // ==========================================================================
 
-  longint cycle            = 0;
+  longint cycle           = 0;
   event   clk_sampled;
-  bit     checks_on        = 1'b0;
-  int     rst_low_edges    = 0;
-  int     rst_high_edges   = 1000000;
-  bit     reset_zero_fail  = 1'b0;
-  bit     seen_llr_ready   = 1'b0;
-  bit     seen_desc_ready  = 1'b0;
-  int     reset_count      = 0;
+  bit     checks_on       = 1'b0;
+  int     rst_low_edges   = 0;
+  int     rst_high_edges  = 1000000;
+  bit     reset_zero_fail = 1'b0;
+  bit     seen_llr_ready  = 1'b0;
+  bit     seen_desc_ready = 1'b0;
+  int     reset_count     = 0;
 
   // Sampled outputs
-  bit     s_llr_ready      = 1'b0;
-  bit     s_desc_ready     = 1'b0;
-  bit     s_dec_valid      = 1'b0;
+  bit sampled_llr_ready  = 1'b0;
+  bit sampled_desc_ready = 1'b0;
+  bit sampled_dec_valid  = 1'b0;
 
   // Progress of the current stream
-  int     llr_entry        = 0;
-  int     llr_beat         = 0;
-  int     desc_entry       = 0;
-  int     desc_beat        = 0;
-  int     out_entry        = 0;
-  int     out_beat         = 0;
-  bit     in_flight        = 1'b0;
-  bit     llr_eager        = 1'b0;
-  bit     desc_eager       = 1'b0;
-  bit     llr_fired        = 1'b0;
-  bit     desc_fired       = 1'b0;
-  bit     flushed          = 1'b0;
+  int llr_entry  = 0;
+  int llr_beat   = 0;
+  int desc_entry = 0;
+  int desc_beat  = 0;
+  int out_entry  = 0;
+  int out_beat   = 0;
+  bit in_flight  = 1'b0;
+  bit llr_eager  = 1'b0;
+  bit desc_eager = 1'b0;
+  bit llr_fired  = 1'b0;
+  bit desc_fired = 1'b0;
+  bit flushed    = 1'b0;
 
-  bit     llr_started   [SEQ_DEPTH] = '{default: 1'b0};
-  bit     llr_complete  [SEQ_DEPTH] = '{default: 1'b0};
-  bit     hdr_done      [SEQ_DEPTH] = '{default: 1'b0};
-  bit     out_done      [SEQ_DEPTH] = '{default: 1'b0};
-  longint llr_first_cyc [SEQ_DEPTH] = '{default: 0};
-  longint llr_done_cyc  [SEQ_DEPTH] = '{default: 0};
-  longint hdr_cyc       [SEQ_DEPTH] = '{default: 0};
-  longint out_done_cyc  [SEQ_DEPTH] = '{default: 0};
+  bit     llr_started [PLAN_DEPTH]     = '{default: 1'b0};
+  bit     llr_complete [PLAN_DEPTH]    = '{default: 1'b0};
+  bit     header_done [PLAN_DEPTH]     = '{default: 1'b0};
+  bit     out_done [PLAN_DEPTH]        = '{default: 1'b0};
+  longint llr_first_cycle [PLAN_DEPTH] = '{default: 0};
+  longint llr_done_cycle [PLAN_DEPTH]  = '{default: 0};
+  longint header_cycle [PLAN_DEPTH]    = '{default: 0};
+  longint out_done_cycle [PLAN_DEPTH]  = '{default: 0};
 
   // Totals since the last reset of the decoder domain
-  int     done_count       = 0;
-  int     refused_count    = 0;
-  int     crc_fail_count   = 0;
-  int     last_tag         = 0;
+  int done_count     = 0;
+  int refused_count  = 0;
+  int crc_fail_count = 0;
+  int last_tag       = 0;
 
   // State history for register reads
-  int     flight_changes   = 0;
-  int     occ_changes      = 0;
-  int     occ_min          = 0;
-  int     occ_max          = 0;
+  int flight_changes    = 0;
+  int occupancy_changes = 0;
+  int occupancy_min     = 0;
+  int occupancy_max     = 0;
 
   // Ready edges, for the MBIST window
-  bit     prev_llr_ready   = 1'b0;
-  bit     prev_desc_ready  = 1'b0;
-  int     llr_falls        = 0;
-  int     desc_falls       = 0;
-  longint desc_fall_cyc    = 0;
+  bit     prev_llr_ready  = 1'b0;
+  bit     prev_desc_ready = 1'b0;
+  int     llr_falls       = 0;
+  int     desc_falls      = 0;
+  longint desc_fall_cycle = 0;
 
   bit          dec_hold      = 1'b0;
   logic [66:0] dec_hold_beat = '0;
@@ -524,15 +524,15 @@ module polar_decoder_tb;
   endfunction
 
   task automatic flush_stream();
-    for (int e = 0; e < SEQ_DEPTH; e++) begin
+    for (int e = 0; e < PLAN_DEPTH; e++) begin
       llr_started[e]   = 1'b0;
       llr_complete[e]  = 1'b0;
-      hdr_done[e]      = 1'b0;
+      header_done[e]      = 1'b0;
       out_done[e]      = 1'b0;
-      llr_first_cyc[e] = 0;
-      llr_done_cyc[e]  = 0;
-      hdr_cyc[e]       = 0;
-      out_done_cyc[e]  = 0;
+      llr_first_cycle[e] = 0;
+      llr_done_cycle[e]  = 0;
+      header_cycle[e]       = 0;
+      out_done_cycle[e]  = 0;
     end
     llr_entry  = 0;
     llr_beat   = 0;
@@ -551,23 +551,23 @@ module polar_decoder_tb;
 
   function automatic bit llr_may_offer();
     int e;
-    if (!stream_run || restart_req || llr_pause || llr_entry >= seq_len)
+    if (!stream_run || restart_req || llr_pause || llr_entry >= plan_len)
       return 1'b0;
     e = llr_entry;
     if (e == llr_stop_entry && llr_beat >= llr_stop_beat)
       return 1'b0;
-    case (seq_llr_mode[e])
-      LLR_AFTER_HEADER: return hdr_done[e] && cycle >= hdr_cyc[e] + longint'(seq_llr_delay[e]);
+    case (plan_llr_mode[e])
+      LLR_AFTER_HEADER: return header_done[e] && cycle >= header_cycle[e] + longint'(plan_llr_delay[e]);
       LLR_AFTER_OUTPUT: return out_done[e];
-      LLR_SPLIT:        return (llr_beat < cw_llr_beats[seq_cw[e]] / 2) ? hdr_done[e] : out_done[e];
+      LLR_SPLIT:        return (llr_beat < cw_llr_beats[plan_cw[e]] / 2) ? header_done[e] : out_done[e];
       default:          return 1'b1;
     endcase
   endfunction
 
   function automatic bit desc_may_offer();
-    if (!stream_run || restart_req || desc_pause || desc_entry >= seq_len)
+    if (!stream_run || restart_req || desc_pause || desc_entry >= plan_len)
       return 1'b0;
-    if (desc_beat == 0 && seq_desc_mode[desc_entry] == DESC_AFTER_LLR)
+    if (desc_beat == 0 && plan_desc_mode[desc_entry] == DESC_AFTER_LLR)
       return llr_complete[desc_entry];
     return 1'b1;
   endfunction
@@ -577,7 +577,7 @@ module polar_decoder_tb;
     int high;
     low  = 0;
     high = 0;
-    for (int e = out_entry; e <= llr_entry && e < seq_len; e++) begin
+    for (int e = out_entry; e <= llr_entry && e < plan_len; e++) begin
       if (llr_complete[e] && !out_done[e])
         low++;
       if (llr_started[e] && (!out_done[e] || !llr_complete[e]))
@@ -585,10 +585,10 @@ module polar_decoder_tb;
     end
     if (in_flight && low > 0)
       low--;
-    if (low != occ_min || high != occ_max)
-      occ_changes++;
-    occ_min = low;
-    occ_max = high;
+    if (low != occupancy_min || high != occupancy_max)
+      occupancy_changes++;
+    occupancy_min = low;
+    occupancy_max = high;
   endtask
 
   task automatic sample_clk_edge();
@@ -603,9 +603,9 @@ module polar_decoder_tb;
 
     cycle++;
     flushed       = 1'b0;
-    s_llr_ready   = llr_ready;
-    s_desc_ready  = desc_ready;
-    s_dec_valid   = dec_valid;
+    sampled_llr_ready   = llr_ready;
+    sampled_desc_ready  = desc_ready;
+    sampled_dec_valid   = dec_valid;
     llr_fire      = llr_valid && llr_ready;
     desc_fire     = desc_valid && desc_ready;
     dec_fire      = dec_valid && dec_ready;
@@ -662,14 +662,14 @@ module polar_decoder_tb;
           fail($sformatf("header of entry %0d accepted while entry %0d is in flight", desc_entry, out_entry));
 
         // Channel slots
-        if (llr_ready && occ_min >= 2)
+        if (llr_ready && occupancy_min >= 2)
           fail("llr_ready high while both channel slots hold codewords");
 
         // Ready edges
         if (!llr_ready && prev_llr_ready)
           llr_falls++;
         if (!desc_ready && prev_desc_ready) begin
-          desc_fall_cyc = cycle;
+          desc_fall_cycle = cycle;
           desc_falls++;
         end
       end
@@ -680,11 +680,11 @@ module polar_decoder_tb;
 
       // Output beats
       if (dec_fire && checks_on) begin
-        if (!in_flight || out_entry >= seq_len) begin
+        if (!in_flight || out_entry >= plan_len) begin
           fail($sformatf("unexpected output beat %h", got));
         end else begin
-          cw       = seq_cw[out_entry];
-          index    = cw_out_start[cw] + out_beat;
+          cw       = plan_cw[out_entry];
+          index    = cw_out_first[cw] + out_beat;
           expected = out_mem[index];
           if (got != expected[66:0])
             fail($sformatf("entry %0d (codeword %0d) beat %0d: got err %0b crc %0b last %0b data %h, expected err %0b crc %0b last %0b data %h",
@@ -693,7 +693,7 @@ module polar_decoder_tb;
           out_beat++;
           if (out_beat == cw_out_beats[cw]) begin
             out_done[out_entry]     = 1'b1;
-            out_done_cyc[out_entry] = cycle;
+            out_done_cycle[out_entry] = cycle;
             done_count++;
             if (cw_refused[cw])
               refused_count++;
@@ -713,13 +713,13 @@ module polar_decoder_tb;
         desc_fired = 1'b1;
         desc_eager = 1'b0;
         if (desc_beat == 0) begin
-          hdr_done[desc_entry] = 1'b1;
-          hdr_cyc[desc_entry]  = cycle;
+          header_done[desc_entry] = 1'b1;
+          header_cycle[desc_entry]  = cycle;
           in_flight            = 1'b1;
           flight_changes++;
         end
         desc_beat++;
-        if (desc_beat == cw_desc_beats[seq_cw[desc_entry]]) begin
+        if (desc_beat == cw_desc_beats[plan_cw[desc_entry]]) begin
           desc_entry++;
           desc_beat = 0;
         end
@@ -733,12 +733,12 @@ module polar_decoder_tb;
         llr_eager = 1'b0;
         if (llr_beat == 0) begin
           llr_started[llr_entry]   = 1'b1;
-          llr_first_cyc[llr_entry] = cycle;
+          llr_first_cycle[llr_entry] = cycle;
         end
         llr_beat++;
-        if (llr_beat == cw_llr_beats[seq_cw[llr_entry]]) begin
+        if (llr_beat == cw_llr_beats[plan_cw[llr_entry]]) begin
           llr_complete[llr_entry] = 1'b1;
-          llr_done_cyc[llr_entry] = cycle;
+          llr_done_cycle[llr_entry] = cycle;
           llr_entry++;
           llr_beat = 0;
         end
@@ -784,7 +784,7 @@ module polar_decoder_tb;
     // LLR source
     if (!llr_valid || llr_fired || flushed) begin
       if (llr_may_offer() && (llr_eager || !chance(llr_gap_pct))) begin
-        index     = cw_llr_start[seq_cw[llr_entry]] + llr_beat;
+        index     = cw_llr_first[plan_cw[llr_entry]] + llr_beat;
         llr_valid = 1'b1;
         llr_data  = llr_mem[index][127:0];
         llr_last  = llr_mem[index][128];
@@ -797,7 +797,7 @@ module polar_decoder_tb;
     // Descriptor source
     if (!desc_valid || desc_fired || flushed) begin
       if (desc_may_offer() && (desc_eager || !chance(desc_gap_pct))) begin
-        index      = cw_desc_start[seq_cw[desc_entry]] + desc_beat;
+        index      = cw_desc_first[plan_cw[desc_entry]] + desc_beat;
         desc_valid = 1'b1;
         desc_data  = desc_mem[index][63:0];
         desc_last  = desc_mem[index][64];
@@ -830,7 +830,7 @@ module polar_decoder_tb;
   endtask
 
   function automatic bit stream_done();
-    return out_entry >= seq_len && desc_entry >= seq_len && llr_entry >= seq_len;
+    return out_entry >= plan_len && desc_entry >= plan_len && llr_entry >= plan_len;
   endfunction
 
   task automatic stream_start();
@@ -846,7 +846,7 @@ module polar_decoder_tb;
     while (!stream_done()) begin
       if (cycle - start > longint'(limit))
         fatal($sformatf("%s: stream stuck after %0d cycles at entry %0d of %0d (LLR entry %0d beat %0d, descriptor entry %0d beat %0d, output beat %0d)",
-                        what, limit, out_entry, seq_len, llr_entry, llr_beat, desc_entry, desc_beat, out_beat));
+                        what, limit, out_entry, plan_len, llr_entry, llr_beat, desc_entry, desc_beat, out_beat));
       @(clk_sampled);
     end
   endtask
@@ -872,37 +872,37 @@ module polar_decoder_tb;
   // Register clock domain: master and protocol checks
   // ==========================================================================
 
-  longint  reg_cycle       = 0;
-  event    reg_sampled;
-  bit      reg_checks_on   = 1'b0;
-  bit      reg_junk        = 1'b0;
-  int      reg_rst_low     = 0;
-  int      rst_low_reg     = 0;
-  int      reg_guard       = 0;
-  bit      prev_ack        = 1'b0;
-  logic [31:0] held_rdata  = '0;
-  bit      reg_pending     = 1'b0;
-  int      reg_wait        = 0;
-  int      reg_latency_max = 0;
-  bit      reg_ack_fail    = 1'b0;
+  longint      reg_cycle         = 0;
+  event        reg_sampled;
+  bit          reg_checks_on     = 1'b0;
+  bit          reg_junk          = 1'b0;
+  int          reg_rst_low_edges = 0;
+  int          rst_low_reg_edges = 0;
+  int          reg_guard         = 0;
+  bit          prev_ack          = 1'b0;
+  logic [31:0] held_rdata        = '0;
+  bit          reg_pending       = 1'b0;
+  int          reg_wait          = 0;
+  int          reg_latency_max   = 0;
+  bit          reg_ack_fail      = 1'b0;
 
-  realtime master_edge_ns  = -1.0;
-  realtime reg_req_ns      = 0.0;
-  realtime reg_ack_ns      = 0.0;
-  longint  reg_req_cycle   = 0;
-  longint  reg_ack_cycle   = 0;
-  int      reg_accesses    = 0;
+  realtime master_edge_ns = -1.0;
+  realtime reg_req_ns     = 0.0;
+  realtime reg_ack_ns     = 0.0;
+  longint  reg_req_cycle  = 0;
+  longint  reg_ack_cycle  = 0;
+  int      reg_accesses   = 0;
 
   task automatic sample_reg_edge();
     reg_cycle++;
     if (!reg_rst_n)
-      reg_rst_low++;
+      reg_rst_low_edges++;
     else
-      reg_rst_low = 0;
+      reg_rst_low_edges = 0;
     if (!rst_n)
-      rst_low_reg++;
+      rst_low_reg_edges++;
     else
-      rst_low_reg = 0;
+      rst_low_reg_edges = 0;
     if (!reg_rst_n || !rst_n)
       reg_guard = 0;
     else if (reg_guard < 1000000)
@@ -911,13 +911,13 @@ module polar_decoder_tb;
     if (reg_rst_n && rst_n)
       reg_ack_fail = 1'b0;
     if (reg_checks_on && !reg_junk) begin
-      if (reg_ack && !reg_ack_fail && reg_rst_low > RESET_ACT_EDGE) begin
+      if (reg_ack && !reg_ack_fail && reg_rst_low_edges > RESET_ACT_EDGE) begin
         reg_ack_fail = 1'b1;
-        fail($sformatf("reg_ack high with reg_rst_n low for %0d reg_clk edges", reg_rst_low));
+        fail($sformatf("reg_ack high with reg_rst_n low for %0d reg_clk edges", reg_rst_low_edges));
       end
-      if (reg_ack && !reg_ack_fail && rst_low_reg > RESET_ACT_EDGE) begin
+      if (reg_ack && !reg_ack_fail && rst_low_reg_edges > RESET_ACT_EDGE) begin
         reg_ack_fail = 1'b1;
-        fail($sformatf("reg_ack high with rst_n low for %0d reg_clk edges", rst_low_reg));
+        fail($sformatf("reg_ack high with rst_n low for %0d reg_clk edges", rst_low_reg_edges));
       end
       if (reg_guard > REG_RESET_SLACK) begin
         if (reg_ack && !prev_ack && !reg_req)
@@ -953,7 +953,7 @@ module polar_decoder_tb;
     end
     prev_ack = reg_ack;
 
-    if (!reg_rst_n && reg_rst_low == RESET_ACT_EDGE && !reg_junk)
+    if (!reg_rst_n && reg_rst_low_edges == RESET_ACT_EDGE && !reg_junk)
       reg_checks_on = 1'b1;
   endtask
 
@@ -1006,7 +1006,8 @@ module polar_decoder_tb;
         break;
       waited++;
       if (waited > REG_TIMEOUT)
-        fatal($sformatf("no reg_ack for %s of address %02h after %0d reg_clk cycles", write ? "write" : "read", addr, REG_TIMEOUT));
+        fatal($sformatf("no reg_ack for the %0s of address %02h after %0d reg_clk cycles",
+                        write ? "write" : "read", addr, REG_TIMEOUT));
     end
     #(REG_DRIVE_NS);
     reg_req = 1'b0;
@@ -1056,15 +1057,15 @@ module polar_decoder_tb;
 
   task automatic status_read(output logic [31:0] data, input string what);
     int flight_mark;
-    int occ_mark;
+    int occupancy_mark;
     bit flight_then;
     int low_then;
     int high_then;
     flight_mark = flight_changes;
-    occ_mark    = occ_changes;
+    occupancy_mark    = occupancy_changes;
     flight_then = in_flight;
-    low_then    = occ_min;
-    high_then   = occ_max;
+    low_then    = occupancy_min;
+    high_then   = occupancy_max;
     reg_read(A_STATUS, data);
     if (data[31:7] != 0)
       fail($sformatf("%s: STATUS %h has unused bits set", what, data));
@@ -1073,7 +1074,7 @@ module polar_decoder_tb;
       if (data[ST_FLIGHT] != flight_then)
         fail($sformatf("%s: STATUS bit 0 is %0b, codeword in flight %0b", what, data[ST_FLIGHT], flight_then));
     end
-    if (occ_mark == occ_changes) begin
+    if (occupancy_mark == occupancy_changes) begin
       if (high_then == 0 && data[ST_SLOT1:ST_SLOT0] != 2'b00)
         fail($sformatf("%s: STATUS slot bits %b with no LLRs held", what, data[ST_SLOT1:ST_SLOT0]));
       if (low_then >= 2 && data[ST_SLOT1:ST_SLOT0] != 2'b11)
@@ -1119,10 +1120,10 @@ module polar_decoder_tb;
   // MBIST
   // ==========================================================================
 
-  int mbist_cycles_reg  = 0;
-  int mbist_window      = 0;
-  int mbist_measured    = 0;
-  int mbist_latency     = 0;
+  int mbist_cycles_reg = 0;
+  int mbist_window     = 0;
+  int mbist_measured   = 0;
+  int mbist_latency    = 0;
 
   task automatic mbist_wait_done(input logic [31:0] ctrl, input string what, output logic [31:0] status);
     longint      start;
@@ -1152,31 +1153,31 @@ module polar_decoder_tb;
   endtask
 
   // Inputs closing and opening around a test, seen at the clk edges
-  longint mb_llr_fall  = 0;
-  longint mb_desc_fall = 0;
-  longint mb_llr_rise  = 0;
-  longint mb_desc_rise = 0;
+  longint mbist_llr_fall  = 0;
+  longint mbist_desc_fall = 0;
+  longint mbist_llr_rise  = 0;
+  longint mbist_desc_rise = 0;
 
   task automatic watch_inputs();
     longint start;
     start        = cycle;
-    mb_llr_fall  = 0;
-    mb_desc_fall = 0;
-    mb_llr_rise  = 0;
-    mb_desc_rise = 0;
-    while ((mb_llr_fall == 0 || mb_desc_fall == 0) && cycle - start < 4 * MBIST_GOAL) begin
+    mbist_llr_fall  = 0;
+    mbist_desc_fall = 0;
+    mbist_llr_rise  = 0;
+    mbist_desc_rise = 0;
+    while ((mbist_llr_fall == 0 || mbist_desc_fall == 0) && cycle - start < 4 * MBIST_GOAL) begin
       @(clk_sampled);
-      if (!s_llr_ready && mb_llr_fall == 0)
-        mb_llr_fall = cycle;
-      if (!s_desc_ready && mb_desc_fall == 0)
-        mb_desc_fall = cycle;
+      if (!sampled_llr_ready && mbist_llr_fall == 0)
+        mbist_llr_fall = cycle;
+      if (!sampled_desc_ready && mbist_desc_fall == 0)
+        mbist_desc_fall = cycle;
     end
-    while ((mb_llr_rise == 0 || mb_desc_rise == 0) && cycle - start < 4 * MBIST_GOAL) begin
+    while ((mbist_llr_rise == 0 || mbist_desc_rise == 0) && cycle - start < 4 * MBIST_GOAL) begin
       @(clk_sampled);
-      if (s_llr_ready && mb_llr_rise == 0)
-        mb_llr_rise = cycle;
-      if (s_desc_ready && mb_desc_rise == 0)
-        mb_desc_rise = cycle;
+      if (sampled_llr_ready && mbist_llr_rise == 0)
+        mbist_llr_rise = cycle;
+      if (sampled_desc_ready && mbist_desc_rise == 0)
+        mbist_desc_rise = cycle;
     end
   endtask
 
@@ -1187,7 +1188,7 @@ module polar_decoder_tb;
     longint      ack_cycle;
     logic [31:0] status;
     logic [31:0] data;
-    if (!s_llr_ready || !s_desc_ready)
+    if (!sampled_llr_ready || !sampled_desc_ready)
       fail($sformatf("%s: inputs not ready before the start", what));
     fork
       watch_inputs();
@@ -1195,32 +1196,32 @@ module polar_decoder_tb;
         reg_write_word(A_MBIST_CTRL, ctrl);
         req_cycle = reg_req_cycle;
         ack_cycle = reg_ack_cycle;
-        if (mb_desc_fall == 0 || mb_llr_fall == 0)
+        if (mbist_desc_fall == 0 || mbist_llr_fall == 0)
           fail($sformatf("%s: inputs still open after the start write", what));
-        else if (mb_llr_fall != mb_desc_fall)
-          fail($sformatf("%s: llr_ready fell at cycle %0d, desc_ready at %0d", what, mb_llr_fall, mb_desc_fall));
-        else if (mb_desc_fall <= req_cycle || mb_desc_fall > ack_cycle)
+        else if (mbist_llr_fall != mbist_desc_fall)
+          fail($sformatf("%s: llr_ready fell at cycle %0d, desc_ready at %0d", what, mbist_llr_fall, mbist_desc_fall));
+        else if (mbist_desc_fall <= req_cycle || mbist_desc_fall > ack_cycle)
           fail($sformatf("%s: inputs closed at cycle %0d, outside the start write (%0d to %0d)",
-                         what, mb_desc_fall, req_cycle, ack_cycle));
+                         what, mbist_desc_fall, req_cycle, ack_cycle));
         mbist_wait_done(ctrl, what, status);
         mbist_measured = int'(reg_ack_cycle - req_cycle);
       end
     join
-    mbist_latency = int'(mb_desc_fall - req_cycle);
+    mbist_latency = int'(mbist_desc_fall - req_cycle);
     if (status[ST_FAILED] != (expected_pass != PASS_ALL))
       fail($sformatf("%s: STATUS %h failure bit wrong", what, status));
-    if (mb_desc_rise == 0 || mb_llr_rise == 0)
+    if (mbist_desc_rise == 0 || mbist_llr_rise == 0)
       fail($sformatf("%s: inputs not open again after the test", what));
     reg_expect(A_MBIST_PASS, expected_pass, {what, " MBIST_PASS"});
     reg_read(A_MBIST_CYCLES, data);
     mbist_cycles_reg = int'(data);
-    mbist_window     = int'(mb_desc_rise - mb_desc_fall);
+    mbist_window     = int'(mbist_desc_rise - mbist_desc_fall);
     if (mbist_cycles_reg < MBIST_MIN || mbist_cycles_reg > MBIST_MAX)
       fail($sformatf("%s: MBIST_CYCLES %0d outside %0d to %0d", what, mbist_cycles_reg, MBIST_MIN, MBIST_MAX));
     if (mbist_window > mbist_cycles_reg + MBIST_WINDOW_TOL || mbist_window + MBIST_WINDOW_TOL < mbist_cycles_reg)
       fail($sformatf("%s: inputs closed for %0d cycles, MBIST_CYCLES %0d", what, mbist_window, mbist_cycles_reg));
-    if (mb_llr_rise > mb_desc_rise + 1 || mb_desc_rise > mb_llr_rise + 1)
-      fail($sformatf("%s: llr_ready rose at %0d, desc_ready at %0d", what, mb_llr_rise, mb_desc_rise));
+    if (mbist_llr_rise > mbist_desc_rise + 1 || mbist_desc_rise > mbist_llr_rise + 1)
+      fail($sformatf("%s: llr_ready rose at %0d, desc_ready at %0d", what, mbist_llr_rise, mbist_desc_rise));
     if (mbist_measured < mbist_cycles_reg)
       fail($sformatf("%s: done seen %0d cycles after the start write, below MBIST_CYCLES %0d", what, mbist_measured, mbist_cycles_reg));
     reg_expect(A_MBIST_CTRL, ctrl & CTRL_READ_MASK, {what, " MBIST_CTRL after the test"});
@@ -1272,11 +1273,11 @@ module polar_decoder_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    int     worst_cycles;
-    int     worst_interval;
-    int     time_cw;
-    int     gap;
-    int     cw;
+    int worst_cycles;
+    int worst_interval;
+    int time_cw;
+    int gap;
+    int cw;
     load_case("workload");
     power_on();
     if (cw_count < 2)
@@ -1289,16 +1290,16 @@ module polar_decoder_tb;
 
     // The input takes one beat a cycle while a slot is free
     for (int e = 0; e < 2; e++)
-      if (int'(llr_done_cyc[e] - llr_first_cyc[e]) != cw_llr_beats[seq_cw[e]] - 1)
+      if (int'(llr_done_cycle[e] - llr_first_cycle[e]) != cw_llr_beats[plan_cw[e]] - 1)
         fail($sformatf("LLR codeword %0d took %0d cycles for %0d beats into an empty slot",
-                       e, int'(llr_done_cyc[e] - llr_first_cyc[e]) + 1, cw_llr_beats[seq_cw[e]]));
+                       e, int'(llr_done_cycle[e] - llr_first_cycle[e]) + 1, cw_llr_beats[plan_cw[e]]));
 
     worst_cycles   = 0;
     worst_interval = 0;
-    for (int e = 0; e < seq_len; e++) begin
-      cw      = seq_cw[e];
-      time_cw = int'(out_done_cyc[e] - hdr_cyc[e]);
-      gap     = e == 0 ? 0 : int'(out_done_cyc[e] - out_done_cyc[e-1]);
+    for (int e = 0; e < plan_len; e++) begin
+      cw      = plan_cw[e];
+      time_cw = int'(out_done_cycle[e] - header_cycle[e]);
+      gap     = e == 0 ? 0 : int'(out_done_cycle[e] - out_done_cycle[e-1]);
       note($sformatf("codeword %0d: %0d cycles, model %0d, interval %0d", e + 1, time_cw, cw_model[cw], gap));
       if (e == 0)
         continue;
@@ -1323,8 +1324,8 @@ module polar_decoder_tb;
 
   task automatic test_mixed();
     int          refused [3];
-    int          kinds   [3];
-    int          entry   [3];
+    int          kinds [3];
+    int          entry [3];
     int          follow;
     int          draw;
     logic [31:0] status;
@@ -1366,10 +1367,10 @@ module polar_decoder_tb;
     plan_clear();
     for (int i = 0; i < cw_count; i++) begin
       if (i == refused[0] && entry[0] < 0) begin
-        entry[0] = seq_len;
+        entry[0] = plan_len;
         plan_add(i, LLR_FREE, 0, DESC_AFTER_LLR);
       end else if (i == refused[1] && entry[1] < 0) begin
-        entry[1] = seq_len;
+        entry[1] = plan_len;
         plan_add(i, LLR_SPLIT);
       end else begin
         draw = rand_range(0, 5);
@@ -1382,11 +1383,11 @@ module polar_decoder_tb;
       end
     end
     if (entry[1] < 0) begin
-      entry[1] = seq_len;
+      entry[1] = plan_len;
       plan_add(refused[1], LLR_SPLIT);
       plan_add(follow);
     end
-    entry[2] = seq_len;
+    entry[2] = plan_len;
     plan_add(refused[2], LLR_AFTER_OUTPUT);
     plan_add(follow);
 
@@ -1402,16 +1403,16 @@ module polar_decoder_tb;
       int e;
       e = entry[j];
       case (kinds[j])
-        0: if (!(llr_done_cyc[e] < hdr_cyc[e]))
+        0: if (!(llr_done_cycle[e] < header_cycle[e]))
              fail($sformatf("refused entry %0d: LLRs were not all in before the header", e));
-        1: if (!(llr_first_cyc[e] < out_done_cyc[e] && llr_done_cyc[e] > out_done_cyc[e]))
+        1: if (!(llr_first_cycle[e] < out_done_cycle[e] && llr_done_cycle[e] > out_done_cycle[e]))
              fail($sformatf("refused entry %0d: LLRs were not arriving during the refusal", e));
-        default: if (!(llr_first_cyc[e] > out_done_cyc[e]))
+        default: if (!(llr_first_cycle[e] > out_done_cycle[e]))
              fail($sformatf("refused entry %0d: LLRs were not sent after the refusal", e));
       endcase
     end
     note($sformatf("mixed: %0d entries, refused entries %0d (LLRs before), %0d (during), %0d (after)",
-                   seq_len, entry[0], entry[1], entry[2]));
+                   plan_len, entry[0], entry[1], entry[2]));
 
     wait_clk(20);
     check_counters("mixed");
@@ -1454,12 +1455,12 @@ module polar_decoder_tb;
       pick = -1;
       for (int i = 0; i < cw_count; i++)
         if (!cw_refused[i] && cw_out_beats[i] > 1 && (pick < 0 || cw_llr_beats[i] < cw_llr_beats[pick]) &&
-            (seq_len == 0 || seq_cw[0] != i))
+            (plan_len == 0 || plan_cw[0] != i))
           pick = i;
       if (pick >= 0)
         plan_add(pick);
     end
-    if (seq_len == 0)
+    if (plan_len == 0)
       fatal("mixed case has no multi-beat output");
     ready_pct  = 4;
     ready_mode = READY_RANDOM;
@@ -1591,8 +1592,8 @@ module polar_decoder_tb;
     $display("FIGURE mbist_cycles %0d", mbist_cycles_reg);
     if (mbist_cycles_reg > MBIST_GOAL)
       fail($sformatf("MBIST_CYCLES %0d above %0d", mbist_cycles_reg, MBIST_GOAL));
-    for (int e = 0; e < seq_len; e++)
-      if (llr_started[e] && llr_first_cyc[e] < mb_llr_rise)
+    for (int e = 0; e < plan_len; e++)
+      if (llr_started[e] && llr_first_cycle[e] < mbist_llr_rise)
         fail($sformatf("LLR beat of entry %0d accepted during the test", e));
     stream_wait(50000, "decode after MBIST");
     wait_clk(10);
@@ -1621,13 +1622,13 @@ module polar_decoder_tb;
       if (i != largest)
         plan_add(i);
     llr_stop_entry = 1;
-    llr_stop_beat  = cw_llr_beats[seq_cw[1]] / 2;
+    llr_stop_beat  = cw_llr_beats[plan_cw[1]] / 2;
     ready_mode     = READY_LOW;
     stream_start();
-    while (!(hdr_done[0] && llr_entry == 1 && llr_beat == llr_stop_beat))
+    while (!(header_done[0] && llr_entry == 1 && llr_beat == llr_stop_beat))
       @(clk_sampled);
     expect_refused("start with a codeword decoding and one loading");
-    if (s_dec_valid)
+    if (sampled_dec_valid)
       note("first start refused after the decoding codeword had its output ready");
     llr_stop_entry = -1;
     ready_mode     = READY_RANDOM;
@@ -1660,7 +1661,7 @@ module polar_decoder_tb;
 
     // A descriptor waiting for its LLRs
     desc_pause = 1'b0;
-    while (!hdr_done[1])
+    while (!header_done[1])
       @(clk_sampled);
     wait_clk(10);
     expect_refused("start with a descriptor waiting for LLRs");
@@ -1669,7 +1670,7 @@ module polar_decoder_tb;
     // Output pending
     ready_mode     = READY_LOW;
     llr_stop_entry = -1;
-    while (!(s_dec_valid && out_entry == 1))
+    while (!(sampled_dec_valid && out_entry == 1))
       @(clk_sampled);
     wait_clk(10);
     expect_refused("start with output pending");
@@ -1688,8 +1689,8 @@ module polar_decoder_tb;
     granted        = 0;
     refused_starts = 0;
     foreach (offsets[i]) begin
-      int  falls;
-      bit  was_granted;
+      int    falls;
+      bit    was_granted;
       string what;
       what = $sformatf("start raced with an LLR beat at offset %0d", offsets[i]);
       plan_clear();
@@ -1715,8 +1716,8 @@ module polar_decoder_tb;
       status_read(status, what);
       if (was_granted) begin
         granted++;
-        if (llr_started[0] && llr_first_cyc[0] < desc_fall_cyc)
-          fail($sformatf("%s: test granted at cycle %0d after an LLR beat was accepted at %0d", what, desc_fall_cyc, llr_first_cyc[0]));
+        if (llr_started[0] && llr_first_cycle[0] < desc_fall_cycle)
+          fail($sformatf("%s: test granted at cycle %0d after an LLR beat was accepted at %0d", what, desc_fall_cycle, llr_first_cycle[0]));
         if (status[ST_REFUSED])
           fail($sformatf("%s: test ran but STATUS %h shows it refused", what, status));
         mbist_wait_done(CTRL_START, what, status);
@@ -2146,8 +2147,8 @@ module polar_decoder_tb;
   endfunction
 
   initial begin : main
-    real    watchdog_cycles;
-    string  text;
+    real   watchdog_cycles;
+    string text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     if ($value$plusargs("case_dir=%s", text))
