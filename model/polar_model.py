@@ -245,6 +245,32 @@ class DecodeResult:
     valid:     list
     crc_pass:  list
     leaves:    int
+    trace:     "CodewordTrace" = None
+
+
+@dataclass
+class LeafTrace:
+    leaf:       Leaf
+    valid:      np.ndarray      # slots valid when the leaf starts
+    alpha:      np.ndarray      # [slot, j]
+    sums:       np.ndarray      # [slot, (S0, S1)]
+    smallest:   np.ndarray      # [slot, i], eight smallest |alpha|
+    positions:  np.ndarray      # [slot, i]
+    parity:     np.ndarray      # [slot]
+    steps:      list            # (source, choice, valid) of each sort step
+    metrics:    np.ndarray      # after the leaf
+    closing:    int             # closing stage k
+    partial:    np.ndarray      # [slot, j], x_k as written
+
+
+@dataclass
+class CodewordTrace:
+    leaves:     list
+    valid:      np.ndarray
+    estimate:   np.ndarray      # [slot, j], x
+    u:          np.ndarray      # [slot, j]
+    crc_pass:   list
+    survivor:   int
 
 
 def f_step(source):
@@ -302,8 +328,9 @@ def apply_choice(taken, metric, valid):
     return source, choice, new_metric, new_valid
 
 
-def leaf_decision(leaf, alpha, metric, valid):
-    # Returns beta, lineage, path metrics and valid flags after the leaf
+def leaf_decision(leaf, alpha, metric, valid, steps=None):
+    # Returns beta, lineage, path metrics and valid flags after the leaf.
+    # Each sort step's (source, choice, valid) is appended to steps if given.
     lineage = np.arange(LIST_SIZE)
     negative_sum = np.where(alpha < 0, -alpha, 0).sum(axis=1)
     positive_sum = np.where(alpha > 0, alpha, 0).sum(axis=1)
@@ -318,6 +345,8 @@ def leaf_decision(leaf, alpha, metric, valid):
         candidate_valid = np.stack([valid, valid], axis=1)
         taken = sort_and_prune(candidates, candidate_valid)
         source, choice, metric, valid = apply_choice(taken, candidates, valid)
+        if steps is not None:
+            steps.append((source, choice, valid))
         beta = np.repeat(choice[:, None], leaf.size, axis=1).astype(np.uint8)
         return beta, source, metric, valid
 
@@ -326,7 +355,7 @@ def leaf_decision(leaf, alpha, metric, valid):
     order = np.argsort(magnitude, axis=1, kind="stable")[:, :min(8, leaf.size)]
     smallest = np.take_along_axis(magnitude, order, axis=1)
     hard = (alpha < 0).astype(np.uint8)
-    parity = hard.sum(axis=1) & 1
+    parity = hard.sum(axis=1, dtype=np.int64) & 1
     flips = np.zeros((LIST_SIZE, 8), dtype=bool)
 
     for step in range(leaf.steps):
@@ -348,6 +377,8 @@ def leaf_decision(leaf, alpha, metric, valid):
 
         taken = sort_and_prune(candidates, candidate_valid)
         source, choice, metric, valid = apply_choice(taken, candidates, valid)
+        if steps is not None:
+            steps.append((source, choice, valid))
         lineage = lineage[source]
         flips = flips[source].copy()
         chosen = choice.astype(bool)
@@ -367,7 +398,18 @@ def leaf_decision(leaf, alpha, metric, valid):
     return beta, lineage, metric, valid
 
 
-def decode(llr, mask):
+def leaf_inputs(leaf, alpha, valid):
+    # The special-node unit's view of a leaf, for the trace
+    magnitude = np.abs(alpha)
+    order = np.argsort(magnitude, axis=1, kind="stable")[:, :min(8, leaf.size)]
+    sums = np.stack([np.where(alpha < 0, -alpha, 0).sum(axis=1),
+                     np.where(alpha > 0, alpha, 0).sum(axis=1)], axis=1)
+    smallest = np.take_along_axis(magnitude, order, axis=1)
+    parity = (alpha < 0).sum(axis=1) & 1
+    return LeafTrace(leaf, valid.copy(), alpha.copy(), sums, smallest, order, parity, [], None, 0, None)
+
+
+def decode(llr, mask, trace=False):
     llr = np.clip(np.asarray(llr, dtype=np.int64), -LLR_MAX, LLR_MAX)
     mask = np.asarray(mask, dtype=np.uint8)
     length = len(mask)
@@ -382,6 +424,7 @@ def decode(llr, mask):
     valid[0] = True
     estimate = None
     closing_stage = n
+    leaf_records = []
 
     for index, leaf in enumerate(leaves):
         # Descend to the leaf
@@ -394,7 +437,9 @@ def decode(llr, mask):
             alpha[stage] = f_step(alpha[stage + 1])
 
         # Decide and copy path state
-        beta, lineage, metric, valid = leaf_decision(leaf, alpha[leaf.stage], metric, valid)
+        record = leaf_inputs(leaf, alpha[leaf.stage], valid) if trace else None
+        beta, lineage, metric, valid = leaf_decision(leaf, alpha[leaf.stage], metric, valid,
+                                                     record.steps if trace else None)
         for stage in range(n):
             if alpha[stage] is not None:
                 alpha[stage] = alpha[stage][lineage]
@@ -409,6 +454,11 @@ def decode(llr, mask):
             partial[closing_stage] = combined
         else:
             estimate = combined
+        if trace:
+            record.metrics = metric.copy()
+            record.closing = closing_stage
+            record.partial = combined
+            leaf_records.append(record)
 
     # End of codeword
     positions = information_positions(mask)
@@ -420,9 +470,10 @@ def decode(llr, mask):
     survivor = min(candidates, key=lambda slot: (int(metric[slot]), slot))
 
     payload = u[survivor, positions[:len(positions) - CRC_BITS]].copy()
+    record = CodewordTrace(leaf_records, valid, estimate, u, crc_pass, survivor) if trace else None
     return DecodeResult(payload, bool(crc_pass[survivor]), survivor,
                         [int(value) for value in metric], [bool(value) for value in valid],
-                        crc_pass, len(leaves))
+                        crc_pass, len(leaves), record)
 
 
 def output_beats(payload):
@@ -678,6 +729,77 @@ def node_listing(mask, fg_per_slice):
     return "\n".join(lines)
 
 
+# ============================================================================
+# Trace
+# ============================================================================
+
+def chunk_words(bits):
+    # Bit j of a vector is bit j mod 32 of word j / 32, as in the partial-sum memory
+    words = []
+    for start in range(0, len(bits), CHUNK_BITS):
+        words.append(sum(int(bit) << j for j, bit in enumerate(bits[start:start + CHUNK_BITS])))
+    return " ".join(f"{word:08x}" for word in words)
+
+
+def slot_row(values, valid):
+    return " ".join(str(value) if valid[slot] else "-" for slot, value in enumerate(values))
+
+
+def trace_listing(trace):
+    # One line per item, invalid slots left out or shown as -
+    lines = []
+    for index, item in enumerate(trace.leaves):
+        leaf = item.leaf
+        lines.append(f"leaf {index} {LEAF_NAMES[leaf.kind]} s {leaf.stage} p {leaf.position} "
+                     f"k {item.closing}")
+        for slot in np.flatnonzero(item.valid):
+            lines.append(f"alpha {index} {slot}: " + " ".join(str(value) for value in item.alpha[slot]))
+            lines.append(f"cand {index} {slot}: s0 {item.sums[slot, 0]} s1 {item.sums[slot, 1]} "
+                         f"parity {item.parity[slot]} smallest "
+                         + " ".join(f"{magnitude}@{position}" for magnitude, position
+                                    in zip(item.smallest[slot], item.positions[slot])))
+        for step, (source, choice, valid) in enumerate(item.steps):
+            decisions = [f"{source[slot]}.{choice[slot]}" for slot in range(LIST_SIZE)]
+            lines.append(f"step {index} {step}: " + slot_row(decisions, valid))
+        valid = item.steps[-1][2] if item.steps else item.valid
+        lines.append(f"metric {index}: " + slot_row(item.metrics, valid))
+        for slot in np.flatnonzero(valid):
+            lines.append(f"partial {index} {slot}: " + chunk_words(item.partial[slot]))
+    for slot in np.flatnonzero(trace.valid):
+        lines.append(f"x {slot}: " + chunk_words(trace.estimate[slot]))
+        lines.append(f"u {slot}: " + chunk_words(trace.u[slot]))
+    lines.append("crc: " + slot_row([int(value) for value in trace.crc_pass], trace.valid))
+    lines.append(f"survivor {trace.survivor}")
+    return "\n".join(lines)
+
+
+def read_vectors(prefix):
+    # (n, K, mask, LLRs) of each codeword in PREFIX_desc.mem and PREFIX_llr.mem
+    def beats(name, width):
+        words = [int(line, 16) for line in open(f"{prefix}_{name}.mem") if line.strip()]
+        groups, group = [], []
+        for word in words:
+            group.append(word & ((1 << width) - 1))
+            if word >> width & 1:
+                groups.append(group)
+                group = []
+        return groups
+
+    codewords = []
+    for descriptor, channel in zip(beats("desc", 64), beats("llr", 128)):
+        n = descriptor[0] & 0xF
+        k = descriptor[0] >> 4 & 0x7FF
+        mask = [beat >> i & 1 for beat in descriptor[1:] for i in range(64)][:1 << n]
+        values = [beat >> 8 * i & 0xFF for beat in channel for i in range(16)]
+        llr = [value - 256 if value & 0x80 else value for value in values]
+        codewords.append((n, k, np.array(mask, dtype=np.uint8), np.array(llr)))
+    return codewords
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Decoder reference model")
     parser.add_argument("--budget", action="store_true", help="print the cycle budget")
@@ -685,7 +807,19 @@ def main(argv=None):
     parser.add_argument("--n", type=int, default=10, help="log2 N")
     parser.add_argument("--payload", type=int, default=512, help="payload bits A")
     parser.add_argument("--fg", type=int, default=16, choices=(8, 16), help="FG_PER_SLICE")
+    parser.add_argument("--trace", metavar="PREFIX",
+                        help="print the trace of a codeword of PREFIX_desc.mem and PREFIX_llr.mem")
+    parser.add_argument("--codeword", type=int, default=0, help="codeword index for --trace")
     args = parser.parse_args(argv)
+
+    if args.trace:
+        n, k, mask, llr = read_vectors(args.trace)[args.codeword]
+        reason = refusal(n, k, mask)
+        if reason is not None:
+            print(f"refused: {reason}")
+        else:
+            print(trace_listing(decode(llr, mask, trace=True).trace))
+        return 0
 
     k = args.payload + CRC_BITS
     mask = weight_mask(args.n, k)
