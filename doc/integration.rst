@@ -91,12 +91,12 @@ Ports                                    Clock     Input max.  Output max.  Mode
 =======================================  ========  ==========  ===========  ====================
 ``llr_*``, ``desc_*``, ``dec_*``         clk       500 ps      450 ps       func, capture, mbist
 ``reg_req``, ``reg_ack``, ``reg_rdata``  reg_clk   4,000 ps    4,000 ps     all
-``scan_in[46:0]``, ``scan_out[46:0]``    clk       500 ps      450 ps       func, capture, mbist
-``scan_in[47]``, ``scan_out[47]``        reg_clk   500 ps      450 ps       func, capture, mbist
+``scan_in[58:0]``, ``scan_out[58:0]``    clk       500 ps      450 ps       func, capture, mbist
+``scan_in[59]``, ``scan_out[59]``        reg_clk   500 ps      450 ps       func, capture, mbist
 data and scan ports                      as above  4,000 ps    4,000 ps     shift
 =======================================  ========  ==========  ===========  ====================
 
-Minimum delays are 0 ps. Chain 47 is the top's ``reg_clk`` chain and is
+Minimum delays are 0 ps. Chain 59 is the top's ``reg_clk`` chain and is
 timed against that clock. ``test_mode`` is static and is held by case
 analysis in every mode.
 

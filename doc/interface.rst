@@ -210,6 +210,7 @@ and released in any order and at any time relative to each other.
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` =
 1 the reset synchronizers are bypassed and the resets come from the pins.
-``scan_in`` and ``scan_out`` carry the 48 scan chains: chains 0 to 7 in
-``u_slice0`` up to 24 to 31 in ``u_slice3``, 32 to 39 in ``u_list_manager``,
-40 to 46 in the top's ``clk`` domain and 47 in its ``reg_clk`` domain.
+``scan_in`` and ``scan_out`` carry the 60 scan chains: chains 0 to 7 in
+``u_slice0`` up to 24 to 31 in ``u_slice3``, 32 to 51 in
+``u_list_manager``, 52 to 58 in the top's ``clk`` domain and 59 in its
+``reg_clk`` domain.

@@ -483,9 +483,10 @@ shift   10 ns     1              1            free
 =======
 
 Scan chains are stitched after placement, by location, each chain within one
-partition or the top and one clock domain, with at most 450 flops. The plan
-is 8 chains per partition and 8 at the top (48). The top's ``reg_clk``
-flops form a chain of their own.
+partition or the top and one clock domain, with at most 450 flops. Each
+slice has 8 chains. The list manager's first synthesis gave 7,961 flops,
+which need at least 18 chains of 450, so it has 20. The top has 8, and its
+``reg_clk`` flops form a chain of their own. That makes 60 chains.
 
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
 r0) on all 23 macros in parallel over 256 addresses. Each collar skips

@@ -63,8 +63,8 @@ module list_manager
   // Scan
   input  logic                               test_mode,
   input  logic                               scan_en,
-  input  logic [SCAN_CHAINS-1:0]             scan_in,
-  output logic [SCAN_CHAINS-1:0]             scan_out
+  input  logic [LM_SCAN_CHAINS-1:0]          scan_in,
+  output logic [LM_SCAN_CHAINS-1:0]          scan_out
 );
 
   // Port registers
@@ -186,7 +186,7 @@ module list_manager
 
   // Scan chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
-  logic [SCAN_CHAINS-1:0] scan_in_unused;
+  logic [LM_SCAN_CHAINS-1:0] scan_in_unused;
   assign scan_in_unused = scan_in;
   // verilator lint_on UNUSEDSIGNAL
   assign csr_status = {slot_full, in_flight};

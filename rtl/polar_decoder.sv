@@ -267,8 +267,8 @@ module polar_decoder
     .mbist_fail         (mbist_fail[20 +: 3]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[32 +: SCAN_CHAINS]),
-    .scan_out           (scan_out[32 +: SCAN_CHAINS])
+    .scan_in            (scan_in[4*SCAN_CHAINS +: LM_SCAN_CHAINS]),
+    .scan_out           (scan_out[4*SCAN_CHAINS +: LM_SCAN_CHAINS])
   );
 
   // --------------------------------------------------------------------------
@@ -406,13 +406,13 @@ module polar_decoder
   // Top scan chains
   // --------------------------------------------------------------------------
 
-  // Chains 40 to 47 are stitched after placement. Until then their inputs
+  // Chains 52 to 59 are stitched after placement. Until then their inputs
   // are left open and their outputs are held low.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [TOP_CHAINS-1:5*SCAN_CHAINS] top_scan_in;
+  logic [TOP_CHAINS-1:4*SCAN_CHAINS+LM_SCAN_CHAINS] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign top_scan_in = scan_in[TOP_CHAINS-1:5*SCAN_CHAINS];
-  assign scan_out[TOP_CHAINS-1:5*SCAN_CHAINS] = '0;
+  assign top_scan_in = scan_in[TOP_CHAINS-1:4*SCAN_CHAINS+LM_SCAN_CHAINS];
+  assign scan_out[TOP_CHAINS-1:4*SCAN_CHAINS+LM_SCAN_CHAINS] = '0;
 
 endmodule

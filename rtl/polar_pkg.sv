@@ -20,9 +20,12 @@ package polar_pkg;
   localparam int MAX_LEAVES     = 256;
   localparam int MACROS         = 23;
 
-  // Scan chains per partition
+  // Scan chains: 8 a slice, 20 in the list manager (its 7,961 flops need at
+  // least 18 chains of 450), 8 at the top
   localparam int SCAN_CHAINS    = 8;
-  localparam int TOP_CHAINS     = 48;
+  localparam int LM_SCAN_CHAINS = 20;
+  localparam int TOP_OWN_CHAINS = 8;
+  localparam int TOP_CHAINS     = 4 * SCAN_CHAINS + LM_SCAN_CHAINS + TOP_OWN_CHAINS;
 
   // Schedule latencies, counted from the command output register
   localparam int LAT_MACRO_READ = 3;

@@ -1,0 +1,72 @@
+# ============================================================================
+# settings.tcl
+# Decoder top floorplan, pin and scan targets
+# ============================================================================
+
+set macro_masters        {}
+set hard_blocks          {path_slice list_manager}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Two slices above and two below a spine that holds the list manager in its
+# west half and the top's own logic in its east half. Each entry gives the
+# instance, its place in the grid and its orientation, chosen so that every
+# slice's port edge faces the spine and every lane group meets at the die
+# centre.
+set block_placement {
+  u_slice0        upper_west  MX
+  u_slice1        upper_east  R180
+  u_slice2        lower_west  R0
+  u_slice3        lower_east  MY
+  u_list_manager  spine_west  R0
+}
+set die_margin           5.4
+set block_channel        11.88
+set block_keepout        1.0
+set max_routing_layer    M7
+set placement_density    0.60
+
+# Share of the die taken by the top's own cells, measured rather than
+# targeted: the outline follows the partitions.
+set target_utilization   0.0
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Bumps stand on a 40 um grid per rail, VSS offset by 20 um in x and y from
+# VDD. M9 carries the VDD straps at x = 20 + 40i and VSS at x = 40 + 40i,
+# M8 the same in y.
+set bump_pitch           40.0
+set bump_vdd_offset      20.0
+set bump_vss_offset      40.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_groups {
+  west  0.00 1.00 {llr_* desc_*}
+  east  0.00 1.00 {dec_*}
+  north 0.00 1.00 {clk rst_n reg_* test_mode scan_*}
+}
+set pin_layers_horizontal_edge {M5}
+set pin_spacing_tracks   2
+set pin_layers_vertical_edge   {M4}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains 52 to 58 on clk and 59 on reg_clk, in this order.
+set scan_chain_count     8
+set scan_chain_first     52
+set scan_clock_order     {clk reg_clk}
+set scan_max_flops       450
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_excluded_cells  {u_reset_*/* u_reg_reset_*/*}
+set sync_first_stages    {*u_done_sync/capture* *u_request_sync/capture*}
