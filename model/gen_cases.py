@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import sys
 from dataclasses import dataclass
 
@@ -14,11 +15,29 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import polar_model as model
 
-DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-INFO_FG     = 16
+HERE            = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_OUT     = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
+DEFAULT_PACKAGE = os.path.normpath(os.path.join(HERE, "..", "rtl", "polar_pkg.sv"))
 
 FLAG_REFUSED = 1
 FLAG_CRC_OK  = 2
+
+
+# ============================================================================
+# Sizing
+# ============================================================================
+
+def package_fg_per_slice(path=DEFAULT_PACKAGE):
+    # The codeword times follow the f/g array size that the RTL is built with
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+FG_PER_SLICE\s*=\s*(\d+)\s*;",
+                           handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path}: expected one FG_PER_SLICE localparam, found {len(found)}")
+    value = int(found[0])
+    if value not in (8, 16):
+        raise ValueError(f"{path}: FG_PER_SLICE is {value}, not 8 or 16")
+    return value
 
 
 # ============================================================================
@@ -194,13 +213,13 @@ def case_lines(codewords):
     return dict(desc=desc, llr=llr, out=out, info=info, count=[f"{len(codewords):08x}"])
 
 
-def build_cases():
+def build_cases(fg_per_slice):
     cases = []
     for number, (name, builder, purpose) in enumerate(CASES):
         codewords = builder()
         for index, word in enumerate(codewords):
             word.tag = (number + 1) << 8 | index
-            word.outcome = model.run_descriptor(word.n, word.k, word.mask, word.llr, INFO_FG)
+            word.outcome = model.run_descriptor(word.n, word.k, word.mask, word.llr, fg_per_slice)
         check_case(name, codewords)
         cases.append((name, purpose, codewords))
     return cases
@@ -213,7 +232,7 @@ def summary(codewords):
     return len(codewords), len(codewords) - len(decoded), crc_pass, match
 
 
-def readme_text(cases):
+def readme_text(cases, fg_per_slice):
     rows = []
     for name, purpose, codewords in cases:
         total, refusals, crc_pass, match = summary(codewords)
@@ -297,32 +316,37 @@ def readme_text(cases):
         "=========  ==============  =============================================",
         "",
         "The codeword time runs from the cycle in which the header is accepted",
-        "(cycle 0) to the cycle of the last output beat, for FG_PER_SLICE = 16,",
-        "with both inputs always valid, the output always ready and the LLRs of",
-        "the codeword already loaded when its header is accepted.",
+        "(cycle 0) to the cycle of the last output beat, for the value",
+        f"FG_PER_SLICE = {fg_per_slice} set in the RTL package, with both inputs always",
+        "valid, the output always ready and the LLRs of the codeword already",
+        "loaded when its header is accepted.",
         "",
     ]
     return "\n".join(lines)
 
 
-def write_cases(directory):
+def write_cases(directory, package=DEFAULT_PACKAGE):
+    fg_per_slice = package_fg_per_slice(package)
     os.makedirs(directory, exist_ok=True)
-    cases = build_cases()
+    cases = build_cases(fg_per_slice)
     for name, _, codewords in cases:
         for suffix, lines in case_lines(codewords).items():
             with open(os.path.join(directory, f"{name}_{suffix}.mem"), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
     with open(os.path.join(directory, "README.rst"), "w") as handle:
-        handle.write(readme_text(cases))
+        handle.write(readme_text(cases, fg_per_slice))
     return cases
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the decoder test vectors")
     parser.add_argument("--out", default=DEFAULT_OUT, help="output folder")
+    parser.add_argument("--package", default=DEFAULT_PACKAGE,
+                        help="RTL package that sets FG_PER_SLICE")
     args = parser.parse_args(argv)
 
-    cases = write_cases(args.out)
+    print(f"FG_PER_SLICE {package_fg_per_slice(args.package)} from {args.package}")
+    cases = write_cases(args.out, args.package)
     print(f"{'case':10s} {'codewords':>9s} {'refused':>7s} {'crc pass':>8s} {'match':>5s}")
     for name, _, codewords in cases:
         total, refusals, crc_pass, match = summary(codewords)

@@ -41,8 +41,9 @@ module path_slice
   output logic [SCAN_CHAINS-1:0]       scan_out
 );
 
-  localparam int LANES = LANE_BITS / LLR_BITS;
-  localparam int DEPTH = 9;
+  localparam int LANES     = LANE_BITS / LLR_BITS;
+  localparam int HALF_BITS = LANE_BITS / 2;
+  localparam int DEPTH     = 9;
 
   // Synchronous reset, registered once
   logic rst_n_q;
@@ -72,6 +73,10 @@ module path_slice
   logic       bank_read_lo;
   logic       bank_read_hi;
   logic [5:0] bank_read_addr;
+  // Unused at FG_PER_SLICE 16
+  // verilator lint_off UNUSEDSIGNAL
+  logic       bank_forward_hi;
+  // verilator lint_on UNUSEDSIGNAL
   logic       bank_write_lo;
   logic       bank_write_hi;
   logic [5:0] bank_write_addr;
@@ -89,6 +94,7 @@ module path_slice
     .bank_read_lo    (bank_read_lo),
     .bank_read_hi    (bank_read_hi),
     .bank_read_addr  (bank_read_addr),
+    .bank_forward_hi (bank_forward_hi),
     .bank_write_lo   (bank_write_lo),
     .bank_write_hi   (bank_write_hi),
     .bank_write_addr (bank_write_addr),
@@ -130,10 +136,13 @@ module path_slice
   // ==========================================================================
 
   logic [1:0][LANE_BITS-1:0]  bank_read_data;
+  logic [1:0][LANE_BITS-1:0]  lane_data;
   logic [1:0][LANE_BITS-1:0]  image;
   logic [2*CHUNK_BITS-1:0]    sum_read_data;
   logic [2*CHUNK_BITS-1:0]    closing_data;
   logic                       lane_sum_q;
+  logic                       lane_forward_q;
+  logic [1:0][HALF_BITS-1:0]  forward_data;
 
   for (genvar path = 0; path < 2; path++) begin : g_bank
     slice_llr_bank u_bank (
@@ -172,15 +181,65 @@ module path_slice
     .mbist_fail     (mbist_fail_next[2])
   );
 
+  // ==========================================================================
+  // Hi write forwarding
+  // ==========================================================================
+
+  // The data written in cycle 9 of a command replaces the hi macro read of
+  // the command six cycles later. Consecutive collisions never occur, since
+  // only every second command writes a split word.
+  if (FG_PER_PATH < 8) begin : g_forward
+    logic forward_pending;
+    logic forward_clk;
+
+    always_ff @(posedge clk) begin
+      forward_pending <= bank_forward_hi;
+      lane_forward_q  <= forward_pending;
+      if (rst) begin
+        forward_pending <= 1'b0;
+        lane_forward_q  <= 1'b0;
+      end
+    end
+
+    clock_gate u_forward_gate (
+      .clk         (clk),
+      .enable      (bank_forward_hi),
+      .test_enable (scan_en),
+      .gated_clk   (forward_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      for (int path = 0; path < 2; path++) begin
+        forward_data[path] <= image[path][LANE_BITS-1:HALF_BITS];
+      end
+    end
+
+    forward_single : assert property (@(posedge clk) disable iff (!rst_n || rst)
+      !(bank_forward_hi && forward_pending));
+  end else begin : g_no_forward
+    assign lane_forward_q = 1'b0;
+    assign forward_data   = '0;
+  end
+
   // Lane select in cycle 3, straight from the macros
   always_ff @(posedge clk) begin
     lane_sum_q <= stage[2].op == OP_CLOSE_G || stage[2].op == OP_CLOSE_L;
   end
 
-  assign xbar_src_lane0 = lane_sum_q ? {{(LANE_BITS-CHUNK_BITS){1'b0}}, sum_read_data[CHUNK_BITS-1:0]}
-                                     : bank_read_data[0];
-  assign xbar_src_lane1 = lane_sum_q ? {{(LANE_BITS-CHUNK_BITS){1'b0}}, sum_read_data[2*CHUNK_BITS-1:CHUNK_BITS]}
-                                     : bank_read_data[1];
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      lane_data[path] = bank_read_data[path];
+      if (lane_sum_q) begin
+        lane_data[path] = {{(LANE_BITS-CHUNK_BITS){1'b0}}, sum_read_data[path*CHUNK_BITS +: CHUNK_BITS]};
+      end
+      if (lane_forward_q) begin
+        lane_data[path][LANE_BITS-1:HALF_BITS] = forward_data[path];
+      end
+    end
+  end
+
+  assign xbar_src_lane0 = lane_data[0];
+  assign xbar_src_lane1 = lane_data[1];
 
   // ==========================================================================
   // Operands and survivors

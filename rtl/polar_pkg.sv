@@ -6,7 +6,7 @@
 package polar_pkg;
 
   // Sizing
-  localparam int FG_PER_SLICE   = 16;
+  localparam int FG_PER_SLICE   = 8;
   localparam int FG_PER_PATH    = FG_PER_SLICE / 2;
   localparam int PATHS          = 8;
   localparam int SLICES         = 4;

@@ -17,6 +17,7 @@ module slice_address_map
   output logic        bank_read_lo,
   output logic        bank_read_hi,
   output logic [5:0]  bank_read_addr,
+  output logic        bank_forward_hi,
   output logic        bank_write_lo,
   output logic        bank_write_hi,
   output logic [5:0]  bank_write_addr,
@@ -66,6 +67,10 @@ module slice_address_map
     endcase
   endfunction
 
+  // Below eight elements a word from stage 3 up takes two commands, and
+  // only the second one writes it
+  localparam bit SPLIT = FG_PER_PATH < 8;
+
   logic fg_read;
   logic leaf_read;
   logic leaf_lo;
@@ -75,6 +80,9 @@ module slice_address_map
   logic ut_read;
   logic out_read;
   logic fg_write;
+  logic word_done;
+  logic read_hi;
+  logic collision_hi;
   logic close_write;
   logic ut_write;
 
@@ -99,7 +107,7 @@ module slice_address_map
     end
 
     bank_read_lo = fg_read || (leaf_read && leaf_lo);
-    bank_read_hi = fg_read || (leaf_read && leaf_hi);
+    read_hi      = fg_read || (leaf_read && leaf_hi);
 
     if (leaf_read) begin
       bank_read_addr = stage_base(read_cmd.close_s) | read_cmd.word;
@@ -108,9 +116,18 @@ module slice_address_map
     end
   end
 
+  // At FG_PER_SLICE 8 a step after one of four or eight commands reads the
+  // hi half of its first words six cycles after they were written, one cycle
+  // short of the read distance. The macro read is then dropped and the slice
+  // forwards the written data instead.
+  assign collision_hi    = read_hi && bank_write_hi && bank_read_addr == bank_write_addr;
+  assign bank_forward_hi = SPLIT && collision_hi;
+  assign bank_read_hi    = read_hi && !bank_forward_hi;
+
   // Bank write
   always_comb begin
-    fg_write = write_cmd.valid && (write_cmd.op == OP_F || write_cmd.op == OP_G);
+    word_done = !SPLIT || write_cmd.half || write_cmd.stage <= 4'd2;
+    fg_write  = write_cmd.valid && (write_cmd.op == OP_F || write_cmd.op == OP_G) && word_done;
 
     if (write_cmd.stage >= 4'd4) begin
       bank_write_lo = fg_write && !output_half(write_cmd.stage, write_cmd.word);

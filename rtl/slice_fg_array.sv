@@ -20,7 +20,11 @@ module slice_fg_array
   localparam int LANES = LANE_BITS / LLR_BITS;
   localparam int HALF  = LANES / 2;
 
+  // Below eight elements a word from stage 3 up takes two commands
+  localparam bit SPLIT = FG_PER_PATH < HALF;
+
   logic [LANES-1:0][LLR_BITS-1:0]       operand;
+  logic [LANES-1:0][LLR_BITS-1:0]       pair_lane;
   logic [LANES-1:0][LLR_BITS-1:0]       image_q;
   logic [LANES-1:0][LLR_BITS-1:0]       image_next;
   logic [FG_PER_PATH-1:0][LLR_BITS-1:0] first_llr;
@@ -40,6 +44,7 @@ module slice_fg_array
   logic       stage2_q;
   logic       stage1_q;
   logic       stage0_q;
+  logic       upper_q;
   logic [1:0] psub_q;
 
   always_ff @(posedge clk) begin
@@ -52,6 +57,7 @@ module slice_fg_array
     stage2_q     <= decode_cmd.stage == 4'd2;
     stage1_q     <= decode_cmd.stage == 4'd1;
     stage0_q     <= decode_cmd.stage == 4'd0;
+    upper_q      <= SPLIT && decode_cmd.half && decode_cmd.stage >= 4'd3;
     psub_q       <= decode_cmd.psub;
     if (rst) begin
       fg_valid_q <= 1'b0;
@@ -70,47 +76,75 @@ module slice_fg_array
     end
   end
 
+  // The second command of a split word takes pairs 4 to 7
+  always_comb begin
+    pair_lane = operand;
+    if (upper_q) begin
+      for (int b = 0; b < 4; b++) begin
+        pair_lane[b]      = operand[4+b];
+        pair_lane[HALF+b] = operand[HALF+4+b];
+      end
+    end
+  end
+
   // Pairs by source stage: lanes (b, 8+b) from stage 4 up, (b, b+4) from
   // stage 3, (8+b, 10+b) from stage 2 and (12, 13) from stage 1
   for (genvar b = 0; b < FG_PER_PATH; b++) begin : g_element
+    logic partial_sum;
+
     if (b == 0) begin : g_any_stage
-      assign first_llr[b]  = ({LLR_BITS{wide_q || stage2_q}} & operand[b])
-                           | ({LLR_BITS{stage1_q}}           & operand[HALF+b])
-                           | ({LLR_BITS{stage0_q}}           & operand[12]);
-      assign second_llr[b] = ({LLR_BITS{wide_q}}   & operand[HALF+b])
-                           | ({LLR_BITS{stage2_q}} & operand[b+4])
-                           | ({LLR_BITS{stage1_q}} & operand[HALF+2+b])
-                           | ({LLR_BITS{stage0_q}} & operand[13]);
+      assign first_llr[b]  = ({LLR_BITS{wide_q || stage2_q}} & pair_lane[b])
+                           | ({LLR_BITS{stage1_q}}           & pair_lane[HALF+b])
+                           | ({LLR_BITS{stage0_q}}           & pair_lane[12]);
+      assign second_llr[b] = ({LLR_BITS{wide_q}}   & pair_lane[HALF+b])
+                           | ({LLR_BITS{stage2_q}} & pair_lane[b+4])
+                           | ({LLR_BITS{stage1_q}} & pair_lane[HALF+2+b])
+                           | ({LLR_BITS{stage0_q}} & pair_lane[13]);
     end else if (b < 2) begin : g_stage1_up
-      assign first_llr[b]  = stage1_q ? operand[HALF+b] : operand[b];
-      assign second_llr[b] = ({LLR_BITS{wide_q}}   & operand[HALF+b])
-                           | ({LLR_BITS{stage2_q}} & operand[b+4])
-                           | ({LLR_BITS{stage1_q}} & operand[HALF+2+b]);
+      assign first_llr[b]  = stage1_q ? pair_lane[HALF+b] : pair_lane[b];
+      assign second_llr[b] = ({LLR_BITS{wide_q}}   & pair_lane[HALF+b])
+                           | ({LLR_BITS{stage2_q}} & pair_lane[b+4])
+                           | ({LLR_BITS{stage1_q}} & pair_lane[HALF+2+b]);
     end else if (b < 4) begin : g_stage2_up
-      assign first_llr[b]  = operand[b];
-      assign second_llr[b] = stage2_q ? operand[b+4] : operand[HALF+b];
+      assign first_llr[b]  = pair_lane[b];
+      assign second_llr[b] = stage2_q ? pair_lane[b+4] : pair_lane[HALF+b];
     end else begin : g_stage3_up
-      assign first_llr[b]  = operand[b];
-      assign second_llr[b] = operand[HALF+b];
+      assign first_llr[b]  = pair_lane[b];
+      assign second_llr[b] = pair_lane[HALF+b];
+    end
+
+    // Partial sum of output position 8 psub + b, or 8 psub + 4 half + b
+    if (SPLIT) begin : g_split_sum
+      assign partial_sum = partial_sums[{psub_q, upper_q, 2'(b)}];
+    end else begin : g_word_sum
+      assign partial_sum = partial_sums[{psub_q, 3'(b)}];
     end
 
     slice_fg_element u_element (
       .first_llr   (first_llr[b]),
       .second_llr  (second_llr[b]),
       .g_step      (g_step_q),
-      .partial_sum (partial_sums[{psub_q, 3'(b)}]),
+      .partial_sum (partial_sum),
       .result      (result[b])
     );
   end
 
   // Word image: stages 3 and up fill both halves with the new outputs, and
-  // stages 2 to 0 keep every lane that they do not produce
+  // stages 2 to 0 keep every lane that they do not produce. Both commands of
+  // a split word write lanes 4 to 7 and 12 to 15, and the second one keeps
+  // the lanes below from the first, so the word is whole after it.
   always_comb begin
     image_next = operand;
-    for (int b = 0; b < HALF; b++) begin
-      if (wide_q) begin
-        image_next[b]      = result[b];
-        image_next[HALF+b] = result[b];
+    if (wide_q) begin
+      for (int b = 0; b < HALF; b++) begin
+        image_next[b]      = result[b % FG_PER_PATH];
+        image_next[HALF+b] = result[b % FG_PER_PATH];
+      end
+      if (upper_q) begin
+        for (int b = 0; b < FG_PER_PATH; b++) begin
+          image_next[b]      = image_q[b];
+          image_next[HALF+b] = image_q[HALF+b];
+        end
       end
     end
     if (stage2_q) begin

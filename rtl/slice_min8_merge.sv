@@ -8,7 +8,7 @@ module slice_min8_merge
 #(
   parameter int ENTRIES = 8
 ) (
-  input  logic                              restart,
+  input  logic [ENTRIES-1:0]                held_empty,
   input  logic [ENTRIES-1:0][MAG_BITS-1:0]  held_magnitude,
   input  logic [ENTRIES-1:0][POS_BITS-1:0]  held_position,
   input  logic [ENTRIES-1:0][MAG_BITS-1:0]  new_magnitude,
@@ -18,8 +18,8 @@ module slice_min8_merge
 );
 
   // new_first[i][j]: new entry j goes ahead of held entry i. Held entries
-  // always have the lower positions, so they win ties. Only i + j below
-  // ENTRIES is ever looked at.
+  // always have the lower positions, so they win ties, and every new entry
+  // goes ahead of an empty one. Only i + j below ENTRIES is ever looked at.
   logic [ENTRIES-1:0][ENTRIES-1:0] new_first;
   logic [ENTRIES-1:0][ENTRIES-1:0] take_held;
   logic [ENTRIES-1:0][ENTRIES-1:0] take_new;
@@ -28,7 +28,7 @@ module slice_min8_merge
     new_first = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; i + j < ENTRIES; j++) begin
-        new_first[i][j] = restart || new_magnitude[j] < held_magnitude[i];
+        new_first[i][j] = held_empty[i] || new_magnitude[j] < held_magnitude[i];
       end
     end
   end

@@ -22,6 +22,10 @@ module slice_special_node
   localparam int BATCH      = FG_PER_PATH;
   localparam int INDEX_BITS = $clog2(BATCH);
   localparam int BATCH_BITS = MAG_BITS + INDEX_BITS;
+  localparam int WORD_BITS  = POS_BITS - INDEX_BITS;
+
+  // Below eight elements a word from stage 3 up takes two commands
+  localparam bit SPLIT = BATCH < ENTRIES;
 
   localparam logic [MAG_BITS-1:0] UNUSED_MAGNITUDE = '1;
   localparam logic [POS_BITS-1:0] UNUSED_POSITION  = '1;
@@ -61,7 +65,10 @@ module slice_special_node
   logic [SUM_BITS-1:0]                 s1;
   logic                                parity;
   logic [INDEX_BITS:0]                 batch_count;
-  logic [5:0]                          word;
+  logic [WORD_BITS-1:0]                batch_word;
+  logic [WORD_BITS-1:0]                word;
+  logic [ENTRIES-1:0]                  held_empty;
+  logic                                first_batch_q;
 
   logic extract_clk;
   logic sort_clk;
@@ -71,11 +78,12 @@ module slice_special_node
   // Extract, cycle 7
   // ==========================================================================
 
-  // Output lanes by stage: 0 to 7, 8 to 11, 12 and 13, or 14
+  // Output lanes by stage: 0 to 7, 8 to 11, 12 and 13, or 14. The second
+  // command of a split word has its outputs in lanes 4 to 7.
   always_comb begin
     lanes = image;
     for (int b = 0; b < BATCH; b++) begin
-      value[b]   = lanes[b];
+      value[b]   = (SPLIT && extract_cmd.half) ? lanes[BATCH+b] : lanes[b];
       present[b] = extract_cmd.stage >= 4'd3;
       if (extract_cmd.stage == 4'd2 && b < 4) begin
         value[b]   = lanes[8+b];
@@ -160,11 +168,18 @@ module slice_special_node
   // Merge and running sums, cycle 9
   // ==========================================================================
 
-  // Node position 8j + b from stage 3 up, b below it
+  // Node position 8j + b from stage 3 up, or 8j + 4 half + b for a split
+  // word, and b below stage 3
+  if (SPLIT) begin : g_split_word
+    assign batch_word = {merge_cmd.word, merge_cmd.half};
+  end else begin : g_whole_word
+    assign batch_word = merge_cmd.word;
+  end
+
   always_comb begin
     if (merge_cmd.stage >= 4'd3) begin
       batch_count = (INDEX_BITS+1)'(BATCH);
-      word        = merge_cmd.word;
+      word        = batch_word;
     end else begin
       batch_count = (INDEX_BITS+1)'(1) << merge_cmd.stage[1:0];
       word        = '0;
@@ -187,10 +202,22 @@ module slice_special_node
     end
   end
 
+  // After the first batch of a split leaf only its entries are held. The
+  // others hold magnitude 127 and must lose every tie, since a leaf value
+  // of magnitude 127 is legal.
+  always_comb begin
+    held_empty = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (merge_cmd.leaf_first || (SPLIT && first_batch_q && k >= BATCH)) begin
+        held_empty[k] = 1'b1;
+      end
+    end
+  end
+
   slice_min8_merge #(
     .ENTRIES (ENTRIES)
   ) u_merge (
-    .restart          (merge_cmd.leaf_first),
+    .held_empty       (held_empty),
     .held_magnitude   (held_magnitude),
     .held_position    (held_position),
     .new_magnitude    (new_magnitude),
@@ -211,6 +238,7 @@ module slice_special_node
   always_ff @(posedge merge_clk) begin
     held_magnitude <= merged_magnitude;
     held_position  <= merged_position;
+    first_batch_q  <= merge_cmd.leaf_first;
     if (merge_cmd.leaf_first) begin
       s0     <= SUM_BITS'(half_s0_q[0]) + SUM_BITS'(half_s0_q[1]);
       s1     <= SUM_BITS'(half_s1_q[0]) + SUM_BITS'(half_s1_q[1]);
