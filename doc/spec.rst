@@ -34,7 +34,7 @@ crossbar between the slices' bank lanes, the register port, the MBIST
 sequencer and the reset synchronizers.
 
 The sizing parameter is ``FG_PER_SLICE``, the number of f/g elements in a
-slice. It takes the value 8 or 16 (section 10).
+slice. It takes the value 8 or 16 and is set to 8 (section 10).
 
 2. Data formats and storage
 ===========================
@@ -345,7 +345,11 @@ C(t) = max(1, 2^t / E) commands, one a cycle, in increasing word order.
    loaded. The first leaf's f steps run from stage n - 1 down to its stage.
 2. A step that follows a step of C commands starts BYP cycles after that
    step's last command if C = 1, and otherwise max(1, 8 - C/2) cycles after
-   it. A step with C = 1 that follows takes its operands by bypass.
+   it. It takes its operands by bypass exactly when the step before had one
+   command. At FG_PER_SLICE = 8 each bank word is read by two commands, and
+   the first read of a word can then fall in the cycle in which its hi half
+   is written. The slice forwards the written half-word to the lane in that
+   case, so the spacing needs no extra cycle.
 3. The last step before a leaf feeds its special-node unit. A sorting leaf
    makes its first decision 14 cycles after that step's last command, and each
    later decision 4 cycles after the one before. Its closing commands start 1
@@ -407,8 +411,12 @@ End phase (UT, survivor, OUT)       201               201
 Total                               3,532             4,201
 ==================================  ================  ===============
 
-At 16 f/g elements a slice the count is 22% inside the 4,500-cycle target.
-At 8 it exceeds the 4,100 cycles allowed for margin. The count grows with
+At 8 f/g elements a slice, the value used (section 10), the count is 7%
+inside the 4,500-cycle target, though above the 4,100-cycle margin that the
+plan kept at 16, where the count is 22% inside. The RTL starts its first
+command 3 cycles later than the model counts, because the node list is read
+through the RAM, and the workload codeword takes 4,205 cycles in the
+testbench (run ``workload``). The count grows with
 the number of leaves: a mask of 256 leaves takes 6,818 cycles, so the target
 holds for the polarization-weight sets of the workload and not for every
 accepted mask.
@@ -507,4 +515,26 @@ input at most 25%. The bank lane output may use up to 60%.
 10. Sizing
 ==========
 
-To be completed at the first synthesis.
+The first synthesis (OpenROAD-flow-scripts, slow corner, LVT and RVT cells,
+``FG_PER_SLICE`` = 16) gave the cell counts below, macros included.
+
+=================  ==========  ===========  =======
+Level              Cells       Instances    Total
+=================  ==========  ===========  =======
+``path_slice``     25,595      4            102,380
+``list_manager``   57,092      1            57,092
+``polar_decoder``  13,896      1            13,896
+All                                         173,368
+=================  ==========  ===========  =======
+
+The total is 55% over the planned 112,000. The f/g array is the part of the
+slice that ``FG_PER_SLICE`` scales, and halving it saves about 3,300 cells a
+slice in a first mapping, so 8 comes nearer the plan than 16. At 8 the
+reference model gives 4,201 cycles for the workload codeword, inside the
+4,500-cycle target, so the target needs no scaling. ``FG_PER_SLICE`` is set
+to 8.
+
+The list manager is the largest departure from the plan (20,000 cells). Its
+path state, sorter and candidate forming hold eight slots of pointer rows,
+lineages, flip positions and the eight smallest magnitudes of every path,
+and the output queue and mask store add about 11,000 cells.
