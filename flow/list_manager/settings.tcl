@@ -19,7 +19,6 @@ set placement_density    0.58
 # Channel buffer pair at the west end beside the LLR input, the node list
 # next to it with its pins toward the sorter.
 set macro_keepout        1.0
-set macro_channel        11.88
 set macro_row {
   {u_channel_buffer/u_macro0/*}  MY  11.88
   {u_channel_buffer/u_macro1/*}  R0  0

@@ -1,0 +1,208 @@
+# ============================================================================
+# Makefile
+# Implementation flow from synthesis through placement
+# ============================================================================
+
+PROJECT_ROOT  := $(CURDIR)
+FLOW_HOME     ?= /opt/orfs/flow
+THREADS       ?= 4
+CPUS          ?= 0-3
+BUILD         ?= $(PROJECT_ROOT)/build
+
+STAMP         := python3 $(PROJECT_ROOT)/flow/common/stamp.py
+TIME          := /usr/bin/time -f "Elapsed %e s, peak memory %M kB"
+OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
+
+PARTITIONS    := path_slice list_manager
+LEVELS        := $(PARTITIONS) polar_decoder
+
+.PHONY: all help $(LEVELS) ci-slice
+.DELETE_ON_ERROR:
+
+all: $(LEVELS)
+
+help:
+	@echo "Levels:   $(LEVELS)"
+	@echo "Stages:   LEVEL-synth LEVEL-floorplan LEVEL-macros LEVEL-pins LEVEL-pdn LEVEL-scan_swap"
+	@echo "          LEVEL-global_place LEVEL-scan_stitch LEVEL-place LEVEL-report LEVEL-check"
+	@echo "          PARTITION-gates PARTITION-views (the top has no macros stage and no gates)"
+	@echo "CI:       ci-slice"
+	@echo "Checks:   check-selftest gates-selftest"
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_FILES     := $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+RTL_path_slice    ?= $(RTL_FILES)
+RTL_list_manager  ?= $(RTL_FILES)
+RTL_polar_decoder ?= $(RTL_FILES)
+
+SDC_path_slice    ?= $(PROJECT_ROOT)/constraints/path_slice_func.sdc
+SDC_list_manager  ?= $(PROJECT_ROOT)/constraints/list_manager_func.sdc
+SDC_polar_decoder ?= $(PROJECT_ROOT)/constraints/polar_decoder_func.sdc
+
+# Files that every SDC sources, so that a change there redoes the stages.
+SDC_SHARED    := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# ORFS decides by dates, so its outputs are removed whenever the content
+# stamp calls for a new run.
+define synth_rule
+ORFS_$(1) := $(BUILD)/$(1)/orfs
+ORFS_RESULTS_$(1) := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+.PHONY: $(1)-synth
+$(1)-synth:
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$(STAMP) --stamp $(BUILD)/$(1)/1_synth.stamp --log $(BUILD)/$(1)/logs/1_synth.log \
+	  --inputs $(RTL_$(1)) $(SDC_$(1)) $(SDC_SHARED) \
+	    $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/common/orfs.mk \
+	    $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.py) \
+	  --outputs $(BUILD)/$(1)/synth.v \
+	  -- bash -c 'set -e; rm -rf $$(ORFS_$(1))/results $$(ORFS_$(1))/logs $$(ORFS_$(1))/reports $$(ORFS_$(1))/objects; \
+	    $(TIME) taskset -c $(CPUS) make -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	      PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$$(ORFS_$(1)) NUM_CORES=$(THREADS) \
+	      RTL_FILES="$(RTL_$(1))" SYNTH_SDC=$(SDC_$(1)) DONT_USE_CELLS="$(DONT_USE)" \
+	      $$(ORFS_RESULTS_$(1))/1_2_yosys.v; \
+	    cp $$(ORFS_RESULTS_$(1))/1_2_yosys.v $(BUILD)/$(1)/synth.v; \
+	    cp $$(ORFS_$(1))/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt $(SYNTH_POST_$(1))'
+endef
+
+# Hard-block instances lose the parameters that slang gives a black box.
+SYNTH_POST_polar_decoder := ; python3 $(PROJECT_ROOT)/flow/polar_decoder/strip_parameters.py \
+                              $(BUILD)/polar_decoder/synth.v $(PARTITIONS)
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# ============================================================================
+# OpenROAD stages
+# ============================================================================
+
+# Arguments: level, stage, script, input database, previous target, outputs
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(5)
+	@$(STAMP) --stamp $(BUILD)/$(1)/$(2).stamp --log $(BUILD)/$(1)/logs/$(2).log \
+	  --inputs $(3) $(4) $(SDC_$(1)) $(SDC_SHARED) \
+	    $(PROJECT_ROOT)/flow/common/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
+	  --outputs $(6) \
+	  -- env $(call stage_env,$(1)) $(OPENROAD) $(3)
+endef
+
+COMMON        := $(PROJECT_ROOT)/flow/common
+
+# Early views: the abstract, then one timing view a corner, each in its own
+# session.
+define views_rule
+.PHONY: $(1)-views
+$(1)-views: $(1)-place
+	@$(STAMP) --stamp $(BUILD)/$(1)/views.stamp --log $(BUILD)/$(1)/logs/views.log \
+	  --inputs $(COMMON)/abstract_lef.tcl $(COMMON)/timing_view.tcl $(BUILD)/$(1)/3_place.odb \
+	    $(SDC_$(1)) $(SDC_SHARED) $(COMMON)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
+	  --outputs $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef \
+	  -- bash -c 'set -e; env $(call stage_env,$(1)) $(OPENROAD) $(COMMON)/abstract_lef.tcl; \
+	    for corner in slow typical fast; do \
+	      env $(call stage_env,$(1)) VIEW_CORNER=$$$$corner $(OPENROAD) $(COMMON)/timing_view.tcl; \
+	    done'
+endef
+
+# Placement is timed in the func mode, with test_mode and scan_en held by
+# case analysis. With them free (SDC_TEST_FREE=1) the enable is timed at
+# 1,111 ps from an input that has 75% of the period outside, a path that
+# only the 10 ns shift uses. Hold repair after the tree needs them free.
+SDC_TEST_FREE ?= 0
+stage_env      = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
+                 THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_TEST_FREE=$(SDC_TEST_FREE)
+
+define partition_rules
+$(call stage_rule,$(1),floorplan,$(COMMON)/floorplan.tcl,$(BUILD)/$(1)/synth.v,$(1)-synth,$(BUILD)/$(1)/2_1_floorplan.odb)
+$(call stage_rule,$(1),macros,$(COMMON)/macros.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,$(1)-floorplan,$(BUILD)/$(1)/2_2_macros.odb)
+$(call stage_rule,$(1),pins,$(COMMON)/pins.tcl,$(BUILD)/$(1)/2_2_macros.odb,$(1)-macros,$(BUILD)/$(1)/2_3_pins.odb)
+$(call stage_rule,$(1),pdn,$(COMMON)/pdn.tcl,$(BUILD)/$(1)/2_3_pins.odb,$(1)-pins,$(BUILD)/$(1)/2_4_pdn.odb)
+$(call stage_rule,$(1),scan_swap,$(COMMON)/scan_swap.tcl,$(BUILD)/$(1)/2_4_pdn.odb,$(1)-pdn,$(BUILD)/$(1)/2_5_scan_swap.odb)
+$(call stage_rule,$(1),global_place,$(COMMON)/global_place.tcl,$(BUILD)/$(1)/2_5_scan_swap.odb,$(1)-scan_swap,$(BUILD)/$(1)/3_1_global_place.odb)
+$(call stage_rule,$(1),scan_stitch,$(COMMON)/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb,$(1)-global_place,$(BUILD)/$(1)/3_2_scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt)
+$(call stage_rule,$(1),place,$(COMMON)/place.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb,$(1)-scan_stitch,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def)
+$(call stage_rule,$(1),report,$(COMMON)/report.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(COMMON)/snapshot.py,$(1)-place,$(BUILD)/$(1)/3_place_report.txt)
+$(call views_rule,$(1))
+$(call stage_rule,$(1),gates,$(COMMON)/design_gates.tcl,$(BUILD)/$(1)/3_place.odb,$(1)-place,$(BUILD)/$(1)/3_place_gates.txt)
+$(call stage_rule,$(1),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/scan_chains.txt,$(1)-place,$(BUILD)/$(1)/check_floorplan.txt)
+
+$(1): $(1)-report $(1)-check
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+# The top starts from the partitions' early views, which every stage reads.
+# TOP_DEPS= takes the views as they stand, without bringing the partitions
+# up to date first.
+TOP           := polar_decoder
+TOP_DEPS      ?= $(foreach level,$(PARTITIONS),$(level)-views)
+TOP_FLOW      := $(PROJECT_ROOT)/flow/$(TOP)
+TOP_VIEWS     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
+                   $(foreach corner,slow fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+$(eval $(call stage_rule,$(TOP),floorplan,$(TOP_FLOW)/floorplan.tcl,$(BUILD)/$(TOP)/synth.v $(TOP_VIEWS),$(TOP)-synth $(TOP_DEPS),$(BUILD)/$(TOP)/2_2_macros.odb))
+$(eval $(call stage_rule,$(TOP),pins,$(COMMON)/pins.tcl,$(BUILD)/$(TOP)/2_2_macros.odb $(TOP_VIEWS),$(TOP)-floorplan,$(BUILD)/$(TOP)/2_3_pins.odb))
+$(eval $(call stage_rule,$(TOP),pdn,$(TOP_FLOW)/pdn.tcl,$(BUILD)/$(TOP)/2_3_pins.odb $(TOP_VIEWS),$(TOP)-pins,$(BUILD)/$(TOP)/2_4_pdn.odb))
+$(eval $(call stage_rule,$(TOP),scan_swap,$(COMMON)/scan_swap.tcl,$(BUILD)/$(TOP)/2_4_pdn.odb $(TOP_VIEWS),$(TOP)-pdn,$(BUILD)/$(TOP)/2_5_scan_swap.odb))
+$(eval $(call stage_rule,$(TOP),global_place,$(COMMON)/global_place.tcl,$(BUILD)/$(TOP)/2_5_scan_swap.odb $(TOP_VIEWS),$(TOP)-scan_swap,$(BUILD)/$(TOP)/3_1_global_place.odb))
+$(eval $(call stage_rule,$(TOP),scan_stitch,$(COMMON)/scan_stitch.tcl,$(BUILD)/$(TOP)/3_1_global_place.odb $(TOP_VIEWS),$(TOP)-global_place,$(BUILD)/$(TOP)/3_2_scan_stitch.odb $(BUILD)/$(TOP)/scan_chains.txt))
+$(eval $(call stage_rule,$(TOP),place,$(COMMON)/place.tcl,$(BUILD)/$(TOP)/3_2_scan_stitch.odb $(TOP_VIEWS),$(TOP)-scan_stitch,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.def))
+$(eval $(call stage_rule,$(TOP),report,$(COMMON)/report.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.def $(COMMON)/snapshot.py $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/3_place_report.txt))
+$(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/scan_chains.txt $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/check_floorplan.txt))
+
+$(TOP): $(TOP)-report $(TOP)-check
+
+# ============================================================================
+# Floorplan check self-test
+# ============================================================================
+
+.PHONY: check-selftest
+check-selftest:
+	@mkdir -p $(BUILD)/flow/check_selftest
+	env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=path_slice BUILD_DIR=$(BUILD)/flow/check_selftest \
+	  FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC_FILE=none CHECK_SELFTEST=1 \
+	  $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/flow/check_selftest/selftest.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL)|Error" $(BUILD)/flow/check_selftest/selftest.log; exit 1)
+	@grep -E "^(PASS|FAIL) selftest" $(BUILD)/flow/check_selftest/selftest.log
+
+# ============================================================================
+# Design gate faults
+# ============================================================================
+
+# Each planted fault must make its gate fail on the placed slice.
+GATE_FAULTS   := sdc:sdc_objects endpoint:unconstrained_endpoints macro:legal_macros supply:supply_pins
+
+.PHONY: gates-selftest
+gates-selftest: path_slice-place
+	@for entry in $(GATE_FAULTS); do \
+	  fault=$${entry%%:*}; gate=$${entry#*:}; \
+	  log=$(BUILD)/path_slice/logs/gates_fault_$$fault.log; \
+	  if env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=path_slice BUILD_DIR=$(BUILD)/path_slice \
+	       FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC_FILE=$(SDC_path_slice) GATES_FAULT=$$fault \
+	       $(OPENROAD) $(COMMON)/design_gates.tcl > $$log 2>&1; then \
+	    echo "fault $$fault: gates passed, expected a failure"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$gate" $$log || { echo "fault $$fault: $$gate did not fail"; exit 1; }; \
+	  echo "fault $$fault: $$(grep "^FAIL" $$log | head -1)"; \
+	done
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# The slice from its RTL through global placement, stitching and
+# legalization, then every gate and the floorplan check, and the planted
+# faults that each must catch.
+ci-slice:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory path_slice-gates path_slice-check check-selftest gates-selftest && \
+	echo "ci-slice passed in $$(( $$(date +%s) - start )) s"

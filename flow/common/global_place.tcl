@@ -1,0 +1,20 @@
+# ============================================================================
+# global_place.tcl
+# Timing-driven global placement
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+load_stage $build_dir/2_5_scan_swap.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+
+global_placement -timing_driven -density $placement_density \
+  -pad_left 0 -pad_right 0
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 3_1_global_place

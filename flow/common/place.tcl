@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl
+# Repair and detailed placement with the chains in
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+load_stage $build_dir/3_2_scan_stitch.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Setup repair on ideal clocks, kept short: the tree and its repair follow.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 3_place
+write_def $build_dir/3_place.def

@@ -1,0 +1,175 @@
+# ============================================================================
+# setup.tcl
+# Kit views, corners and database loading
+# ============================================================================
+
+set project_root  $::env(PROJECT_ROOT)
+set level         $::env(LEVEL)
+set build_dir     $::env(BUILD_DIR)
+set build_root    [file dirname $build_dir]
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+set_thread_count $::env(THREADS)
+source $project_root/flow/$level/settings.tcl
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set vt_flavours   {L R}
+set lib_families  {
+  AO      211120 .lib.gz
+  INVBUF  220122 .lib.gz
+  OA      211120 .lib.gz
+  SEQ     220123 .lib
+  SIMPLE  211120 .lib.gz
+}
+
+proc kit_liberty {process} {
+  global lib_dir vt_flavours lib_families
+  set files {}
+  foreach vt $vt_flavours {
+    foreach {family date suffix} $lib_families {
+      lappend files $lib_dir/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_${date}${suffix}
+    }
+  }
+  return $files
+}
+
+# Macros and hardened blocks come from the level settings.
+set extra_lefs {}
+set extra_libs_ss {}
+set extra_libs_ff {}
+# The macros have one typical view. OpenSTA keeps the first library of a
+# name, so the fast corner reads a run-time copy under another name.
+set view_dir $build_root/flow/views
+file mkdir $view_dir
+foreach master $macro_masters {
+  lappend extra_lefs $lef_dir/$master.lef
+  lappend extra_libs_ss $lib_dir/$master.lib
+  set copy $view_dir/${master}_FF.lib
+  set handle [open $lib_dir/$master.lib]
+  set text [read $handle]
+  close $handle
+  regsub {library\s*\(\s*(\w+)\s*\)} $text {library(\1_FF)} text
+  set handle [open $copy.[pid] w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  lappend extra_libs_ff $copy
+}
+foreach block $hard_blocks {
+  lappend extra_lefs $build_root/$block/views/$block.lef
+  lappend extra_libs_ss $build_root/$block/views/${block}_slow.lib
+  lappend extra_libs_ff $build_root/$block/views/${block}_fast.lib
+}
+
+proc read_lefs {} {
+  global lef_dir extra_lefs vt_flavours
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_libs {} {
+  global extra_libs_ss extra_libs_ff platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  # The fast RVT SIMPLE view is a newer release with arcs that the slow one
+  # lacks.
+  suppress_message STA 1111
+  define_corners SS FF
+  foreach lib [concat [kit_liberty SS] $extra_libs_ss] {
+    read_liberty -corner SS $lib
+  }
+  foreach lib [concat [kit_liberty FF] $extra_libs_ff] {
+    read_liberty -corner FF $lib
+  }
+}
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+# Timing views are written one corner a session, with the typical macro view
+# at every corner.
+proc read_libs_one_corner {process} {
+  global platform_dir macro_masters lib_dir hard_blocks project_root
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners $process
+  foreach lib [kit_liberty $process] {
+    read_liberty $lib
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+proc load_netlist {netlist} {
+  global platform_dir level
+  read_lefs
+  read_libs
+  read_verilog $netlist
+  link_design $level
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+}
+
+proc load_stage {odb} {
+  global platform_dir
+  read_libs
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+}
+
+# Cells added by repair take their supplies from the rules that the grid
+# stage stored in the database.
+proc save_stage {name} {
+  global build_dir
+  global_connect
+  write_db $build_dir/$name.odb
+}
+
+# ============================================================================
+# Dont-use cells
+# ============================================================================
+
+# Same list as synthesis, so that repair never brings back a flop without a
+# scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ============================================================================
+# Port patterns
+# ============================================================================
+
+# A pattern is a glob on a signal port's name, or NAME[LO:HI] for a bit
+# range of a bus.
+proc match_ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $pattern -> bus low high]} {
+        if {[regexp {^(.+)\[([0-9]+)\]$} $name -> name_bus bit]
+            && $name_bus eq $bus && $bit >= $low && $bit <= $high} {
+          lappend names $name
+          break
+        }
+      } elseif {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}

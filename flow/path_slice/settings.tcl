@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl
+# Path slice floorplan, pin and scan targets
+# ============================================================================
+
+set macro_masters        {fakeregfile_64x64}
+set hard_blocks          {}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set target_utilization   0.52
+set core_aspect          0.5
+set core_margin          1.08
+set max_routing_layer    M6
+set placement_density    0.56
+
+# Macro row along the south edge, west to east. Each entry gives the
+# instance pattern, the orientation and the gap to the next macro.
+set macro_keepout        1.0
+set macro_row {
+  {g_bank?\[0?\]*/u_lo/*}   MY  11.88
+  {g_bank?\[0?\]*/u_hi/*}   R0  0
+  {u_partial_sums/*}        MY  11.88
+  {g_bank?\[1?\]*/u_lo/*}   MY  11.88
+  {g_bank?\[1?\]*/u_hi/*}   R0  0
+}
+set macro_orientations   {MY R0}
+set channel_mouth_blockages {}
+
+# Bands on M6 left to the top for the crossbar and list buses: one third
+# of every strap period.
+set m6_period            5.4
+set m6_band_offset       2.7
+set m6_band_width        1.8
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Side, then the span along it as fractions of the edge, then port patterns.
+set pin_groups {
+  north 0.55 1.00 {xbar_src_* xbar_dst_*}
+  north 0.00 0.55 {clk rst_n cmd_* chan_* cand_* surv_* bits_* mbist_* scan_* test_mode}
+}
+set pin_spacing_tracks   2
+set pin_layers_horizontal_edge {M3 M5}
+set pin_layers_vertical_edge   {M4}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count     8
+set scan_max_flops       450
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_excluded_cells  {}
+set sync_first_stages    {}

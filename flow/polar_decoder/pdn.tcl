@@ -1,0 +1,59 @@
+# ============================================================================
+# pdn.tcl
+# Top power mesh over the partitions' M6 pins, fed from M9 bumps
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+load_stage $build_dir/2_3_pins.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Top grid
+# ============================================================================
+
+# M8 and M9 straps are centred on the bump rows and columns, VDD first:
+# offsets count from the core edge to the strap's lower edge.
+set mesh_width   1.6
+set mesh_spacing [expr {$bump_vss_offset - $bump_vdd_offset - $mesh_width}]
+set m9_offset    [expr {$bump_vdd_offset - $mesh_width / 2 - $core_lx}]
+set m8_offset    [expr {$bump_vdd_offset - $mesh_width / 2 - $core_ly}]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's deck wants wider cut spacing than pdngen's default arrays
+# between M6 and M7 and between M8 and M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $hard_blocks \
+  -halo [lrepeat 4 $block_keepout]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+save_stage 2_4_pdn

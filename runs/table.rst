@@ -1,0 +1,53 @@
+.. ============================================================================
+.. table.rst
+.. Results of the runs that decided something
+.. ============================================================================
+
+=====================================
+Run Results
+=====================================
+
+1. Figures
+==========
+
+Every figure is read at placement, at the SS corner for setup and the FF
+corner for hold, on ideal clocks with the scan flops swapped in and
+stitched, from the func constraints. Hold is not yet repaired in any run.
+Overflow counts the gcells of a trial global route that overflow, which the
+router reports up to 20,000. DRC counts the legality violations of
+``check_placement``, since no level is routed yet. Area is the standard
+cell area over the core area.
+
+The runs are listed below in the order in which they were made.
+
+===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
+Run  Level          Change                                   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
+1    path_slice     test inputs free (SDC_TEST_FREE=1)       repair     -221      -371,192  n/a        n/a       n/a  n/a
+2    path_slice     first placement, func mode               placement  +60.7     0         -19.4      235       0    3,200 of 8,673
+3    path_slice     pins every second track, density 0.56    placement  +51.4     0         -19.4      12        0    3,206 of 8,673
+4    list_manager   first placement                          placement  -52.9     -95       -19.5      850       0    7,411 of 15,956
+5    list_manager   as run 3, density 0.58, later RTL        placement  -99.3     -388      -19.5      0         0    7,630 of 16,368
+6    polar_decoder  5.4 um channels, abstracts shut at pins  placement  +191.0    0         +4.3       20,000    0    2,286 of 79,091
+7    polar_decoder  abstracts open along the pin edges       placement  +181.9    0         +3.7       20,000    0    2,300 of 79,928
+8    polar_decoder  12 um channels                           placement  +151.1    0         +4.0       20,000    0    2,321 of 85,112
+9    polar_decoder  early views with zero clock tree path    placement  +125.0    0         -15.3      20,000    0    2,340 of 85,112
+10   path_slice     as run 3, latest RTL                     placement  +6.6      0         -19.5      3         0    2,654 of 7,500
+11   list_manager   as run 5, latest RTL, 20 chains          placement  -46.5     -49       -19.4      0         0    7,734 of 16,563
+12   polar_decoder  as run 9, latest partitions              placement  +61.5     0         -15.3      20,000    0    2,319 of 77,369
+===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
+
+2. Records
+==========
+
+Each record below gives the cause and the fix of its runs.
+
+=========================================  ===========================
+Record                                     Runs
+=========================================  ===========================
+Scan Enable Timing at Placement            1, 2
+Path Slice Placement                       2, 3, 10
+List Manager Placement                     4, 5, 11
+Decoder Top Placement                      6 to 9, 12
+Floorplan Check and Design Gates           check and gates on run 3
+=========================================  ===========================
