@@ -46,15 +46,17 @@ def package_fg_per_slice(path=DEFAULT_PACKAGE):
 
 @dataclass
 class Codeword:
-    note:     str
-    n:        int
-    k:        int
-    mask:     np.ndarray
-    llr:      np.ndarray
-    payload:  np.ndarray
-    tag:      int
-    ebn0_db:  float = None
-    outcome:  model.Outcome = None
+    note:       str
+    n:          int
+    k:          int
+    mask:       np.ndarray
+    llr:        np.ndarray
+    payload:    np.ndarray
+    tag:        int
+    ebn0_db:    float = None
+    outcome:    model.Outcome = None
+    mask_beats: int = None
+    pad:        int = 0
 
 
 def coded(note, n, k, mask, ebn0_db, seed):
@@ -65,11 +67,38 @@ def coded(note, n, k, mask, ebn0_db, seed):
     return Codeword(note, n, k, mask, llr, payload, 0, ebn0_db)
 
 
-def refused(note, n, k, mask, seed):
+def refused(note, n, k, mask, seed, llr_length=None, mask_beats=None):
     # The LLR codeword is discarded, so its content only has to be legal
     rng = np.random.default_rng(seed)
-    llr = rng.integers(-model.LLR_MAX, model.LLR_MAX + 1, 1 << n)
-    return Codeword(note, n, k, mask, llr, None, 0)
+    llr = rng.integers(-model.LLR_MAX, model.LLR_MAX + 1, llr_length or 1 << n)
+    return Codeword(note, n, k, mask, llr, None, 0, mask_beats=mask_beats)
+
+
+def first_beat_mask(n, ones):
+    # K matches the ones of the first mask beat, so that only n is wrong
+    mask = np.zeros(max(64, 1 << n), dtype=np.uint8)
+    mask[64 - ones:64] = 1
+    return mask
+
+
+def upper_half_set(word):
+    # Bits 63 to 32 of the single N = 32 mask beat are ignored
+    word.pad = 0xFFFF_FFFF
+    return word
+
+
+def rep64_mask(n, k, blocks):
+    # Aligned 64-bit blocks whose only information bit is the last one,
+    # the rest of K at the most reliable positions of the other blocks
+    mask = np.zeros(1 << n, dtype=np.uint8)
+    for block in blocks:
+        mask[64 * block + 63] = 1
+    for position in model.reliability_order(n):
+        if mask.sum() == k:
+            break
+        if position // 64 not in blocks:
+            mask[position] = 1
+    return mask
 
 
 def leaf_target_mask(n, k, leaves):
@@ -103,6 +132,28 @@ def workload_case():
             for i in range(6)]
 
 
+# Near the waterfall the list keeps many close metrics and the output
+# often is not the transmitted payload, yet it must still match the model
+LOW_SNR = (
+    (6, 40, 1.0, [91, 6, 6]),
+    (7, 70, 1.0, [91, 0, 1]),
+    (7, 90, 2.0, [92, 0, 2]),
+    (8, 100, 0.5, [91, 3, 13]),
+    (8, 140, 1.0, [91, 2, 4]),
+    (8, 140, 1.0, [91, 2, 7]),
+    (8, 200, 2.0, [92, 3, 3]),
+    (9, 267, 1.0, [91, 4, 2]),
+    (9, 380, 1.5, [92, 2, 2]),
+    (10, 523, 0.5, [91, 7, 2]),
+    (10, 523, 0.5, [91, 7, 6]),
+)
+
+
+def low_snr(n, k, ebn0_db, seed):
+    note = f"N {1 << n}, K {k}, {ebn0_db} dB, low SNR"
+    return coded(note, n, k, model.weight_mask(n, k), ebn0_db, seed)
+
+
 def mixed_case():
     weight = model.weight_mask
     pairs = model.pair_mask
@@ -127,7 +178,19 @@ def mixed_case():
         coded("N 512, K 12", 9, 12, weight(9, 12), 12.0, [21, 14]),
         coded("N 1024, K 1000", 10, 1000, weight(10, 1000), 6.0, [21, 15]),
         coded("N 128, K 64, scattered mask", 7, 64, scattered_mask(7, 64, 5), 12.0, [21, 16]),
-    ]
+        refused("n 11, 128 LLR beats (refused)", 11, 20, first_beat_mask(11, 20), [21, 17]),
+        refused("n 15, one mask beat (refused)", 15, 64, first_beat_mask(6, 64), [21, 18], 48, 1),
+        refused("n 12, one mask beat (refused)", 12, 64, first_beat_mask(6, 64), [21, 19], 16, 1),
+        refused("n 13, one mask beat (refused)", 13, 40, first_beat_mask(6, 40), [21, 20], 32, 1),
+        refused("n 14, one mask beat (refused)", 14, 64, first_beat_mask(6, 64), [21, 21], 80, 1),
+        refused("n 3 (refused)", 3, 12, first_beat_mask(6, 12), [21, 22], 16),
+        refused("N 32, K 0 (refused)", 5, 0, np.zeros(32, dtype=np.uint8), [21, 23]),
+        refused("N 128, K 8 (refused)", 7, 8, weight(7, 8), [21, 24]),
+        refused("N 32, K 40, above N (refused)", 5, 40, np.ones(32, dtype=np.uint8), [21, 25]),
+        refused("N 1024, K 524, mask has 523 ones (refused)", 10, 524, weight(10, 523), [21, 26]),
+        upper_half_set(coded("N 32, K 20, mask bits 63 to 32 set", 5, 20, weight(5, 20), 8.0, [21, 27])),
+        coded("N 256, K 16, two size-64 REP nodes", 8, 16, rep64_mask(8, 16, [0, 1]), 8.0, [21, 28]),
+    ] + [low_snr(n, k, ebn0_db, seed) for n, k, ebn0_db, seed in LOW_SNR]
 
 
 def short_case():
@@ -144,10 +207,17 @@ def small_case():
 
 CASES = (
     ("workload", workload_case, "Six N = 1,024, K = 523 codewords at 1.0 dB, one failing its CRC."),
-    ("mixed",    mixed_case,    "Every code size, pair masks, the leaf limit and every refusal."),
+    ("mixed",    mixed_case,    "Every code size, pair masks, the leaf limit, every refusal and low SNR codewords."),
     ("short",    short_case,    "Two N = 64 codewords for quick runs."),
     ("small",    small_case,    "Four codewords of N = 32 to 128."),
 )
+
+
+def listed_survivor(result):
+    # The CRC passed on a slot other than the lowest metric
+    valid = [slot for slot in range(model.LIST_SIZE) if result.valid[slot]]
+    best = min(valid, key=lambda slot: (result.metrics[slot], slot))
+    return result.crc_ok and result.survivor != best
 
 
 def check_case(name, codewords):
@@ -166,6 +236,11 @@ def check_case(name, codewords):
                 raise RuntimeError("low SNR codeword passes its CRC")
             if "256 leaves" in word.note and word.outcome.result.leaves != 256:
                 raise RuntimeError("leaf limit codeword does not have 256 leaves")
+        noisy = [word for word in codewords if "low SNR" in word.note]
+        if not any(not np.array_equal(word.outcome.result.payload, word.payload) for word in noisy):
+            raise RuntimeError("no low SNR codeword decodes to another payload")
+        if not any(listed_survivor(word.outcome.result) for word in noisy):
+            raise RuntimeError("no low SNR codeword needs the CRC to pick its survivor")
 
 
 # ============================================================================
@@ -175,11 +250,15 @@ def check_case(name, codewords):
 def descriptor_beats(word):
     header = (word.n & 0xF) | ((word.k & 0x7FF) << 4) | ((word.tag & 0xFFFF) << 16)
     length = 1 << word.n
-    mask = np.zeros(max(64, length), dtype=np.uint8)
-    mask[:length] = word.mask[:length]
+    count = word.mask_beats or max(1, length // 64)
+    mask = np.zeros(64 * count, dtype=np.uint8)
+    used = min(len(mask), len(word.mask))
+    mask[:used] = word.mask[:used]
     beats = [header]
-    for start in range(0, max(1, length // 64) * 64, 64):
+    for start in range(0, 64 * count, 64):
         beats.append(sum(int(bit) << i for i, bit in enumerate(mask[start:start + 64])))
+    if length < 64:
+        beats[1] |= (word.pad << length) & ((1 << 64) - 1)
     return beats
 
 

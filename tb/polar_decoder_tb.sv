@@ -30,6 +30,7 @@ module polar_decoder_tb;
   localparam int  REG_TIMEOUT      = 1000;
   localparam int  CW_CYCLES_MAX    = 4500;
   localparam int  MODEL_TOL_PCT    = 2;
+  localparam int  MODEL_TOL_MIN    = 5;
   localparam int  MBIST_MIN        = 2560;
   localparam int  MBIST_MAX        = 2700;
   localparam int  MBIST_GOAL       = 8000;
@@ -1328,6 +1329,7 @@ module polar_decoder_tb;
     int          entry [3];
     int          follow;
     int          draw;
+    int          timed_count;
     logic [31:0] status;
     load_case("mixed");
     power_on();
@@ -1396,7 +1398,7 @@ module polar_decoder_tb;
     ready_mode   = READY_RANDOM;
     ready_pct    = 70;
     stream_start();
-    stream_wait(400000, "mixed");
+    stream_wait(200000, "mixed");
 
     // The arrangement must have happened as planned
     for (int j = 0; j < 3; j++) begin
@@ -1419,9 +1421,49 @@ module polar_decoder_tb;
     status_read(status, "mixed idle");
     if (status != 0)
       fail($sformatf("STATUS %h after the mixed stream, expected 0", status));
+
+    // Unstalled repeat of the decodable codewords, timed against the model.
+    // Each header waits for its LLRs, as the model's codeword time assumes.
+    plan_clear();
+    for (int i = 0; i < cw_count; i++)
+      if (!cw_refused[i])
+        plan_add(i, LLR_FREE, 0, DESC_AFTER_LLR);
+    llr_gap_pct  = 0;
+    desc_gap_pct = 0;
+    ready_mode   = READY_ALWAYS;
+    stream_start();
+    stream_wait(400000, "mixed, unstalled");
+    timed_count = 0;
+    for (int e = 0; e < plan_len; e++) begin
+      int cw;
+      int time_cw;
+      int tolerance;
+      cw      = plan_cw[e];
+      time_cw = int'(out_done_cycle[e] - header_cycle[e]);
+      note($sformatf("mixed codeword %0d: %0d cycles, model %0d", cw, time_cw, cw_model[cw]));
+
+      // The top's pin registers add a few cycles that the model leaves out,
+      // more than 2% of the shortest codewords, so the window has a floor.
+      tolerance = MODEL_TOL_PCT * cw_model[cw] / 100;
+      if (tolerance < MODEL_TOL_MIN)
+        tolerance = MODEL_TOL_MIN;
+      if (!llr_complete[e] || llr_done_cycle[e] >= header_cycle[e])
+        fail($sformatf("unstalled entry %0d: LLRs not loaded before the header", e));
+      else if (time_cw - cw_model[cw] > tolerance || cw_model[cw] - time_cw > tolerance)
+        fail($sformatf("mixed codeword %0d (n %0d, K %0d) took %0d cycles, model %0d (more than %0d apart)",
+                       cw, cw_n[cw], cw_k[cw], time_cw, cw_model[cw], tolerance));
+      else
+        timed_count++;
+    end
+    note($sformatf("mixed: %0d of %0d unstalled codewords within the model time's tolerance",
+                   timed_count, plan_len));
+    wait_clk(20);
+    check_counters("mixed, unstalled");
   endtask
 
   task automatic test_backpressure();
+    int longest;
+    int follow;
     load_case("small");
     power_on();
     plan_clear();
@@ -1472,6 +1514,48 @@ module polar_decoder_tb;
     stream_wait(100000, "backpressure on multi-beat outputs");
     wait_clk(10);
     check_counters("backpressure end");
+
+    // The longest output twice, each held back until all its beats wait,
+    // with a one-beat codeword between them to move the queue's start
+    longest = -1;
+    for (int i = 0; i < cw_count; i++)
+      if (!cw_refused[i] && (longest < 0 || cw_out_beats[i] > cw_out_beats[longest]))
+        longest = i;
+    if (longest < 0 || cw_out_beats[longest] < 16)
+      fatal("mixed case has no 16-beat output");
+    follow = -1;
+    for (int i = 0; i < cw_count; i++)
+      if (!cw_refused[i] && cw_out_beats[i] == 1 && (follow < 0 || cw_llr_beats[i] < cw_llr_beats[follow]))
+        follow = i;
+    if (follow < 0)
+      fatal("mixed case has no one-beat output");
+    plan_clear();
+    plan_add(longest);
+    plan_add(follow);
+    plan_add(longest);
+    stream_start();
+    for (int e = 0; e < 3; e += 2) begin
+      ready_mode = READY_LOW;
+      while (!(out_entry == e && sampled_dec_valid))
+        @(clk_sampled);
+      wait_clk(300);
+      ready_pct  = 10;
+      ready_mode = READY_RANDOM;
+      while (!(out_entry == e && out_beat >= cw_out_beats[longest] / 2))
+        @(clk_sampled);
+      ready_mode = READY_LOW;
+      wait_clk(400);
+      ready_pct  = 60;
+      ready_mode = READY_RANDOM;
+      while (out_entry == e)
+        @(clk_sampled);
+      ready_mode = READY_ALWAYS;
+      while (out_entry < e + 2 && !stream_done())
+        @(clk_sampled);
+    end
+    stream_wait(100000, "backpressure on a 16-beat output");
+    wait_clk(10);
+    check_counters("backpressure on a 16-beat output");
   endtask
 
   task automatic test_regport();
