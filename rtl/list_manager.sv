@@ -85,10 +85,10 @@ module list_manager
   logic                            gate_test;
 
   // Input control
-  logic                            hold;
-  logic                            input_hold;
   logic                            quiet;
-  logic                            beat_now;
+  logic                            fill_free;
+  logic                            other_full;
+  logic                            desc_open;
   logic [1:0]                      slot_full;
   logic                            loading;
   logic                            write_en;
@@ -192,27 +192,30 @@ module list_manager
   assign csr_status = {slot_full, in_flight};
 
   // ==========================================================================
-  // Memory test start
+  // Input ready and memory test start
   // ==========================================================================
 
-  assign quiet    = ~in_flight & ~|slot_full & ~loading & ~llr_fire_q & ~desc_fire_q;
-  assign beat_now = (llr_valid & llr_ready) | (desc_valid & desc_ready);
+  assign quiet = ~in_flight & ~|slot_full & ~loading & ~llr_fire_q & ~desc_fire_q;
 
   lm_mbist_gate u_mbist_gate (
-    .clk       (clk),
-    .rst       (rst),
-    .start_req (mbist_start_req),
-    .end_pulse (mbist_end_q),
-    .grant     (mbist_start_grant),
-    .refuse    (mbist_start_refuse),
-    .quiet     (quiet),
-    .beat_now  (beat_now),
-    .hold      (hold)
+    .clk        (clk),
+    .rst        (rst),
+    .rst_n      (rst_n),
+    .llr_valid  (llr_valid),
+    .llr_last   (llr_last),
+    .llr_ready  (llr_ready),
+    .desc_valid (desc_valid),
+    .desc_last  (desc_last),
+    .desc_ready (desc_ready),
+    .start_req  (mbist_start_req),
+    .end_pulse  (mbist_end_q),
+    .grant      (mbist_start_grant),
+    .refuse     (mbist_start_refuse),
+    .quiet      (quiet),
+    .fill_free  (fill_free),
+    .other_full (other_full),
+    .desc_open  (desc_open)
   );
-
-  // Inputs close in the edge at which the partition's reset register takes
-  // the reset, so that no beat is accepted while the logic is in reset
-  assign input_hold = hold | ~rst_n;
 
   // ==========================================================================
   // Channel LLRs
@@ -221,16 +224,14 @@ module list_manager
   lm_llr_intake u_llr_intake (
     .clk          (clk),
     .rst          (rst),
-    .llr_valid    (llr_valid),
-    .llr_last     (llr_last),
-    .llr_ready    (llr_ready),
     .beat_fire    (llr_fire_q),
     .beat_last    (llr_last_q),
-    .hold         (input_hold),
     .release_slot (chan_release),
     .refuse       (refuse),
     .decode_slot  (decode_slot),
     .slot_full    (slot_full),
+    .fill_free    (fill_free),
+    .other_full   (other_full),
     .loading      (loading),
     .write_en     (write_en),
     .write_slot   (write_slot),
@@ -261,14 +262,11 @@ module list_manager
   lm_desc_intake u_desc_intake (
     .clk        (clk),
     .rst        (rst),
-    .desc_valid (desc_valid),
-    .desc_last  (desc_last),
-    .desc_ready (desc_ready),
     .beat_fire  (desc_fire_q),
     .beat_last  (desc_last_q),
     .beat_data  (desc_data_q),
-    .hold       (input_hold),
     .open       (open),
+    .desc_open  (desc_open),
     .header     (header),
     .header_ok  (header_ok),
     .code_n     (code_n),

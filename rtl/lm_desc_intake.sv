@@ -7,19 +7,14 @@ module lm_desc_intake (
   input  logic        clk,
   input  logic        rst,
 
-  // Handshake at the pins
-  input  logic        desc_valid,
-  input  logic        desc_last,
-  output logic        desc_ready,
-
   // Beat registered at the boundary
   input  logic        beat_fire,
   input  logic        beat_last,
   input  logic [63:0] beat_data,
 
   // Acceptance
-  input  logic        hold,
   input  logic        open,
+  output logic        desc_open,
 
   // Header fields
   output logic        header,
@@ -40,27 +35,21 @@ module lm_desc_intake (
   logic       phase_next;
   logic [4:0] row_count;
   logic [4:0] row_limit;
-  logic       ready_next;
 
   assign header     = beat_fire & ~mask_phase;
   assign desc_end   = beat_fire & beat_last;
   assign phase_next = (mask_phase | header) & ~desc_end;
 
-  // Ready look-ahead
-  // A header is taken only while no codeword is in flight. The beat after
-  // desc_last would be the next header, and the pin handshake of this cycle
-  // closes the input for it.
-  assign ready_next = ~hold
-                    & ~(desc_valid & desc_ready & desc_last)
-                    & (phase_next | open);
+  // Phase term of the ready look-ahead
+  // A header is taken only while no codeword is in flight, and mask beats
+  // are taken until desc_last.
+  assign desc_open = phase_next | open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mask_phase <= 1'b0;
-      desc_ready <= 1'b0;
     end else begin
       mask_phase <= phase_next;
-      desc_ready <= ready_next;
     end
   end
 

@@ -7,23 +7,19 @@ module lm_llr_intake (
   input  logic       clk,
   input  logic       rst,
 
-  // Handshake at the pins
-  input  logic       llr_valid,
-  input  logic       llr_last,
-  output logic       llr_ready,
-
   // Beat registered at the boundary
   input  logic       beat_fire,
   input  logic       beat_last,
 
   // Slot requests
-  input  logic       hold,
   input  logic       release_slot,
   input  logic       refuse,
   input  logic       decode_slot,
 
   // Slot state and buffer write
   output logic [1:0] slot_full,
+  output logic       fill_free,
+  output logic       other_full,
   output logic       loading,
   output logic       write_en,
   output logic       write_slot,
@@ -39,7 +35,6 @@ module lm_llr_intake (
   logic       refuse_open;
   logic       drop;
   logic       fill_next;
-  logic       ready_next;
   logic [1:0] freed;
   logic [1:0] filled;
   logic [1:0] full_next;
@@ -62,13 +57,9 @@ module lm_llr_intake (
   assign filled    = {2{last_in & ~drop}} & {fill_slot, ~fill_slot};
   assign full_next = (slot_full & ~freed) | filled;
 
-  // Ready look-ahead
-  // The beat at the pins in this cycle is seen only at the next edge. When
-  // it ends a codeword and the other slot is still full, the input must
-  // already close for the cycle after it.
-  assign ready_next = ~hold
-                    & ~full_next[fill_next]
-                    & ~(llr_valid & llr_ready & llr_last & full_next[~fill_next]);
+  // Slot terms of the ready look-ahead
+  assign fill_free  = ~full_next[fill_next];
+  assign other_full = full_next[~fill_next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,14 +67,12 @@ module lm_llr_intake (
       beat_count    <= 7'd0;
       discard_count <= 8'd0;
       slot_full     <= 2'b00;
-      llr_ready     <= 1'b0;
       release_late  <= 1'b0;
     end else begin
       release_late  <= release_slot;
       fill_slot     <= fill_next;
       slot_full     <= full_next;
       discard_count <= discard_count + 8'(refuse_open) - 8'(drop);
-      llr_ready     <= ready_next;
       if (last_in) begin
         beat_count <= 7'd0;
       end else if (beat_fire & ~beat_count[6]) begin
