@@ -206,3 +206,16 @@ ci-slice:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory path_slice-gates path_slice-check check-selftest gates-selftest && \
 	echo "ci-slice passed in $$(( $$(date +%s) - start )) s"
+
+# ============================================================================
+# Vectors, own checks and integration tests
+# ============================================================================
+
+.PHONY: cases ci
+cases:
+	python3 model/gen_cases.py
+
+-include scripts/checks.mk
+
+ci:
+	bash scripts/ci.sh

@@ -38,12 +38,15 @@ set m6_band_width        1.8
 # Slices 0 and 1 sit above, 2 and 3 below. Slice 0 and 2 face the west half
 # of each edge and slice 1 and 3 the east half, so every path-indexed bus
 # is split by slice. The crossbar selects go east, toward the crossbar.
+# rst_n and mbist_start_req stand west beside the handshakes, because they
+# reach the ready registers within the 25% input budget.
 set pin_groups {
-  west  0.00 1.00 {llr_* desc_*}
+  west  0.00 1.00 {llr_* desc_* rst_n mbist_start_req}
   east  0.00 1.00 {dec_* csr_* xbar_sel*}
   north 0.00 0.55 {cand_data[0:321] surv_data[0:161] bits_data[0:63]
                    cand_valid[0:0] bits_valid[0:0] cmd_word* surv_valid
-                   clk rst_n mbist_* scan_* test_mode}
+                   clk mbist_cmd* mbist_inject* mbist_fail* mbist_start_grant
+                   mbist_start_refuse mbist_end scan_* test_mode}
   north 0.55 1.00 {cand_data[322:643] surv_data[162:323] bits_data[64:127]
                    cand_valid[1:1] bits_valid[1:1]}
   south 0.00 0.55 {cand_data[644:965] surv_data[324:485] bits_data[128:191]
