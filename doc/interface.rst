@@ -44,8 +44,8 @@ Port                   Dir    Width  Clock      Description
 ``reg_rdata``          out    32     reg_clk    read data, valid while ``reg_ack`` is high
 ``test_mode``          in     1      static     0 in functional use
 ``scan_en``            in     1      clk        0 in functional use
-``scan_in``            in     48     clk        scan chain inputs (chain 47 on reg_clk)
-``scan_out``           out    48     clk        scan chain outputs
+``scan_in``            in     60     clk        scan chain inputs (chain 59 on reg_clk)
+``scan_out``           out    60     clk        scan chain outputs
 =====================  =====  =====  =========  =======================================
 
 2. Channel LLRs
@@ -104,7 +104,9 @@ mask needs more than 256 leaves. It gives one beat with ``dec_error`` = 1,
 LLR codeword (up to ``llr_last``), discarded whether it has arrived, is
 arriving or has yet to arrive.
 
-The output waits without limit while ``dec_ready`` is low. No further header
+While ``dec_valid`` is low, ``dec_last``, ``dec_crc_ok`` and ``dec_error``
+are 0 and ``dec_data`` is undefined. The output waits without limit while
+``dec_ready`` is low. No further header
 is accepted until the last beat has been taken.
 
 5. Register port

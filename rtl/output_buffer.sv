@@ -71,8 +71,10 @@ module output_buffer (
 
   assign dec_valid  = occupied[0];
   assign dec_data   = entry[0][63:0];
-  assign dec_last   = entry[0][64];
-  assign dec_crc_ok = entry[0][65];
-  assign dec_error  = entry[0][66];
+  // The flags are held low while no beat is valid, so that they are known
+  // from reset on; the entries themselves have no reset
+  assign dec_last   = occupied[0] & entry[0][64];
+  assign dec_crc_ok = occupied[0] & entry[0][65];
+  assign dec_error  = occupied[0] & entry[0][66];
 
 endmodule

@@ -94,3 +94,32 @@ The input logic behind ``llr_valid``, ``desc_valid`` and
 ``mbist_start_req`` has to be registered in the RTL before the input budget
 can be met. The cell count is over the level's limit of 40,000. Hold is not
 repaired at this stage.
+
+5. Input logic and pin sides
+============================
+
+The handshake pins then reached their registers through about seven
+levels of logic. The ready and start-decision registers were moved into
+the one module that takes those pins, every other term is precomputed from
+registered state, and the ready registers hold the closed state so that no
+inverter follows a pin. A Yosys proof showed the new partition equal to the
+old one at its ports. ``rst_n`` and ``mbist_start_req`` were moved from the
+north edge to the west edge beside the handshakes, because their wires took
+55 and 72 ps of the input budget. The placed results are compared below
+(SS, ideal clocks, scan in).
+
+=================================  =========  =========
+Figure                             Run 11     Run 13
+=================================  =========  =========
+Worst setup slack                  -46.5 ps   +33.9 ps
+Total negative slack               -49 ps     0
+Worst input path at synthesis      -16.6 ps   +97.5 ps
+Synthesized cells                  58,200     57,941
+Placed cells                       n/a        55,303
+Utilization                        52.6%      52.6%
+Overflowing gcells (trial route)   0          0
+Worst setup slack at trial route   n/a        +27.8 ps
+=================================  =========  =========
+
+The floorplan check passes on run 13, with the 20 chains of at most 400
+flops. Hold (-19.5 ps at FF before repair) is left to the clock tree stage.

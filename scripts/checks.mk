@@ -1,0 +1,161 @@
+# ============================================================================
+# checks.mk
+# Project checks beyond the sign-off command
+# ============================================================================
+
+PROJECT_ROOT    ?= $(CURDIR)
+BUILD           ?= $(PROJECT_ROOT)/build
+FLOW_HOME       ?= /opt/orfs/flow
+THREADS         ?= 4
+
+CHECK_DIR       := $(BUILD)/checks
+CHECK_SCRIPTS   := $(PROJECT_ROOT)/scripts
+CHECK_TB        := $(PROJECT_ROOT)/tb
+CHECK_LEVELS    := path_slice list_manager polar_decoder
+CHECK_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
+PYTHON          ?= python3
+
+# Database stage read by the SLVT, scan and map checks: 3_place now, final
+# once the levels are routed
+CHECK_STAGE     ?= 3_place
+
+# Netlists of the four-state and MBIST benches, top first. For the routed
+# netlists, point them at $(CHECK_DIR)/netlists/LEVEL_final.v.
+SIM_TOP_NETLIST     ?= $(BUILD)/polar_decoder/synth.v
+SIM_SLICE_NETLIST   ?= $(BUILD)/path_slice/synth.v
+SIM_MANAGER_NETLIST ?= $(BUILD)/list_manager/synth.v
+SIM_NETLISTS        := $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) $(SIM_MANAGER_NETLIST)
+
+# CHECK_FAULT=1 plants each check's fault and writes to a folder of its own
+CHECK_FAULT     ?= 0
+ifeq ($(CHECK_FAULT),1)
+FAULT_FLAG      := --fault
+FAULT_SUFFIX    := _fault
+endif
+
+SCAN_LEVELS     ?= $(CHECK_LEVELS)
+MACRO_MODELS    := $(CHECK_TB)/macros/fakeregfile_64x64.sv $(CHECK_TB)/macros/fakeregfile_128x64.sv \
+                   $(CHECK_TB)/macros/fakeram7_256x32.sv
+
+.PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map
+
+checks: check-slvt check-map check-fourstate check-scan-shift check-mbist-netlist
+
+# ============================================================================
+# Built inputs
+# ============================================================================
+
+# The checks never run the flow. A missing input stops its check.
+$(BUILD)/%.odb:
+	@echo "FAIL $@ is missing: build it with the flow first"; exit 1
+
+$(BUILD)/%/scan_chains.txt:
+	@echo "FAIL $@ is missing: build it with the flow first"; exit 1
+
+$(BUILD)/%/synth.v:
+	@echo "FAIL $@ is missing: build it with the flow first"; exit 1
+
+# ============================================================================
+# Derived files
+# ============================================================================
+
+define netlist_rule
+$(CHECK_DIR)/netlists/$(1)_%.v: $(BUILD)/$(1)/%.odb $(CHECK_SCRIPTS)/write_netlist.tcl
+	@mkdir -p $$(@D) && NETLIST_ODB=$$< NETLIST_OUT=$$@ $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.tcl \
+	  > $(CHECK_DIR)/netlists/$(1)_$$*.log 2>&1 || (tail -5 $(CHECK_DIR)/netlists/$(1)_$$*.log; exit 1)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_rule,$(level))))
+
+CHECK_NETLIST    = $(CHECK_DIR)/netlists/$(1)_$(CHECK_STAGE).v
+CHECK_ODB        = $(BUILD)/$(1)/$(CHECK_STAGE).odb
+CHECK_CHAINS     = $(BUILD)/$(1)/scan_chains.txt
+
+CELLS_X         := $(CHECK_DIR)/cells/asap7_cells.v
+CELLS_RANDOM    := $(CHECK_DIR)/cells/asap7_cells_random.v
+CELLS_ONES      := $(CHECK_DIR)/cells/asap7_cells_ones.v
+
+$(CELLS_X): $(CHECK_SCRIPTS)/asap7_cell_models.py
+	@$(PYTHON) $< --start x --output $@
+
+$(CELLS_RANDOM): $(CHECK_SCRIPTS)/asap7_cell_models.py
+	@$(PYTHON) $< --start random --output $@
+
+$(CELLS_ONES): $(CHECK_SCRIPTS)/asap7_cell_models.py
+	@$(PYTHON) $< --start ones --output $@
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+check-slvt: $(foreach level,$(CHECK_LEVELS),$(call CHECK_NETLIST,$(level)))
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_slvt.py $(FAULT_FLAG) --work $(CHECK_DIR)/slvt$(FAULT_SUFFIX) \
+	  $(foreach level,$(CHECK_LEVELS),--level $(level)=$(call CHECK_NETLIST,$(level)))
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+check-fourstate: $(CHECK_TB)/fourstate_tb.sv $(SIM_NETLISTS) $(MACRO_MODELS) $(CELLS_X)
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_fourstate.py $(FAULT_FLAG) --bench $(CHECK_TB)/fourstate_tb.sv \
+	  $(foreach netlist,$(SIM_NETLISTS),--netlist $(netlist)) \
+	  $(foreach model,$(MACRO_MODELS) $(CELLS_X),--models $(model)) \
+	  --work $(CHECK_DIR)/fourstate$(FAULT_SUFFIX)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# The top's run holds the partitions' netlists, so that it flushes every
+# chain of the chip through the top's scan ports. The ports of a partition
+# chain are traced in the top's netlist.
+SCAN_ARGS_path_slice    := --chains $(call CHECK_CHAINS,path_slice)
+SCAN_ARGS_list_manager  := --chains $(call CHECK_CHAINS,list_manager)
+SCAN_ARGS_polar_decoder := --chains $(call CHECK_CHAINS,polar_decoder) \
+                           --block-netlist $(call CHECK_NETLIST,path_slice) \
+                           --block-netlist $(call CHECK_NETLIST,list_manager) \
+                           --block-chains path_slice:$(call CHECK_CHAINS,path_slice) \
+                           --block-chains list_manager:$(call CHECK_CHAINS,list_manager)
+SCAN_INPUTS_polar_decoder := $(call CHECK_NETLIST,path_slice) $(call CHECK_NETLIST,list_manager) \
+                           $(call CHECK_CHAINS,path_slice) $(call CHECK_CHAINS,list_manager)
+
+check-scan-shift: $(CHECK_TB)/scan_shift_tb.sv $(MACRO_MODELS) $(CELLS_X) \
+                  $(foreach level,$(SCAN_LEVELS),$(call CHECK_NETLIST,$(level)) $(call CHECK_CHAINS,$(level)) \
+                    $(SCAN_INPUTS_$(level)))
+	@status=0; \
+	for level in $(SCAN_LEVELS); do \
+	  case $$level in \
+	    path_slice)    extra="$(SCAN_ARGS_path_slice)" ;; \
+	    list_manager)  extra="$(SCAN_ARGS_list_manager)" ;; \
+	    polar_decoder) extra="$(SCAN_ARGS_polar_decoder)" ;; \
+	  esac; \
+	  $(PYTHON) $(CHECK_SCRIPTS)/check_scan_shift.py $(FAULT_FLAG) --level $$level \
+	    --netlist $(CHECK_DIR)/netlists/$${level}_$(CHECK_STAGE).v $$extra \
+	    $(foreach model,$(MACRO_MODELS) $(CELLS_X),--models $(model)) \
+	    --bench $(CHECK_TB)/scan_shift_tb.sv --work $(CHECK_DIR)/scan/$${level}$(FAULT_SUFFIX) || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# MBIST on the netlists
+# ============================================================================
+
+check-mbist-netlist: $(CHECK_TB)/mbist_netlist_tb.sv $(SIM_NETLISTS) $(MACRO_MODELS) $(CELLS_RANDOM) $(CELLS_ONES)
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_mbist_netlist.py $(FAULT_FLAG) --runs $(THREADS) \
+	  --bench $(CHECK_TB)/mbist_netlist_tb.sv \
+	  $(foreach netlist,$(SIM_NETLISTS),--netlist $(netlist)) \
+	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) \
+	  --cells-random $(CELLS_RANDOM) --cells-ones $(CELLS_ONES) \
+	  --work $(CHECK_DIR)/mbist$(FAULT_SUFFIX)
+
+# ============================================================================
+# Scan and MBIST map
+# ============================================================================
+
+check-map: $(foreach level,$(CHECK_LEVELS),$(call CHECK_ODB,$(level)) $(call CHECK_CHAINS,$(level))) \
+           $(CHECK_SCRIPTS)/map_dump.tcl
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_map.py $(FAULT_FLAG) \
+	  --slice-odb $(call CHECK_ODB,path_slice) --slice-chains $(call CHECK_CHAINS,path_slice) \
+	  --manager-odb $(call CHECK_ODB,list_manager) --manager-chains $(call CHECK_CHAINS,list_manager) \
+	  --top-odb $(call CHECK_ODB,polar_decoder) --top-chains $(call CHECK_CHAINS,polar_decoder) \
+	  --output $(CHECK_DIR)/map$(FAULT_SUFFIX)/scan_mbist_map.rst
