@@ -21,8 +21,9 @@ it.
 ===========
 
 Findings R1 to R7 come from the review of the first plan, S1 to S5 from a
-second review of the plan, and A1 to A4 from the detailed design of the
-storage and schedule. The table gives the failing case, its severity, the fix
+second review of the plan, A1 to A4 from the detailed design of the
+storage and schedule, and A5 to A7 from the integration and the first
+placements. The table gives the failing case, its severity, the fix
 and the covering test or run.
 
 .. list-table::
@@ -188,3 +189,25 @@ and the covering test or run.
      - Pointers of a written stage are set to the slot itself only after the
        last command of the step.
      - Run ``mixed`` (left-child Rate-1 and SPC leaves after sorts).
+   * - A5
+     - At ``FG_PER_SLICE`` = 8 each bank word is read by two commands, and
+       with the step spacing of the schedule the first read of a word falls
+       in the cycle in which the step before writes its hi half, so the
+       macro returns an undefined word.
+     - high
+     - The slice forwards the half-word written in that cycle to the lane
+       in place of the read, so the schedule keeps its spacing.
+     - Runs ``workload`` and ``mixed`` at ``FG_PER_SLICE`` = 8.
+   * - A6
+     - The list manager's first placement has 7,961 flops, so 8 chains hold
+       996 flops each against the limit of 450.
+     - medium
+     - The list manager has 20 chains and the top 60.
+     - Floorplan check on the placed list manager; ``make check-scan-shift``.
+   * - A7
+     - The output buffer's flags come from an entry without reset, so
+       ``dec_last``, ``dec_crc_ok`` and ``dec_error`` are unknown after
+       reset in a four-state simulation.
+     - low
+     - The flags are held low while no beat is valid.
+     - ``make check-fourstate``.

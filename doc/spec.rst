@@ -503,7 +503,41 @@ addresses beyond its depth.
 8. Floorplan
 ============
 
-To be completed with the floorplan scripts.
+The die is built around a horizontal spine that holds the list manager in
+its west half and the top's own logic (crossbar, register port, MBIST
+sequencer, output buffer) in its east half. Two slices stand above the
+spine and two below it, turned so that every slice's port edge faces the
+spine and every lane group meets near the die centre: ``u_slice0`` upper
+west (MX), ``u_slice1`` upper east (R180), ``u_slice2`` lower west (R0) and
+``u_slice3`` lower east (MY). LLRs and descriptors enter on the west edge,
+decoded bits leave on the east edge, and the register port, test pins,
+clocks and resets sit on the north edge. The outlines below are those of
+the placed partitions (runs 10 and 13 of the run table).
+
+=================  ================  ===========  =======================================
+Block              Core (um)         Utilization  Macros
+=================  ================  ===========  =======================================
+``path_slice``     122.4 x 61.3      51.5%        five 64x64 upright along the south edge
+``list_manager``   131.6 x 125.3     52.6%        channel buffer pair and node list, south-west
+``polar_decoder``  269.6 x 286.7     66.2%        the five blocks
+=================  ================  ===========  =======================================
+
+In the slice's own layout the ports stand on the north edge, the crossbar
+lanes at its east end. The five macros stand upright along the south edge
+in mirrored pairs (path 0's banks, the partial sums, path 1's banks), each
+pair's pin edges facing a shared 11.9 um channel that opens toward the
+logic. The f/g array and special-node units lie between the macros and the
+port edge.
+
+The list manager is 2.9 times its planned size, so its outline is near
+square rather than 125 x 55 um, and the die is 270 x 287 um rather than
+the planned 260 x 191 um. Channels between blocks and to the die edge are
+11.88 um.
+
+Partitions route on M1 to M6 and keep a third of the M6 tracks free over
+the block for the top. Their grid has M1 and M2 rails and M5 and M6
+straps, with supply pins on M6. The top routes on M1 to M7 and adds an M7,
+M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail.
 
 9. Budgets
 ==========

@@ -35,17 +35,21 @@ in `runs/table.rst`.
 | Model count at FG_PER_SLICE 16 / 8 | about 4,100 for margin | 3,532 / 4,201 cycles | `model/polar_model.py --budget` |
 | MBIST, all 23 macros | at most 8,000 cycles | 2,574 cycles, every pass bit read back | bench run `mbist_idle` |
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
-| Cells, all levels | about 112,000 | about 153,000 (20,345 per slice, 58,200 list manager, 13,891 top) | synthesis of runs 12 to 14 |
-| Placed setup slack, path_slice | within 55 ps of 1,111 ps | +6.6 ps | run 13 |
-| Placed setup slack, list_manager | within 55 ps | see `runs/table.rst` | run 14 |
+| Cells, all levels | about 112,000 | 151,965 placed (20,493 per slice, 55,303 list manager, 14,690 top) | runs 10, 13 and 14, `make check-slvt` |
+| Placed setup slack, path_slice | within 55 ps of 1,111 ps | +6.6 ps | run 10 |
+| Placed setup slack, list_manager | within 55 ps | +33.9 ps | run 13 |
 | Placed setup slack, polar_decoder | within 55 ps | +61.5 ps (trial route overflows) | run 12 |
-| Slice outline and utilization | 2:1, 52% | 122.4 x 61.3 um, 51.5% | run 13 |
-| List manager utilization | 54% | 52.6% (131.9 x 125.6 um) | run 14 |
-| Channels | at most 12 um | 11.88 um | runs 12 to 14 |
+| Slice outline and utilization | 2:1, 52% | 122.4 x 61.3 um, 51.5% | run 10 |
+| List manager utilization | 54% | 52.6% (131.6 x 125.3 um) | run 13 |
+| Channels | at most 12 um | 11.88 um | runs 10, 13 and 14 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice (at most 348), 20 in the list manager, 8 at the top | floorplan check |
-| SLVT share | at most 35% | 0% at synthesis (LVT and RVT only) | `make check-slvt` |
+| SLVT share | at most 35% | 0% (LVT and RVT only) | `make check-slvt` on runs 10, 13 and 14 |
+| Four-state reset | no control output unknown | none of 7 unknown | `make check-fourstate` |
+| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops | `make check-scan-shift` on runs 10, 13 and 14 |
+| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF, 2,574 cycles | `make check-mbist-netlist` (synthesized netlists) |
 | Static IR drop | 3% per rail | not run (no routed grid yet) | |
-| Sign-off | SIGNOFF PASS at every level | not run; lock, design and bench pass | `runs/function.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | `runs/function.rst` |
+| Sign-off | SIGNOFF PASS at every level | not run; lock, design, bench and mutants pass, early runs pass | `runs/function.rst`, `make ci` |
 
 ## What is closed and what is open
 
@@ -57,10 +61,9 @@ three levels with their scan chains stitched.
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The mutant check catches fewer than 26 of 30 mutants of the first draw.
 - The top's trial global route overflows (over 20,000 gcells): the lane and
   list-manager buses do not fit the 12 um channels and M6 bands as placed.
-- The list manager is 2.9 times its planned size, so the total is about 37%
+- The list manager is 2.9 times its planned size, so the total is about 36%
   over the planned 112,000 cells.
 - No clock tree, routing, GDS, abstracts from routed blocks, flat timing,
   IR drop or full sign-off run yet. Hold is not repaired.
