@@ -101,3 +101,25 @@ the top's ports (``llr_data``, ``desc_data``) read -15 ps. The trial route's
 detours take the worst setup slack to -671 ps in run 12. The early views
 hold no clock latency, so the top's timing across the partition edges is
 valid for ideal clocks only.
+
+5. Final placement of the session
+=================================
+
+Run 14 placed the top again on the views of the slice of run 10 and the
+list manager of run 13, with the output buffer's flags held low while no
+beat is valid. The worst setup path is still a lower west slice's chain
+output to ``scan_out[18]`` on the north edge.
+
+=================================  =========  =========
+Figure                             Run 12     Run 14
+=================================  =========  =========
+Worst setup slack                  +61.5 ps   +52.1 ps
+Worst hold slack (no repair)       -15.3 ps   -15.3 ps
+Overflowing gcells (limit)         20,000     20,000
+Worst setup slack at trial route   -671 ps    -728 ps
+Placed cells of the top            14,697     14,703
+Utilization (blocks included)      66.2%      66.2%
+=================================  =========  =========
+
+The floorplan check passes on run 14. The trial route is still far from
+routable, so the top's timing at placement holds only for ideal wiring.

@@ -14,7 +14,7 @@ SRAM macros.
 
 ![Placed top level](runs/polar_decoder_place.png)
 
-The picture is the top's placement (run 12 of `runs/table.rst`): the list
+The picture is the top's placement (run 14 of `runs/table.rst`): the list
 manager in the west half of the spine, the top's own logic east of it, and
 the four slices above and below it in their planned orientations.
 
@@ -38,7 +38,7 @@ in `runs/table.rst`.
 | Cells, all levels | about 112,000 | 151,965 placed (20,493 per slice, 55,303 list manager, 14,690 top) | runs 10, 13 and 14, `make check-slvt` |
 | Placed setup slack, path_slice | within 55 ps of 1,111 ps | +6.6 ps | run 10 |
 | Placed setup slack, list_manager | within 55 ps | +33.9 ps | run 13 |
-| Placed setup slack, polar_decoder | within 55 ps | +61.5 ps (trial route overflows) | run 12 |
+| Placed setup slack, polar_decoder | within 55 ps | +52.1 ps (trial route overflows) | run 14 |
 | Slice outline and utilization | 2:1, 52% | 122.4 x 61.3 um, 51.5% | run 10 |
 | List manager utilization | 54% | 52.6% (131.6 x 125.3 um) | run 13 |
 | Channels | at most 12 um | 11.88 um | runs 10, 13 and 14 |
