@@ -9,6 +9,7 @@ THREADS       ?= 4
 CPUS          ?= 0-3
 BUILD         ?= $(PROJECT_ROOT)/build
 
+PYTHON_EXE    ?= python3
 STAMP         := python3 $(PROJECT_ROOT)/flow/common/stamp.py
 TIME          := /usr/bin/time -f "Elapsed %e s, peak memory %M kB"
 OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -98,19 +99,52 @@ endef
 
 COMMON        := $(PROJECT_ROOT)/flow/common
 
-# Early views: the abstract, then one timing view a corner, each in its own
-# session.
+# Views: the abstract, then one timing view a corner, each in its own
+# session, from the finished database (VIEW_STAGE=3_place gives early views
+# from the placed one).
+VIEW_STAGE    ?= final
+view_target    = $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(1)-place)
+view_inputs    = $(BUILD)/$(1)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(BUILD)/$(1)/final.spef)
+
 define views_rule
 .PHONY: $(1)-views
-$(1)-views: $(1)-place
+$(1)-views: $(call view_target,$(1))
 	@$(STAMP) --stamp $(BUILD)/$(1)/views.stamp --log $(BUILD)/$(1)/logs/views.log \
-	  --inputs $(COMMON)/abstract_lef.tcl $(COMMON)/timing_view.tcl $(BUILD)/$(1)/3_place.odb \
+	  --inputs $(COMMON)/abstract_lef.tcl $(COMMON)/timing_view.tcl $(call view_inputs,$(1)) \
 	    $(SDC_$(1)) $(SDC_SHARED) $(COMMON)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
 	  --outputs $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef \
-	  -- bash -c 'set -e; env $(call stage_env,$(1)) $(OPENROAD) $(COMMON)/abstract_lef.tcl; \
+	  -- bash -c 'set -e; env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) $(COMMON)/abstract_lef.tcl; \
 	    for corner in slow typical fast; do \
-	      env $(call stage_env,$(1)) VIEW_CORNER=$$$$corner $(OPENROAD) $(COMMON)/timing_view.tcl; \
+	      env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$$$corner $(OPENROAD) $(COMMON)/timing_view.tcl; \
 	    done'
+endef
+
+# GDS: the DEF streamed with the kit's cells, the partitions' GDS at the top.
+# The fakeram and fakeregfile macros have no layout in the kit.
+KIT_GDS       := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+KIT_LEFS      := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+TECH_LEF      := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MACRO_LEFS_path_slice    := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+MACRO_LEFS_list_manager  := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+                            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+MACRO_LEFS_polar_decoder := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+BLOCK_GDS_polar_decoder  := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+
+define gds_rule
+.PHONY: $(1)-gds
+$(1)-gds: $(1)-finish $(if $(BLOCK_GDS_$(1)),$(foreach level,$(PARTITIONS),$(level)-gds))
+	@$(STAMP) --stamp $(BUILD)/$(1)/gds.stamp --log $(BUILD)/$(1)/logs/gds.log \
+	  --inputs $(BUILD)/$(1)/final.def $(KIT_GDS) $(BLOCK_GDS_$(1)) $(MACRO_LEFS_$(1)) \
+	  --outputs $(BUILD)/$(1)/final.gds \
+	  -- bash -c 'set -e; \
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	      --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	      --lef-files $(TECH_LEF) $(KIT_LEFS) $(MACRO_LEFS_$(1)) --reference-dir $(BUILD)/$(1); \
+	    GDS_ALLOW_EMPTY="fake.*" $(TIME) klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	      -rd in_files="$(KIT_GDS) $(BLOCK_GDS_$(1))" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
+	      -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 endef
 
 # Placement is timed in the func mode, with test_mode and scan_en held by
@@ -131,7 +165,15 @@ $(call stage_rule,$(1),global_place,$(COMMON)/global_place.tcl,$(BUILD)/$(1)/2_5
 $(call stage_rule,$(1),scan_stitch,$(COMMON)/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb,$(1)-global_place,$(BUILD)/$(1)/3_2_scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt)
 $(call stage_rule,$(1),place,$(COMMON)/place.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb,$(1)-scan_stitch,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def)
 $(call stage_rule,$(1),report,$(COMMON)/report.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(COMMON)/snapshot.py,$(1)-place,$(BUILD)/$(1)/3_place_report.txt)
+$(call stage_rule,$(1),cts,$(COMMON)/cts.tcl,$(BUILD)/$(1)/3_place.odb $(COMMON)/repair.tcl,$(1)-place,$(BUILD)/$(1)/4_cts.odb)
+$(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_cts.odb $(COMMON)/repair.tcl,$(1)-cts,$(BUILD)/$(1)/5_1_global_route.odb)
+$(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
+$(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/5_2_route.odb,$(1)-detail_route,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
+$(call gds_rule,$(1))
+
+.PHONY: $(1)-final
+$(1)-final: $(1)-gds $(1)-views
 $(call stage_rule,$(1),gates,$(COMMON)/design_gates.tcl,$(BUILD)/$(1)/3_place.odb,$(1)-place,$(BUILD)/$(1)/3_place_gates.txt)
 $(call stage_rule,$(1),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/scan_chains.txt,$(1)-place,$(BUILD)/$(1)/check_floorplan.txt)
 
@@ -158,6 +200,15 @@ $(eval $(call stage_rule,$(TOP),scan_stitch,$(COMMON)/scan_stitch.tcl,$(BUILD)/$
 $(eval $(call stage_rule,$(TOP),place,$(COMMON)/place.tcl,$(BUILD)/$(TOP)/3_2_scan_stitch.odb $(TOP_VIEWS),$(TOP)-scan_stitch,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.def))
 $(eval $(call stage_rule,$(TOP),report,$(COMMON)/report.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.def $(COMMON)/snapshot.py $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/3_place_report.txt))
 $(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/scan_chains.txt $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/check_floorplan.txt))
+
+$(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
+$(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
+$(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
+$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
+$(eval $(call gds_rule,$(TOP)))
+
+.PHONY: $(TOP)-final
+$(TOP)-final: $(TOP)-gds
 
 $(TOP): $(TOP)-report $(TOP)-check
 
@@ -216,6 +267,7 @@ cases:
 	python3 model/gen_cases.py
 
 -include scripts/checks.mk
+-include scripts/signoff.mk
 
 ci:
 	bash scripts/ci.sh

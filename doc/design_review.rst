@@ -211,3 +211,18 @@ and the covering test or run.
      - low
      - The flags are held low while no beat is valid.
      - ``make check-fourstate``.
+   * - A8
+     - The top placed with a near-square list manager (131.6 x 125.3 um) in
+       the spine's west half overflows more than 20,000 gcells in a trial
+       global route. About 1,100 nets between the list manager and the two
+       east slices and 1,024 lane nets of the west slices run 10 to 130 um
+       along the two 11.88 um channels beside the spine.
+     - high
+     - The list manager is narrower and taller (100.6 x 169.6 um), so the
+       top's own area reaches under the west slices' lane ends. The buses of
+       the east slices leave the list manager's east edge and cross the
+       top's own area, which routes on every layer. Lanes and the broadcast
+       command and channel buses take the die-centre end of each slice edge.
+       The top's cells are kept out of the channels beside the spine.
+     - Trial global route of the top's placement (run table); the top's
+       global and detailed route.

@@ -40,7 +40,7 @@ section 9), and the rest is the port delay seen from inside.
 =========================  ==============  ================
 Port kind                  Inside          Outside
 =========================  ==============  ================
-Registered input           at most 25%     75%
+Registered input           at most 35%     65%
 Registered output          at most 45%     55%
 Bank lane output           at most 60%     40%
 =========================  ==============  ================
@@ -54,7 +54,7 @@ and for shift at 10 ns.
 =========================  =====================  ==========  ==========  ==========
 Ports                      Maximum delay          At 1,111    At 10 ns    Minimum
 =========================  =====================  ==========  ==========  ==========
-Every input but ``clk``    0.75 P + 20 ps         853 ps      7,520 ps    -10 ps
+Every input but ``clk``    0.65 P + 20 ps         742 ps      6,520 ps    -10 ps
 Registered outputs         0.55 P + 20 ps         631 ps      5,520 ps    -10 ps
 ``xbar_src_lane0/1``       0.40 P + 20 ps         464 ps      4,020 ps    -10 ps
 =========================  =====================  ==========  ==========  ==========
@@ -70,9 +70,11 @@ every mode, so their delays matter only in a flow run that leaves them free
 -------------------------
 
 A path from a registered output of one partition to a registered input of
-another may use 45% + 25% of the period inside the two partitions. The top
-then has 333 ps for its wires and buffers between the two pins, and 373 ps
-once both partitions meet their 20 ps margins. A bank lane may use 667 ps
+another may use 45% + 35% of the period inside the two partitions. The top
+then has 222 ps for its wires and buffers between the two pins, and 262 ps
+once both partitions meet their 20 ps margins. The longest such wire, from
+the list manager's east edge to an east slice's outer port, is about
+170 um. A bank lane may use 667 ps
 inside the slice (647 ps with the margin), which leaves the top 444 ps
 (464 ps) up to its crossbar input register.
 

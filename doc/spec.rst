@@ -503,36 +503,53 @@ addresses beyond its depth.
 8. Floorplan
 ============
 
-The die is built around a horizontal spine that holds the list manager in
-its west half and the top's own logic (crossbar, register port, MBIST
-sequencer, output buffer) in its east half. Two slices stand above the
-spine and two below it, turned so that every slice's port edge faces the
-spine and every lane group meets near the die centre: ``u_slice0`` upper
-west (MX), ``u_slice1`` upper east (R180), ``u_slice2`` lower west (R0) and
+The die is built around a horizontal spine that holds the list manager at
+its west end and the top's own logic (crossbar, register port, MBIST
+sequencer, output buffer) east of it. Two slices stand above the spine and
+two below it, turned so that every slice's port edge faces the spine and
+every lane group meets near the die centre: ``u_slice0`` upper west (MX),
+``u_slice1`` upper east (R180), ``u_slice2`` lower west (R0) and
 ``u_slice3`` lower east (MY). LLRs and descriptors enter on the west edge,
 decoded bits leave on the east edge, and the register port, test pins,
-clocks and resets sit on the north edge. The outlines below are those of
-the placed partitions (runs 10 and 13 of the run table).
+clocks and resets sit on the north edge over the channel between the upper
+slices.
+
+The outlines are listed below. They follow the synthesized area at the
+planned utilization.
 
 =================  ================  ===========  =======================================
-Block              Core (um)         Utilization  Macros
+Block              Outline (um)      Utilization  Macros
 =================  ================  ===========  =======================================
-``path_slice``     122.4 x 61.3      51.5%        five 64x64 upright along the south edge
-``list_manager``   131.6 x 125.3     52.6%        channel buffer pair and node list, south-west
-``polar_decoder``  269.6 x 286.7     66.2%        the five blocks
+``path_slice``     124.5 x 63.5      52%          five 64x64 upright along the south edge
+``list_manager``   100.6 x 169.6     54%          channel buffer pair and node list, south-west
+``polar_decoder``  271.7 x 331.0                  the five blocks
 =================  ================  ===========  =======================================
 
-In the slice's own layout the ports stand on the north edge, the crossbar
-lanes at its east end. The five macros stand upright along the south edge
-in mirrored pairs (path 0's banks, the partial sums, path 1's banks), each
-pair's pin edges facing a shared 11.9 um channel that opens toward the
-logic. The f/g array and special-node units lie between the macros and the
-port edge.
+In the slice's own layout the ports stand on the north edge. The east 26%
+of that edge holds the crossbar lanes and the next 14% the broadcast
+command and channel buses, so that both end at the die centre in every
+copy. The rest of the edge holds the candidate, survivor, bit, MBIST and
+test ports, facing the list manager or the top's own area. The five macros
+stand upright along the south edge in mirrored pairs (path 0's banks, the
+partial sums, path 1's banks), each pair's pin edges facing a shared
+11.9 um channel that opens toward the logic. The f/g array and special-node
+units lie between the macros and the port edge.
 
-The list manager is 2.9 times its planned size, so its outline is near
-square rather than 125 x 55 um, and the die is 270 x 287 um rather than
-the planned 260 x 191 um. Channels between blocks and to the die edge are
-11.88 um.
+The list manager is 2.9 times its planned size, and its outline is tall
+rather than 125 x 55 um. Its width is chosen so that its east edge stands
+west of the west slices' lane ends, and the top's own area then lies
+directly under or over the lanes of all four slices. The list manager's
+north edge faces ``u_slice0`` and its south edge ``u_slice2``. The buses of
+``u_slice1`` and ``u_slice3`` leave its east edge, upper and lower third,
+with the command, channel and crossbar-select buses between them, and
+cross the top's own area, which routes on every layer, rather than the
+channels. The LLR and descriptor inputs stand on its west edge, beside the
+channel buffer macros.
+
+Channels between blocks and to the die edge are 11.88 um. The top's own
+cells are kept out of the channels along the spine and the die margins,
+which carry only wires. The channels between the two slices of a row take
+buffers for the test and clock nets that run north.
 
 Partitions route on M1 to M6 and keep a third of the M6 tracks free over
 the block for the top. Their grid has M1 and M2 rails and M5 and M6
@@ -544,7 +561,15 @@ M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail.
 
 Partition ports are budgeted against the mean clock arrival. A registered
 output uses at most 45% of the period inside the partition and a registered
-input at most 25%. The bank lane output may use up to 60%.
+input at most 35%. The bank lane output may use up to 60%.
+
+The input share was 25% until the first clock trees were built. Each input
+then needed 40 to 70 ps of hold delay at FF against its -10 ps minimum
+delay, which with the clock's own 5% derates is up to 150 ps at SS, more
+than the 223 ps left inside at 25% allowed beside the register's setup. At
+35% the wires between two partitions keep 20% of the period (222 ps), and
+the longest of them, from the list manager's east edge to the outer end of
+an east slice's port edge, is about 170 um.
 
 10. Sizing
 ==========

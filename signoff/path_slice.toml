@@ -58,13 +58,13 @@ output_ns = [-0.010, 4.020]
 [[timing.port]]
 name      = ["*"]
 modes     = ["func", "capture", "mbist"]
-input_ns  = [-0.010, 0.853]
+input_ns  = [-0.010, 0.742]
 output_ns = [-0.010, 0.631]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [-0.010, 7.520]
+input_ns  = [-0.010, 6.520]
 output_ns = [-0.010, 5.520]
 
 [[timing.port]]

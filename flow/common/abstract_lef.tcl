@@ -4,7 +4,8 @@
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
-read_db $build_dir/3_place.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_db $build_dir/$view_stage.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -16,10 +17,10 @@ write_abstract_lef $build_dir/views/$level.raw.lef
 # Obstructions
 # ============================================================================
 
-# Before routing the abstract shows no signal wires. M1 to M5 belong to the
-# partition and are obstructed but for a strip along the edge that keeps the
-# pins (0.084 um deep) reachable, and M6 everywhere but in the bands that the
-# top routes over.
+# M1 to M5 belong to the partition and are obstructed but for a strip along
+# the edge that keeps the pins (0.084 um deep) reachable, and M6 everywhere
+# but in the bands that the top routes over. The partition's own wires never
+# enter the bands, which are routing blockages inside it.
 proc um {value} {
   global dbu
   return [format %.3f [expr {double($value) / $dbu}]]

@@ -6,6 +6,11 @@
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 load_stage $build_dir/3_2_scan_stitch.odb
 
+# A level may widen the legalizer's search window.
+if {![info exists legalizer_options]} {
+  set legalizer_options {}
+}
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 estimate_parasitics -placement
@@ -25,7 +30,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
 # Legalization
 # ============================================================================
 
-detailed_placement
+detailed_placement {*}$legalizer_options
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -121,11 +121,19 @@ proc load_netlist {netlist} {
   source $platform_dir/setRC.tcl
 }
 
-proc load_stage {odb} {
+# From the clock tree on, port budgets count from the built tree's mean
+# arrival and clocks are propagated.
+proc load_stage {odb {tree_built 0}} {
   global platform_dir
   read_libs
   read_db $odb
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
 }
 

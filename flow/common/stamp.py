@@ -7,14 +7,18 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
 
 
 def digest(command, inputs):
+    # The processor list of taskset is left out, so that a stage run on
+    # other cores is not redone. The thread count stays in.
+    text = re.sub(r"taskset -c \S+ ", "", " ".join(command))
     hasher = hashlib.sha256()
-    hasher.update(" ".join(command).encode())
+    hasher.update(text.encode())
     for path in inputs:
         hasher.update(b"\0" + path.encode() + b"\0")
         if not os.path.isfile(path):

@@ -8,18 +8,31 @@ source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_libs_one_corner $process
-read_db $build_dir/3_place.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_db $build_dir/$view_stage.odb
 
 # SDC_FOR_VIEWS leaves out the port drivers, which write_timing_model would
 # fold into every arc.
 set ::env(SDC_FOR_VIEWS) 1
+if {$view_stage eq "final"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$view_stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build_dir/views
 set view $build_dir/views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+if {$view_stage eq "final"} {
+  return
+}
 
 # Before the tree is built the arcs are measured from an ideal clock, yet
 # the model states the unbuffered clock gates' delay (about 490 ps) as a

@@ -11,7 +11,7 @@ set hard_blocks          {}
 # ============================================================================
 
 set target_utilization   0.54
-set core_aspect          0.95
+set core_aspect          1.70
 set core_margin          1.08
 set max_routing_layer    M6
 set placement_density    0.58
@@ -35,23 +35,26 @@ set m6_band_width        1.8
 # Pins
 # ============================================================================
 
-# Slices 0 and 1 sit above, 2 and 3 below. Slice 0 and 2 face the west half
-# of each edge and slice 1 and 3 the east half, so every path-indexed bus
-# is split by slice. The crossbar selects go east, toward the crossbar.
+# Slice 0 sits above and slice 2 below, each facing one long edge. Slices 1
+# and 3 sit east of the die centre, so their buses leave the east edge and
+# cross the top's own area, which routes on every layer, rather than the
+# channels. The broadcast command and channel buses, the crossbar selects
+# and the decoded bits for the output buffer stand between them.
 # rst_n and mbist_start_req stand west beside the handshakes, because they
 # reach the ready registers within the 25% input budget.
 set pin_groups {
   west  0.00 1.00 {llr_* desc_* rst_n mbist_start_req}
-  east  0.00 1.00 {dec_* csr_* xbar_sel*}
-  north 0.00 0.55 {cand_data[0:321] surv_data[0:161] bits_data[0:63]
-                   cand_valid[0:0] bits_valid[0:0] cmd_word* surv_valid
-                   clk mbist_cmd* mbist_inject* mbist_fail* mbist_start_grant
-                   mbist_start_refuse mbist_end scan_* test_mode}
-  north 0.55 1.00 {cand_data[322:643] surv_data[162:323] bits_data[64:127]
+  north 0.00 0.80 {cand_data[0:321] surv_data[0:161] bits_data[0:63]
+                   cand_valid[0:0] bits_valid[0:0]}
+  north 0.80 1.00 {clk csr_* mbist_cmd* mbist_inject* mbist_fail* mbist_start_grant
+                   mbist_start_refuse mbist_end}
+  south 0.00 0.80 {cand_data[644:965] surv_data[324:485] bits_data[128:191]
+                   cand_valid[2:2] bits_valid[2:2]}
+  south 0.80 1.00 {scan_* test_mode}
+  east  0.64 1.00 {cand_data[322:643] surv_data[162:323] bits_data[64:127]
                    cand_valid[1:1] bits_valid[1:1]}
-  south 0.00 0.55 {cand_data[644:965] surv_data[324:485] bits_data[128:191]
-                   cand_valid[2:2] bits_valid[2:2] chan_data*}
-  south 0.55 1.00 {cand_data[966:1287] surv_data[486:647] bits_data[192:255]
+  east  0.36 0.64 {cmd_word* chan_data* surv_valid xbar_sel* dec_*}
+  east  0.00 0.36 {cand_data[966:1287] surv_data[486:647] bits_data[192:255]
                    cand_valid[3:3] bits_valid[3:3]}
 }
 set pin_layers_horizontal_edge {M3 M5}

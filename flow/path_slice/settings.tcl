@@ -40,9 +40,13 @@ set m6_band_width        1.8
 # ============================================================================
 
 # Side, then the span along it as fractions of the edge, then port patterns.
+# The lanes take the east end, which every copy turns to the die centre.
+# Next to them stand the ports that come from the top or are broadcast,
+# nearest the top's own area, and the rest face the list manager.
 set pin_groups {
-  north 0.55 1.00 {xbar_src_* xbar_dst_*}
-  north 0.00 0.55 {clk rst_n cmd_* chan_* cand_* surv_* bits_* mbist_* scan_* test_mode}
+  north 0.74 1.00 {xbar_src_* xbar_dst_*}
+  north 0.58 0.74 {cmd_* chan_* clk rst_n mbist_* scan_* test_mode}
+  north 0.00 0.58 {cand_* surv_* bits_*}
 }
 set pin_spacing_tracks   2
 set pin_layers_horizontal_edge {M3 M5}

@@ -79,6 +79,51 @@ tapcell \
   -halo_width_x $block_keepout \
   -halo_width_y $block_keepout
 
+# ============================================================================
+# Channels
+# ============================================================================
+
+# The top's own cells stand in the spine east of the list manager, where the
+# lanes of all four slices and the list manager's east edge meet. The
+# channels along the spine and the die margins are kept for wires, and
+# only the channels between the slices of a row take buffers. No cell
+# stands under a blockage, so the taps and end caps there are removed.
+set spine_top  [expr {$y_spine + $spine_height}]
+set keep_clear [list \
+  [list 0 0 $die_width $y_spine] \
+  [list 0 $spine_top $die_width $die_height] \
+  [list 0 $y_spine $x_west $spine_top] \
+  [list [expr {$die_width - $die_margin}] $y_spine $die_width $spine_top]]
+set central_low  [expr {$x_west + $slice_width}]
+set central_high [expr {$x_east}]
+foreach region $keep_clear {
+  lassign $region x_low y_low x_high y_high
+  # The central channels between the slices of a row stay open.
+  if {$y_high <= $y_spine + 1e-6 || $y_low >= $spine_top - 1e-6} {
+    create_blockage -region [list $x_low $y_low $central_low $y_high]
+    create_blockage -region [list $central_high $y_low $x_high $y_high]
+  } else {
+    create_blockage -region $region
+  }
+}
+
+set removed 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "Taps and end caps removed under blockages: $removed"
+
 set tie_low  [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 set tie_high [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 0 [lindex $tie_low 0]

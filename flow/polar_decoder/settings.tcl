@@ -47,10 +47,13 @@ set bump_vss_offset      40.0
 # Pins
 # ============================================================================
 
+# The data ports face the spine, whose span the list manager's height
+# sets at about the middle half of the die. The register, test and clock
+# pins stand over the channel between the upper slices.
 set pin_groups {
-  west  0.00 1.00 {llr_* desc_*}
-  east  0.00 1.00 {dec_*}
-  north 0.00 1.00 {clk rst_n reg_* test_mode scan_*}
+  west  0.27 0.73 {llr_* desc_*}
+  east  0.27 0.73 {dec_*}
+  north 0.38 0.62 {clk rst_n reg_* test_mode scan_*}
 }
 set pin_layers_horizontal_edge {M5}
 set pin_spacing_tracks   2
@@ -70,3 +73,12 @@ set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_excluded_cells  {u_reset_*/* u_reg_reset_*/*}
 set sync_first_stages    {*u_done_sync/capture* *u_request_sync/capture*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The global placer leaves a few cells in the channels kept free of the
+# top's cells, up to 45 um from a legal site, so the legalizer searches
+# further than its default of 500 sites and 100 rows.
+set legalizer_options    {-max_displacement {1500 300}}

@@ -1,0 +1,133 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, SRAM clock taps and timing repair
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $::env(PROJECT_ROOT)/flow/common/repair.tcl
+load_stage $build_dir/3_place.odb
+
+# A level may widen the legalizer's search window.
+if {![info exists legalizer_options]} {
+  set legalizer_options {}
+}
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# The platform's clock wire estimate is 51 ohm/um. The tree is routed on
+# M4 to M6, so it is estimated on M5.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops, and hold repair would pay for it. Their clock
+# pins leave the net here and join the nearest leaf of the register tree
+# after it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+
+# Each SRAM clock pin joins the leaf net whose driver stands nearest to it.
+proc iterm_xy {iterm} {
+  set average [$iterm getAvgXY]
+  if {[llength $average] == 3 && [lindex $average 0]} {
+    return [lrange $average 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_drivers $inst
+  }
+}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm net_name
+  lassign [iterm_xy $iterm] x y
+  set best ""
+  set best_distance 1e18
+  foreach driver $leaf_drivers {
+    set output [$driver findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [iterm_xy $output] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "No leaf of the clock tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "%-50s on %-30s %.1f um from its driver" \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+estimate_parasitics -placement
+detailed_placement {*}$legalizer_options
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets now count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_modes
+
+detailed_placement {*}$legalizer_options
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 4_cts

@@ -1,0 +1,87 @@
+# ============================================================================
+# finish.tcl
+# Fill, extraction, final reports and hand-off views
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+load_stage $build_dir/5_2_route.odb 1
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
+global_connect
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The kit has one rule set, used at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner SS $build_dir/final.spef
+read_spef -corner FF $build_dir/final.spef
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report [open $build_dir/final_report.txt w]
+puts $report [format "level               %s" $level]
+puts $report [format "setup_wns_ps        %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report [format "setup_tns_ps        %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "hold_wns_ps         %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $report [format "hold_tns_ps         %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+set route_drc 0
+if {[file exists $build_dir/5_2_route_drc.rpt]} {
+  set handle [open $build_dir/5_2_route_drc.rpt]
+  set route_drc [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+puts $report [format "route_drc           %d" $route_drc]
+
+set core       [$block getCoreArea]
+set core_area  [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set used_area  0.0
+set cells      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master getType] ne "BLOCK" && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts $report [format "cells               %d" $cells]
+puts $report [format "utilization         %.2f" [expr {100.0 * $used_area / $core_area}]]
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/final_paths.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $build_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 3 >> $build_dir/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_drv.rpt
+report_clock_skew > $build_dir/final_clock.rpt
+report_clock_latency >> $build_dir/final_clock.rpt
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $filler_masters {TAPCELL_ASAP7_75t_L}] $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc

@@ -1,0 +1,58 @@
+# ============================================================================
+# global_route.tcl
+# Global route, repair on routed estimates and antennas
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $::env(PROJECT_ROOT)/flow/common/repair.tcl
+load_stage $build_dir/4_cts.odb 1
+
+# A level may widen the legalizer's search window.
+if {![info exists legalizer_options]} {
+  set legalizer_options {}
+}
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# The same derating as the placer's trial route, which overflowed nowhere.
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+
+# ============================================================================
+# Route
+# ============================================================================
+
+pin_access
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $build_dir/5_1_congestion.rpt \
+  -verbose
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_modes
+
+global_route -start_incremental
+detailed_placement {*}$legalizer_options
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+
+repair_antennas -iterations 5 -ratio_margin 30
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_guides $build_dir/5_1_route.guide
+save_stage 5_1_global_route

@@ -1,0 +1,40 @@
+# ============================================================================
+# repair.tcl
+# Timing repair across the modes after the clock tree
+# ============================================================================
+
+# Margins in ps, unless the level sets its own. The hold margin covers the
+# few ps that flat timing reads worse than the block alone.
+if {![info exists setup_margin]} {
+  set setup_margin 10
+}
+if {![info exists hold_margin]} {
+  set hold_margin 3
+}
+
+# Hold is repaired in the func mode, then in the shift mode, whose scan
+# paths the func mode holds off by case analysis, then setup once more in
+# the func mode. Each mode's SDC sets the same clocks, cases and delays, so
+# reading the next one replaces them. The shift mode's 10 ns period would
+# let its hold repair delay functional paths without a setup check, so its
+# hold checks at the flops' D pins are set aside for that pass alone. The
+# func hold pass may cost setup slack, which the last setup pass wins back
+# without removing the hold buffers.
+proc repair_modes {} {
+  global setup_margin hold_margin
+  set func_sdc  $::env(SDC_FILE)
+  set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  set data_pins [get_pins -hierarchical */D]
+  set_false_path -hold -to $data_pins
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  unset_path_exceptions -hold -to $data_pins
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal -verbose
+}
+
