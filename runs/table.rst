@@ -36,7 +36,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 11   list_manager   as run 5, latest RTL, 20 chains          placement  -46.5     -49       -19.4      0         0    7,734 of 16,563
 12   polar_decoder  as run 9, latest partitions              placement  +61.5     0         -15.3      20,000    0    2,319 of 77,369
 13   list_manager   shallow input logic, rst_n pins west     placement  +33.9     0         -19.5      0         0    7,699 of 16,487
-14   polar_decoder  as run 12, partitions of runs 10, 13      placement  +52.1     0         -15.3      20,000    0    2,318 of 77,296
+14   polar_decoder  as run 12, partitions of runs 10, 13     placement  +52.1     0         -15.3      20,000    0    2,318 of 77,296
 15   path_slice     lanes and broadcast buses at die centre  placement  +28.2     0         -19.4      0         0    2,664 of 7,500
 16   list_manager   100.6 x 169.6 um, east-slice buses east  placement  +16.9     0         n/a        n/a       0    n/a
 17   polar_decoder  runs 15 and 16, spine channels kept      placement  +15.1     0         -15.3      306       0    2,292 of 88,650
