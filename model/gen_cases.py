@@ -149,6 +149,14 @@ LOW_SNR = (
 )
 
 
+# Far below the waterfall the metrics reach several hundred, so the last
+# place of a full list is decided between metrics on both sides of a
+# multiple of 256
+DEEP_NOISE = (
+    (9, 267, -1.0, [95, 3062]),
+)
+
+
 def low_snr(n, k, ebn0_db, seed):
     note = f"N {1 << n}, K {k}, {ebn0_db} dB, low SNR"
     return coded(note, n, k, model.weight_mask(n, k), ebn0_db, seed)
@@ -190,7 +198,11 @@ def mixed_case():
         refused("N 1024, K 524, mask has 523 ones (refused)", 10, 524, weight(10, 523), [21, 26]),
         upper_half_set(coded("N 32, K 20, mask bits 63 to 32 set", 5, 20, weight(5, 20), 8.0, [21, 27])),
         coded("N 256, K 16, two size-64 REP nodes", 8, 16, rep64_mask(8, 16, [0, 1]), 8.0, [21, 28]),
-    ] + [low_snr(n, k, ebn0_db, seed) for n, k, ebn0_db, seed in LOW_SNR]
+    ] + [low_snr(n, k, ebn0_db, seed) for n, k, ebn0_db, seed in LOW_SNR + DEEP_NOISE] + [
+        # desc_last on the header: the missing mask beats read as frozen
+        refused("N 64, K 20, header only (refused)", 6, 20, np.zeros(64, dtype=np.uint8),
+                [21, 40], mask_beats=0),
+    ]
 
 
 def short_case():
@@ -250,14 +262,14 @@ def check_case(name, codewords):
 def descriptor_beats(word):
     header = (word.n & 0xF) | ((word.k & 0x7FF) << 4) | ((word.tag & 0xFFFF) << 16)
     length = 1 << word.n
-    count = word.mask_beats or max(1, length // 64)
+    count = max(1, length // 64) if word.mask_beats is None else word.mask_beats
     mask = np.zeros(64 * count, dtype=np.uint8)
     used = min(len(mask), len(word.mask))
     mask[:used] = word.mask[:used]
     beats = [header]
     for start in range(0, 64 * count, 64):
         beats.append(sum(int(bit) << i for i, bit in enumerate(mask[start:start + 64])))
-    if length < 64:
+    if length < 64 and count > 0:
         beats[1] |= (word.pad << length) & ((1 << 64) - 1)
     return beats
 

@@ -50,7 +50,7 @@ step model        python3 model/test_model.py
 step rtl_lists    python3 scripts/list_rtl.py --check
 
 # Function of the RTL
-step top_function signoff run signoff/polar_decoder.toml --only lock,design,bench,mutants --out "$out/so_top_function"
+step top_function signoff run signoff/polar_decoder.toml --only lock,design,bench,coverage,mutants --out "$out/so_top_function"
 
 # Flow of the main partition through placement, with its gates and floorplan check
 step slice_flow   make --no-print-directory ci-slice THREADS=4

@@ -1885,6 +1885,69 @@ module polar_decoder_tb;
     note($sformatf("%0d resets, %0d codewords since the last", reset_count - 1, done_count));
     wait_clk(10);
     check_counters("after rst_n");
+    end_phase_resets();
+  endtask
+
+  // rst_n in the end phase of an N = 256 codeword, each time followed by
+  // another decodable codeword of up to N = 256, so that each of them is
+  // the first codeword after a reset once
+  task automatic end_phase_resets();
+    int interrupted;
+    int length;
+    int offset;
+    int rounds;
+    load_case("mixed");
+    stream_run   = 1'b0;
+    llr_gap_pct  = 0;
+    desc_gap_pct = 0;
+    ready_mode   = READY_ALWAYS;
+    interrupted  = -1;
+    for (int i = 0; i < cw_count; i++)
+      if (!cw_refused[i] && cw_n[i] == 8 && (interrupted < 0 || cw_k[i] > cw_k[interrupted]))
+        interrupted = i;
+    if (interrupted < 0)
+      fatal("mixed case has no decodable N = 256 codeword");
+
+    // Codeword time with the LLRs loaded before the header
+    plan_clear();
+    plan_add(interrupted, LLR_FREE, 0, DESC_AFTER_LLR);
+    stream_start();
+    stream_wait(20000, "codeword before the end-phase resets");
+    length = int'(out_done_cycle[0] - header_cycle[0]);
+    stream_run = 1'b0;
+
+    rounds = 0;
+    for (int follow = 0; follow < cw_count; follow++) begin
+      string what;
+      if (cw_refused[follow] || cw_n[follow] > 8)
+        continue;
+      // From 30 to 49 cycles before the last beat the reset falls in the
+      // CRC steps of the last chunks (Firth-SCL Polar Decoder, section 4.3,
+      // rules 8 and 9)
+      offset = 30 + (5 * rounds) % 20;
+      what   = $sformatf("rst_n %0d cycles before the last beat, then codeword %0d", offset, follow);
+      plan_clear();
+      plan_add(interrupted, LLR_FREE, 0, DESC_AFTER_LLR);
+      stream_start();
+      while (!header_done[0])
+        @(clk_sampled);
+      while (cycle < header_cycle[0] + longint'(length - offset))
+        @(clk_sampled);
+      if (out_done[0])
+        fail($sformatf("%s: interrupted codeword already complete", what));
+      stream_run = 1'b0;
+      pulse_rst(0.5);
+      wait_recovered();
+      plan_clear();
+      plan_add(follow);
+      stream_start();
+      stream_wait(20000, what);
+      stream_run = 1'b0;
+      wait_clk(10);
+      check_counters(what);
+      rounds++;
+    end
+    note($sformatf("%0d resets in the end phase of a %0d-cycle codeword", rounds, length));
   endtask
 
   task automatic test_reset_register();
@@ -1999,6 +2062,102 @@ module polar_decoder_tb;
     join
   endtask
 
+  // rst_n alone from an idle decoder, with the sampled edges until the
+  // inputs close and, after the release, until both are open again
+  task automatic measure_reset(input string what, output int close_edges, output int open_edges);
+    int edges;
+    while (!(sampled_llr_ready && sampled_desc_ready && !in_flight))
+      @(clk_sampled);
+    #(0.5 * clk_period_ns);
+    rst_n = 1'b0;
+    close_edges = 0;
+    for (edges = 1; edges <= RST_MIN_CYCLES; edges++) begin
+      @(clk_sampled);
+      if (sampled_dec_valid)
+        fail($sformatf("%s: dec_valid high at edge %0d of rst_n", what, edges));
+      if (close_edges == 0 && !sampled_llr_ready && !sampled_desc_ready)
+        close_edges = edges;
+      if (close_edges != 0 && (sampled_llr_ready || sampled_desc_ready))
+        fail($sformatf("%s: an input opened again at edge %0d of rst_n", what, edges));
+    end
+    #(0.5 * clk_period_ns);
+    rst_n = 1'b1;
+    open_edges = 0;
+    for (edges = 1; edges <= 4 * READY_RISE_MAX && open_edges == 0; edges++) begin
+      @(clk_sampled);
+      if (sampled_llr_ready && sampled_desc_ready)
+        open_edges = edges;
+    end
+    if (close_edges == 0 || open_edges == 0)
+      fail($sformatf("%s: inputs closed at edge %0d and opened at edge %0d of the reset", what, close_edges, open_edges));
+    wait_recovered();
+  endtask
+
+  // Resets from the pins in test mode. test_mode changes only while both
+  // resets are held, as a tester sets it before a test.
+  task automatic test_mode_resets();
+    logic [31:0] pattern;
+    int          close_func;
+    int          open_func;
+    int          close_test;
+    int          open_test;
+    stream_run = 1'b0;
+    measure_reset("functional reset", close_func, open_func);
+    if (close_func != RESET_ACT_EDGE + 1)
+      fail($sformatf("functional reset: inputs closed at edge %0d, expected %0d", close_func, RESET_ACT_EDGE + 1));
+
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clk(4);
+    test_mode = 1'b1;
+    wait_clk(RST_MIN_CYCLES);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_recovered();
+    reg_expect(A_ID, ID_VALUE, "ID in test mode");
+    reg_expect(A_SCRATCH, 32'd0, "SCRATCH in test mode");
+
+    // With the synchronizers bypassed the inputs close two edges earlier
+    // (the plain flops) and open at least four earlier (all four stages)
+    measure_reset("reset in test mode", close_test, open_test);
+    if (close_test != close_func - 2)
+      fail($sformatf("reset in test mode: inputs closed at edge %0d, expected %0d", close_test, close_func - 2));
+    if (open_test > open_func - 4)
+      fail($sformatf("reset in test mode: inputs opened at edge %0d of the release, %0d in functional mode",
+                     open_test, open_func));
+    note($sformatf("inputs close at edge %0d and open at edge %0d of rst_n, %0d and %0d in test mode",
+                   close_func, open_func, close_test, open_test));
+
+    pattern = rand32();
+    reg_write_word(A_SCRATCH, pattern);
+    reg_expect(A_SCRATCH, pattern, "SCRATCH in test mode");
+    plan_clear();
+    plan_case();
+    stream_start();
+    stream_wait(50000, "stream in test mode");
+    stream_run = 1'b0;
+    wait_clk(10);
+    check_counters("test mode");
+
+    // reg_rst_n from its pin
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    reg_rst_n = 1'b0;
+    #(REG_RST_MIN * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+    reg_expect(A_SCRATCH, pattern, "SCRATCH after reg_rst_n in test mode");
+
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clk(4);
+    test_mode = 1'b0;
+    #(RST_MIN_CYCLES * clk_period_ns + REG_RST_MIN * REG_PERIOD_NS);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_recovered();
+    reg_expect(A_SCRATCH, 32'd0, "SCRATCH after leaving test mode");
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] pattern;
     logic [31:0] data;
@@ -2042,6 +2201,13 @@ module polar_decoder_tb;
         check_counters(what);
       end
     end
+    test_mode_resets();
+    plan_clear();
+    plan_case();
+    stream_start();
+    stream_wait(50000, "stream after test mode");
+    wait_clk(10);
+    check_counters("after test mode");
   endtask
 
   task automatic test_reset_random();
