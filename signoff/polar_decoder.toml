@@ -116,18 +116,40 @@ lib  = { slow = "build/list_manager/views/list_manager_slow.lib", typical = "bui
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump sites on M9, 40 um apart for each rail, VSS offset by 20 um in x and y
+# Bump sites on M9, 40 um apart for each rail, VSS offset by 20 um in x and
+# y, over the whole 271.7 x 331.0 um die
 [power]
 sources.VDD = [
-  ["M9",  20.0,  20.0], ["M9",  60.0,  20.0], ["M9", 100.0,  20.0], ["M9", 140.0,  20.0], ["M9", 180.0,  20.0], ["M9", 220.0,  20.0],
-  ["M9",  20.0,  60.0], ["M9",  60.0,  60.0], ["M9", 100.0,  60.0], ["M9", 140.0,  60.0], ["M9", 180.0,  60.0], ["M9", 220.0,  60.0],
-  ["M9",  20.0, 100.0], ["M9",  60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
-  ["M9",  20.0, 140.0], ["M9",  60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0],
-  ["M9",  20.0, 180.0], ["M9",  60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0],
+  ["M9",  20.0,  20.0], ["M9",  60.0,  20.0], ["M9", 100.0,  20.0], ["M9", 140.0,  20.0], ["M9", 180.0,  20.0], ["M9", 220.0,  20.0], ["M9", 260.0,  20.0],
+  ["M9",  20.0,  60.0], ["M9",  60.0,  60.0], ["M9", 100.0,  60.0], ["M9", 140.0,  60.0], ["M9", 180.0,  60.0], ["M9", 220.0,  60.0], ["M9", 260.0,  60.0],
+  ["M9",  20.0, 100.0], ["M9",  60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
+  ["M9",  20.0, 140.0], ["M9",  60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0],
+  ["M9",  20.0, 180.0], ["M9",  60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0],
+  ["M9",  20.0, 220.0], ["M9",  60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0], ["M9", 180.0, 220.0], ["M9", 220.0, 220.0], ["M9", 260.0, 220.0],
+  ["M9",  20.0, 260.0], ["M9",  60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0], ["M9", 260.0, 260.0],
+  ["M9",  20.0, 300.0], ["M9",  60.0, 300.0], ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0], ["M9", 260.0, 300.0],
 ]
 sources.VSS = [
   ["M9",  40.0,  40.0], ["M9",  80.0,  40.0], ["M9", 120.0,  40.0], ["M9", 160.0,  40.0], ["M9", 200.0,  40.0], ["M9", 240.0,  40.0],
   ["M9",  40.0,  80.0], ["M9",  80.0,  80.0], ["M9", 120.0,  80.0], ["M9", 160.0,  80.0], ["M9", 200.0,  80.0], ["M9", 240.0,  80.0],
   ["M9",  40.0, 120.0], ["M9",  80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
   ["M9",  40.0, 160.0], ["M9",  80.0, 160.0], ["M9", 120.0, 160.0], ["M9", 160.0, 160.0], ["M9", 200.0, 160.0], ["M9", 240.0, 160.0],
+  ["M9",  40.0, 200.0], ["M9",  80.0, 200.0], ["M9", 120.0, 200.0], ["M9", 160.0, 200.0], ["M9", 200.0, 200.0], ["M9", 240.0, 200.0],
+  ["M9",  40.0, 240.0], ["M9",  80.0, 240.0], ["M9", 120.0, 240.0], ["M9", 160.0, 240.0], ["M9", 200.0, 240.0], ["M9", 240.0, 240.0],
+  ["M9",  40.0, 280.0], ["M9",  80.0, 280.0], ["M9", 120.0, 280.0], ["M9", 160.0, 280.0], ["M9", 200.0, 280.0], ["M9", 240.0, 280.0],
+  ["M9",  40.0, 320.0], ["M9",  80.0, 320.0], ["M9", 120.0, 320.0], ["M9", 160.0, 320.0], ["M9", 200.0, 320.0], ["M9", 240.0, 320.0],
 ]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lm_codeword_control"
+text   = ["default: state_next = ST_IDLE;"]
+reason = "The state register is reset to ST_IDLE and is only loaded with the five listed codes, so no input leads to the three unused codes of this arm."
+
+[[coverage.exclude]]
+module = "lm_candidates"
+text   = ["difference[MAG_BITS] ? '0"]
+reason = "The slices deliver each path's eight smallest magnitudes in increasing order, with unused entries at 127, so the next magnitude is never below the first and no input makes the SPC minus addend negative."
