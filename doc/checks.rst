@@ -11,60 +11,108 @@ Firth-SCL Project Checks
 =========
 
 Each level of the decoder is signed off on its own, and the sign-off command
-judges timing, layout, the bench and the netlists. Five points are not
-measured there and are checked by the project's own scripts: the share of
-SLVT cells, the reset state of the top's control outputs in a four-state
-simulation, the scan chains in shift, the memory self-test on the netlists,
-and the map of macros, collars and chains. Each check prints one line that
-starts with PASS or FAIL and carries its figure, and exits non-zero on a
-failure.
+judges timing, layout, the bench and the netlists of that level. It times
+the top with the partitions' Liberty views, so paths inside a partition and
+across its edge are never timed together. The project's own scripts cover
+that and six more points: the share of SLVT cells, the reset state of the
+top's control outputs in a four-state simulation, the scan chains in shift,
+the memory self-test on the netlists, the map of macros, collars and chains,
+and the floorplan and scan targets. Each check prints lines that start with
+PASS or FAIL and carry its figures, and exits non-zero on a failure.
 
-The checks are listed below.
+The checks are listed below with what each reads on the routed design.
 
-======================  =======================  =================================  ==========================================
-Check                   Make target              Reads                              Pass criterion
-======================  =======================  =================================  ==========================================
-SLVT share              ``check-slvt``           placed databases, every level      at most 35% SLVT in every level and chip
-Four-state reset        ``check-fourstate``      synthesized netlists               no control output X or Z once reset acts
-Scan shift              ``check-scan-shift``     placed databases, chain lists      every chain has its listed length and sense
-MBIST on netlists       ``check-mbist-netlist``  synthesized netlists               all 23 macros pass, an injected fault alone fails
-Scan and MBIST map      ``check-map``            placed databases, chain lists      every macro has a collar, no chain over 450 flops
-======================  =======================  =================================  ==========================================
+======================  =======================  ====================================  ============================================
+Check                   Make target              Reads on the routed design            Pass criterion
+======================  =======================  ====================================  ============================================
+Flat timing             ``flat-timing``          ``final.v`` and ``final.spef``,       no negative slack, unannotated net or loop
+                                                 every level                           in any of the 8 sessions
+Floorplan and scan      ``check-floorplan``      ``final.odb`` and chain list,         every item of the floorplan check
+targets                                          every level
+SLVT share              ``check-slvt``           netlists of ``final.odb``             at most 35% SLVT in every level and chip
+Scan and MBIST map      ``check-map``            ``final.odb`` and chain lists         every macro has a collar, no chain over 450
+                                                                                       flops
+Scan shift              ``check-scan-shift``     netlists of ``final.odb``, chain      every chain has its listed length and sense
+                                                 lists
+Four-state reset        ``check-fourstate``      netlists of ``final.odb``             no control output X or Z once reset acts
+MBIST on netlists       ``check-mbist-netlist``  netlists of ``final.odb``             all 23 macros pass, an injected fault alone
+                                                                                       fails
+======================  =======================  ====================================  ============================================
+
+The files named above are those of ``build/LEVEL/``. A netlist of a
+database is written by ``openroad`` with ``write_verilog`` into
+``build/checks/netlists/LEVEL_STAGE.v`` and keeps the tap and filler cells,
+which the simulation models define as empty modules.
 
 2. Running the checks
 =====================
 
 The targets are defined in ``scripts/checks.mk``, which the main Makefile
-includes. ``make checks`` runs all five. A check reads only what the flow
-has built and never starts a flow stage. An input that is missing stops the
-check with a FAIL line that names the file. Every output is written under
-``build/checks/``.
+includes. ``make checks`` runs every check except flat timing, which reads
+routed files only. A check reads only what the flow has built and never
+starts a flow stage. An input that is missing stops the check with a FAIL
+line that names the file. Every output is written under ``build/checks/``.
 
 The settings below select the inputs and the faults.
 
-=======================  ===========================  =====================================================
-Variable                 Default                      Use
-=======================  ===========================  =====================================================
-``CHECK_STAGE``          ``3_place``                  database stage read from ``build/LEVEL/STAGE.odb``
-``SIM_TOP_NETLIST``      ``build/polar_decoder/...``  top netlist of the four-state and MBIST benches
-``SIM_SLICE_NETLIST``    ``build/path_slice/...``     path slice netlist of the same benches
-``SIM_MANAGER_NETLIST``  ``build/list_manager/...``   list manager netlist of the same benches
-``SCAN_LEVELS``          all three levels             levels flushed by ``check-scan-shift``
-``CHECK_FAULT``          0                            1 plants the check's fault (section 4)
-``THREADS``              4                            parallel simulations of ``check-mbist-netlist``
-=======================  ===========================  =====================================================
+=======================  ============================  =====================================================
+Variable                 Default                       Use
+=======================  ============================  =====================================================
+``CHECK_STAGE``          ``3_place``                   database stage read from ``build/LEVEL/STAGE.odb``
+``SIM_TOP_NETLIST``      see below                     top netlist of the four-state and MBIST benches
+``SIM_SLICE_NETLIST``    see below                     path slice netlist of the same benches
+``SIM_MANAGER_NETLIST``  see below                     list manager netlist of the same benches
+``SCAN_LEVELS``          all three levels              levels flushed by ``check-scan-shift``
+``FLAT_FILES``           ``build/LEVEL/final``         netlist and SPEF of each level without the suffix
+``FLAT_MODES``           ``func shift capture mbist``  modes timed by ``flat-timing``
+``FLAT_CORNERS``         ``slow fast``                 corners timed by ``flat-timing``
+``FLAT_JOBS``            1                             flat timing sessions run at a time
+``CHECK_FAULT``          0                             1 plants the check's fault (section 5)
+``THREADS``              4                             threads of a tool, parallel MBIST simulations
+``CPUS``                 ``0-3``                       processors of the flat timing sessions (``taskset``)
+=======================  ============================  =====================================================
 
-The simulation netlists default to the synthesized ones
-(``build/LEVEL/synth.v``). Once the levels are routed, the same benches run
-on the routed netlists with ``CHECK_STAGE=final`` and the three
-``SIM_*_NETLIST`` variables set to ``build/checks/netlists/LEVEL_final.v``.
-Netlists of a database are written by ``openroad`` with ``write_verilog``
-into ``build/checks/netlists/``.
+With ``CHECK_STAGE=3_place`` the simulation netlists default to the
+synthesized ones (``build/LEVEL/synth.v``). With any other stage they
+default to the netlists of that stage's databases, so ``CHECK_STAGE=final``
+alone runs every check on the routed design. In ``FLAT_FILES`` the word
+LEVEL stands for each level's name. On the placed databases a flat timing
+session took about 2.5 minutes and 2.7 GB with three threads.
 
 A run with ``CHECK_FAULT=1`` writes to a folder with the suffix ``_fault``,
 so that it never overwrites the result of the clean run.
 
-3. Simulation models
+3. Sign-off sequence
+====================
+
+``make signoff`` (``scripts/signoff.mk``) builds and judges the whole design
+in the order below. Every step runs even after an earlier one has failed, so
+that one run shows every failure. Each step's output and exit code are kept
+in ``build/checks/signoff/``.
+
+=======  ===========================================  =============================================
+Step     Command                                      Passes when
+=======  ===========================================  =============================================
+1 to 3   ``make LEVEL-final``, the partitions first   exit 0 and every routed file and view present
+4 to 6   ``signoff run signoff/LEVEL.toml``, the top  last line SIGNOFF PASS, the same verdict in
+         last                                         ``build/signoff/LEVEL/report.json``
+7        ``make flat-timing``                         every session passes
+8 to 13  each own check with ``CHECK_STAGE=final``    exit 0, at least one PASS line, no FAIL line
+=======  ===========================================  =============================================
+
+The files of step 1 to 3 are ``final.odb``, ``final.gds``, ``final.def``,
+``final.v``, ``final.spef``, ``final.sdc`` and ``scan_chains.txt`` at every
+level, and for a partition its abstract and its three timing views under
+``views/``. The sign-off runs write to their default folders
+``build/signoff/LEVEL``, which the top's levels check reads. The own checks
+run with ``CHECK_FAULT=0`` whatever the caller sets.
+
+The sequence ends with one table of check, result and figure, which is also
+written to ``build/checks/signoff_summary.txt``. ``make signoff`` exits
+non-zero unless every step passes. ``make -n signoff`` lists the commands
+and runs none of them, because the sub-makes are not marked as recursive.
+
+4. Simulation models
 ====================
 
 All simulations use Icarus Verilog 13 (``iverilog -g2012``). The RTL does
@@ -93,10 +141,101 @@ edges when ENA or SE is high. Verilator 5.046 is not used, because the
 kit's flop UDPs race in it: three flops in a row passed a bit through all
 three at one clock edge.
 
-4. Checks
+5. Checks
 =========
 
-4.1 SLVT share
+5.1 Flat timing
+---------------
+
+``check_flat_timing.py`` runs ``flat_timing.tcl`` in OpenSTA (``sta``
+3.1.0), one session for each mode and corner. OpenSTA is used rather than
+``openroad``, because ``read_spef -path`` needs the hierarchy that
+``openroad`` flattens when it links. The corners are listed below.
+
+======  ================================  ===================================
+Corner  Standard cells                    Macros
+======  ================================  ===================================
+slow    SS views of the LVT and RVT kit   typical view, derated by 10% early
+        files read by the flow            and late
+fast    FF views of the same files        typical view, derated by 10% early
+                                          and late
+======  ================================  ===================================
+
+Each session reads the three netlists and links ``polar_decoder``. The
+partitions' timing views are not read, so the top's instances of
+``path_slice`` and ``list_manager`` resolve to the modules of the same names
+in the partitions' netlists. Their ports have the same bus names at both
+levels. The session fails if a partition instance is still a leaf cell or
+any instance lacks a Liberty cell. The top's ``final.spef`` is read as it
+stands and each partition's once for each copy, with ``-path u_slice0`` to
+``u_slice3`` and ``-path u_list_manager``.
+
+The constraints are ``constraints/polar_decoder_MODE.sdc`` as committed
+(``SDC_TEST_FREE`` is cleared), then ``path_slice_sram.sdc`` and
+``list_manager_sram.sdc`` for the macro derates. ``clock_tree_built`` is set
+first, so that the port budgets count from the mean arrival of the
+propagated clocks, and every clock is propagated. The parasitics are read
+once more after the SDC, because a ``set_load`` read after them is timed
+wrongly until they are read again.
+
+The reports of a session are written to
+``build/checks/flat_timing/MODE_CORNER/``. They are listed below.
+
+=====================  ========================================================
+File                   Content
+=====================  ========================================================
+``annotation.rpt``     ``report_parasitic_annotation -report_unannotated``
+``check_setup.rpt``    unconstrained endpoints and combinational loops
+``setup_slack.rpt``    worst setup slack, with ``setup_tns.rpt``
+``hold_slack.rpt``     worst hold slack, with ``hold_tns.rpt``
+``setup_paths.rpt``    the five worst setup paths of every path group
+``hold_paths.rpt``     the five worst hold paths of every path group
+``result.txt``         the session's PASS or FAIL line and its figures
+``session.log``        the tool's output
+=====================  ========================================================
+
+A session fails if setup or hold slack is negative, if a driven net has no
+parasitics or only part of them, if the design has a combinational loop, or
+if an input is missing, a report is not written or a line of it is not
+understood. A driver with no net, such as an unused buffer output, needs no
+parasitics and is not counted. Unconstrained endpoints are reported and do
+not fail the session. The runner also fails a session that ends without a
+result, crashes or takes more than an hour. ``build/checks/flat_timing/summary.txt``
+holds one row for each session and the overall line.
+
+Note that ``write_verilog`` joins two nets when a port's net has another
+name and an inner net carries the port's name. In the placed top this
+happened to ``dec_valid``, whose output buffer then drove its own input.
+Flat timing reports such a join as a loop and as partly annotated nets.
+
+The fault leaves the list manager's parasitics unread, so that every one of
+its driven nets is unannotated:
+
+.. code-block:: none
+
+   make flat-timing CHECK_FAULT=1 FLAT_MODES=func FLAT_CORNERS=slow
+
+5.2 Floorplan and scan targets
+------------------------------
+
+``check-floorplan`` runs ``scripts/check_floorplan.tcl`` as the flow's
+``LEVEL-check`` stage does, with the database of ``CHECK_STAGE`` in
+``CHECK_ODB`` and the level's chain list in ``CHECK_CHAINS``. It checks
+utilization, macro orientation, channels and keep-outs (at the top the
+partitions' orientation, overlap and channels), pin sides, routing layers,
+supply pins and the chains' lengths, clocks and ends. The report goes to
+``build/checks/floorplan/LEVEL_STAGE.txt`` through ``CHECK_REPORT``, so the
+flow's own ``check_floorplan.txt`` is left as it is. A level fails if any
+item fails or the check gives no item count.
+
+The check's self-test is its fault. It builds a small layout, good and then
+with a fault in every group, and fails unless every fault is found:
+
+.. code-block:: none
+
+   make check-selftest
+
+5.3 SLVT share
 --------------
 
 ``check_slvt.py`` counts the standard cells of each level's netlist by the
@@ -111,7 +250,7 @@ two cells in five SLVT in a copy of the path slice netlist, which gives 40%:
 
    make check-slvt CHECK_FAULT=1
 
-4.2 Four-state reset
+5.4 Four-state reset
 --------------------
 
 The testbench ``fourstate_tb`` drives every input of the top to a known
@@ -136,7 +275,7 @@ The fault leaves both resets high:
 
    make check-fourstate CHECK_FAULT=1
 
-4.3 Scan shift
+5.5 Scan shift
 --------------
 
 ``check_scan_shift.py`` reads the level's chain list (``scan_chains.txt``,
@@ -161,7 +300,7 @@ before it, in a copy of the netlist, so that the first chain loses a flop:
 
    make check-scan-shift CHECK_FAULT=1 SCAN_LEVELS=path_slice
 
-4.4 MBIST on netlists
+5.6 MBIST on netlists
 ---------------------
 
 The testbench ``mbist_netlist_tb`` uses the register port alone. After the
@@ -182,19 +321,18 @@ register file model, so that the 20 slice macros fail the clean test:
 
    make check-mbist-netlist CHECK_FAULT=1
 
-4.5 Scan and MBIST map
+5.7 Scan and MBIST map
 ----------------------
 
-``check_map.py`` reads the three placed databases through
-``map_dump.tcl`` and writes ``build/checks/map/scan_mbist_map.rst``. For
-every macro it gives the collar instance and its cell count, the MBIST_PASS
-bit, the partition and the lower left corner in the partition and in the
-die. The bit is traced in the databases, from the collar's fail flop to
-the partition's ``mbist_fail`` port and from there to the sequencer's fail
-register at the top. For every chain it gives the level, the index, the
-scan ports in each copy of the partition, the flop count, the clock and the
-first and last flop. The scan ports are traced in the top's database as
-well.
+``check_map.py`` reads the three databases through ``map_dump.tcl`` and
+writes ``build/checks/map/scan_mbist_map.rst``. For every macro it gives
+the collar instance and its cell count, the MBIST_PASS bit, the partition
+and the lower left corner in the partition and in the die. The bit is
+traced in the databases, from the collar's fail flop to the partition's
+``mbist_fail`` port and from there to the sequencer's fail register at the
+top. For every chain it gives the level, the index, the scan ports in each
+copy of the partition, the flop count, the clock and the first and last
+flop. The scan ports are traced in the top's database as well.
 
 The check fails if the chip does not hold 23 macros, if a macro has no
 collar cells, if a bit is not traced, is shared or differs from the

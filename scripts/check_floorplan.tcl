@@ -724,7 +724,7 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
   set chains [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_chains.txt"}]
   load_stage $odb
   check_level [ord::get_db_block] $chains [expr {$level ne "polar_decoder"}]
-  finish $build_dir/check_floorplan.txt
+  finish [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/check_floorplan.txt"}]
 }
 if {$failures > 0} {
   exit 1

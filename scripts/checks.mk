@@ -15,15 +15,20 @@ CHECK_LEVELS    := path_slice list_manager polar_decoder
 CHECK_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON          ?= python3
 
-# Database stage read by the SLVT, scan and map checks: 3_place now, final
-# once the levels are routed
+# Database stage read by the SLVT, scan, map and floorplan checks: 3_place
+# while the levels are placed, final once they are routed
 CHECK_STAGE     ?= 3_place
 
-# Netlists of the four-state and MBIST benches, top first. For the routed
-# netlists, point them at $(CHECK_DIR)/netlists/LEVEL_final.v.
-SIM_TOP_NETLIST     ?= $(BUILD)/polar_decoder/synth.v
-SIM_SLICE_NETLIST   ?= $(BUILD)/path_slice/synth.v
-SIM_MANAGER_NETLIST ?= $(BUILD)/list_manager/synth.v
+# Netlists of the four-state and MBIST benches, top first: the synthesized
+# ones while the levels are placed, else those written from the databases
+ifeq ($(CHECK_STAGE),3_place)
+SIM_NETLIST          = $(BUILD)/$(1)/synth.v
+else
+SIM_NETLIST          = $(CHECK_DIR)/netlists/$(1)_$(CHECK_STAGE).v
+endif
+SIM_TOP_NETLIST     ?= $(call SIM_NETLIST,polar_decoder)
+SIM_SLICE_NETLIST   ?= $(call SIM_NETLIST,path_slice)
+SIM_MANAGER_NETLIST ?= $(call SIM_NETLIST,list_manager)
 SIM_NETLISTS        := $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) $(SIM_MANAGER_NETLIST)
 
 # CHECK_FAULT=1 plants each check's fault and writes to a folder of its own
@@ -37,9 +42,10 @@ SCAN_LEVELS     ?= $(CHECK_LEVELS)
 MACRO_MODELS    := $(CHECK_TB)/macros/fakeregfile_64x64.sv $(CHECK_TB)/macros/fakeregfile_128x64.sv \
                    $(CHECK_TB)/macros/fakeram7_256x32.sv
 
-.PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map
+.PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map check-floorplan \
+        flat-timing
 
-checks: check-slvt check-map check-fourstate check-scan-shift check-mbist-netlist
+checks: check-slvt check-map check-floorplan check-fourstate check-scan-shift check-mbist-netlist
 
 # ============================================================================
 # Built inputs
@@ -159,3 +165,48 @@ check-map: $(foreach level,$(CHECK_LEVELS),$(call CHECK_ODB,$(level)) $(call CHE
 	  --manager-odb $(call CHECK_ODB,list_manager) --manager-chains $(call CHECK_CHAINS,list_manager) \
 	  --top-odb $(call CHECK_ODB,polar_decoder) --top-chains $(call CHECK_CHAINS,polar_decoder) \
 	  --output $(CHECK_DIR)/map$(FAULT_SUFFIX)/scan_mbist_map.rst
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+# The flow's floorplan check, run as its check stage runs it but on the
+# database of CHECK_STAGE, with its report written here
+FLOORPLAN_DIR   := $(CHECK_DIR)/floorplan
+floorplan_env    = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
+                   THREADS=$(THREADS) SDC_FILE=$(or $(SDC_$(1)),$(PROJECT_ROOT)/constraints/$(1)_func.sdc) \
+                   CHECK_ODB=$(call CHECK_ODB,$(1)) CHECK_CHAINS=$(call CHECK_CHAINS,$(1)) \
+                   CHECK_REPORT=$(FLOORPLAN_DIR)/$(1)_$(CHECK_STAGE).txt
+
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(call CHECK_ODB,$(level)) $(call CHECK_CHAINS,$(level))) \
+                 $(CHECK_SCRIPTS)/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_DIR); status=0; \
+	$(foreach level,$(CHECK_LEVELS), \
+	  log=$(FLOORPLAN_DIR)/$(level)_$(CHECK_STAGE).log; \
+	  env $(call floorplan_env,$(level)) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/check_floorplan.tcl > $$log 2>&1; \
+	  code=$$?; items=$$(sed -n 's/^check_floorplan: //p' $$log); \
+	  if [ $$code -eq 0 ] && [ -n "$$items" ]; then \
+	    echo "PASS floorplan $(level): $$items on $(CHECK_STAGE).odb"; \
+	  else \
+	    grep -E "^FAIL|Error" $$log | sed 's/^/  /'; \
+	    echo "FAIL floorplan $(level): $${items:-no result (code $$code)}, see $$log"; status=1; \
+	  fi;) \
+	exit $$status
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Each level's netlist and parasitics, LEVEL standing for the level's name
+FLAT_FILES      ?= $(BUILD)/LEVEL/final
+FLAT_MODES      ?= func shift capture mbist
+FLAT_CORNERS    ?= slow fast
+FLAT_JOBS       ?= 1
+CPUS            ?= 0-3
+
+flat-timing: $(CHECK_SCRIPTS)/flat_timing.tcl
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py $(FAULT_FLAG) --script $< \
+	  --project-root $(PROJECT_ROOT) --flow-home $(FLOW_HOME) --files '$(FLAT_FILES)' \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --cpus $(CPUS) --threads $(THREADS) --jobs $(FLAT_JOBS) \
+	  --work $(CHECK_DIR)/flat_timing$(FAULT_SUFFIX)
