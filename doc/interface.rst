@@ -41,7 +41,7 @@ Port                   Dir    Width  Clock      Description
 ``reg_write``          in     1      reg_clk    1 write, 0 read
 ``reg_addr``           in     8      reg_clk    register address
 ``reg_wdata``          in     32     reg_clk    write data
-``reg_rdata``          out    32     reg_clk    read data, valid while ``reg_ack`` is high
+``reg_rdata``          out    32     reg_clk    data of the last read (section 5.1)
 ``test_mode``          in     1      static     0 in functional use
 ``scan_en``            in     1      clk        0 in functional use
 ``scan_in``            in     60     clk        scan chain inputs (chain 59 on reg_clk)
@@ -122,6 +122,10 @@ them until it sees ``reg_ack`` high. The decoder performs the access in the
 The master lowers ``reg_req``, and the decoder lowers ``reg_ack``. A new
 request may start once ``reg_ack`` is low. An access takes at most 12
 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+From the acknowledge of a read, ``reg_rdata`` holds that read's data until
+the next access is acknowledged. After a reset or a write's acknowledge it
+is undefined until a read is acknowledged.
 
 5.2 Registers
 -------------

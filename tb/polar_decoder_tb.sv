@@ -882,6 +882,8 @@ module polar_decoder_tb;
   int          reg_guard         = 0;
   bit          prev_ack          = 1'b0;
   logic [31:0] held_rdata        = '0;
+  bit          read_held         = 1'b0;
+  int          read_holds        = 0;
   bit          reg_pending       = 1'b0;
   int          reg_wait          = 0;
   int          reg_latency_max   = 0;
@@ -927,10 +929,22 @@ module polar_decoder_tb;
           fail("reg_ack fell while reg_req was still high");
         if (reg_ack && prev_ack && reg_rdata != held_rdata)
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack high", held_rdata, reg_rdata));
+        if (!reg_ack && read_held && reg_rdata !== held_rdata)
+          fail($sformatf("reg_rdata changed from %h to %h after a read, before the next acknowledge",
+                         held_rdata, reg_rdata));
       end
     end
-    if (reg_ack && !prev_ack)
+
+    // Read data held until the next acknowledge. Only a next access with
+    // other data can show an early change, so only those holds are counted.
+    if (reg_ack && !prev_ack) begin
+      if (read_held && reg_checks_on && !reg_junk && reg_guard > REG_RESET_SLACK && reg_rdata !== held_rdata)
+        read_holds++;
       held_rdata = reg_rdata;
+      read_held  = !reg_write;
+    end
+    if (!reg_rst_n || !rst_n || reg_junk)
+      read_held = 1'b0;
 
     // Request to acknowledge time
     if (reg_req && !reg_ack && !prev_ack && !reg_pending) begin
@@ -1649,6 +1663,9 @@ module polar_decoder_tb;
     reg_expect(A_SCRATCH, 32'hC3C3_3C3C, "SCRATCH after writes to read-only registers");
     check_counters("regport");
     note($sformatf("regport: %0d codewords, %0d accesses, longest %0d reg_clk cycles", done_count, reg_accesses, reg_latency_max));
+    note($sformatf("regport: reg_rdata held after %0d reads until an acknowledge with other data", read_holds));
+    if (read_holds < 40)
+      fail($sformatf("reg_rdata hold checked after only %0d reads", read_holds));
   endtask
 
   task automatic test_mbist_idle();
