@@ -14,6 +14,11 @@ STAMP         := python3 $(PROJECT_ROOT)/flow/common/stamp.py
 TIME          := /usr/bin/time -f "Elapsed %e s, peak memory %M kB"
 OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# A stage may pin its own thread count, which its results depend on.
+THREADS_list_manager_detail_route := 8
+openroad_at    = $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash \
+                 -threads $(or $(THREADS_$(1)_$(2)),$(THREADS)) -exit
+
 PARTITIONS    := path_slice list_manager
 LEVELS        := $(PARTITIONS) polar_decoder
 
@@ -94,7 +99,8 @@ $(1)-$(2): $(5)
 	  --inputs $(3) $(4) $(SDC_$(1)) $(SDC_SHARED) \
 	    $(PROJECT_ROOT)/flow/common/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
 	  --outputs $(6) \
-	  -- env $(call stage_env,$(1)) $(OPENROAD) $(3)
+	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) \
+    $(call openroad_at,$(1),$(2)) $(3)
 endef
 
 COMMON        := $(PROJECT_ROOT)/flow/common

@@ -123,3 +123,44 @@ Utilization (blocks included)      66.2%      66.2%
 
 The floorplan check passes on run 14. The trial route is still far from
 routable, so the top's timing at placement holds only for ideal wiring.
+
+6. Floorplan rework
+===================
+
+The congestion of runs 12 and 14 lay in the two channels along the spine.
+The near-square list manager filled the spine's west half under both west
+slices, so the west slices' lanes (1,024 nets) ran 10 to 60 um east along
+the channels to the crossbar, and the buses of the two east slices (about
+1,100 nets) left the list manager's north and south edges and ran up to
+130 um along the same channels.
+
+Run 17 changes three things. The list manager is 100.6 x 169.6 um, so its
+east edge stands at x = 106 um, west of the west slices' lane ends, and
+the top's own area reaches under the lanes of all four slices. The buses of
+``u_slice1`` and ``u_slice3`` leave the list manager's east edge and cross
+the top's own area, which routes on every layer. The top's cells are kept
+out of the channels along the spine and the die margins by placement
+blockages, and the taps under them are removed. The partitions of runs 15
+and 16 were placed with these pins, and their views are early views from
+the placed databases.
+
+=================================  =========  =========
+Figure                             Run 14     Run 17
+=================================  =========  =========
+Die (um)                           269.6 x    271.7 x
+                                   286.7      331.0
+Worst setup slack                  +52.1 ps   +15.1 ps
+Worst hold slack (no repair)       -15.3 ps   -15.3 ps
+Overflowing gcells                 20,000     306
+Worst setup slack at trial route   -728 ps    -12.6 ps
+Placed cells of the top            14,703     14,312
+=================================  =========  =========
+
+The 306 overflowing gcells of run 17 lie in two places. About 100 sit at
+the list manager's south-east corner, where its ``dec_*`` pins met the
+lower west slice's lanes, and the ``dec_*`` pins have since moved to the
+list manager's east edge. The rest are single-track overflows over the list
+manager, on nets from the top to the west slices' MBIST, scan and reset
+pins, which stood at the west end of the slice's port edge. Those pins now
+stand beside the lanes. Both changes take effect in the partitions' next
+runs.

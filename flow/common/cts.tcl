@@ -51,7 +51,6 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 
 # Each SRAM clock pin joins the leaf net whose driver stands nearest to it.

@@ -13,8 +13,6 @@ if {![grt::have_routes]} {
 
 # A fixed seed, so that a run at the same thread count repeats exactly.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/5_2_route_drc.rpt \
   -or_seed 42 \
   -drc_report_iter_step 5 \

@@ -21,6 +21,24 @@ if {$violations > 0} {
   error "$violations placement violations"
 }
 
+# Repair that buffers a port leaves the port on a new net and the old name
+# on the inner net, and the written netlist would join the two. Each port's
+# net takes the port's name first.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set inner [$block findNet [$bterm getName]]
+  if {$inner ne "NULL"} {
+    $inner rename "[$bterm getName]_inner"
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+puts "Port nets renamed: $renamed"
+
 # ============================================================================
 # Parasitics
 # ============================================================================

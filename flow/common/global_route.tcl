@@ -43,6 +43,16 @@ global_route -start_incremental
 detailed_placement {*}$legalizer_options
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
+# Legalizing the repair's cells moves their neighbours and lengthens wires,
+# which cost the slice 200 ps in its first run, so a second round follows.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_again
+global_route -start_incremental
+detailed_placement {*}$legalizer_options
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_again.rpt
+
 repair_antennas -iterations 5 -ratio_margin 30
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -20,11 +20,17 @@ if {![info exists hold_margin]} {
 # hold checks at the flops' D pins are set aside for that pass alone. The
 # func hold pass may cost setup slack, which the last setup pass wins back
 # without removing the hold buffers.
+#
+# The dont-use list bars every *xp* cell and so the HB delay cells, which
+# hold repair takes here: one HB4xp67 holds about as much as three BUFx2 in
+# 1.4 times the area of one.
 proc repair_modes {} {
   global setup_margin hold_margin
   set func_sdc  $::env(SDC_FILE)
   set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
@@ -32,9 +38,25 @@ proc repair_modes {} {
   set_false_path -hold -to $data_pins
   repair_timing -hold -hold_margin $hold_margin -verbose
   unset_path_exceptions -hold -to $data_pins
+  set_dont_use $delay_cells
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
     -skip_buffer_removal -verbose
 }
 
+
+# A later round in the func mode alone, once legalization has moved the
+# cells of the first: setup, hold, and setup again without removing the
+# hold buffers.
+proc repair_again {} {
+  global setup_margin hold_margin
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  set_dont_use $delay_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal -verbose
+}
