@@ -44,15 +44,26 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Blocks
 # ============================================================================
 
-proc snap {value step} {
-  global core_margin
-  return [expr {$core_margin + round(($value - $core_margin) / $step) * $step}]
+# Block pins stand on the blocks' own tracks, and a block's pin can be
+# reached only where the top's track of its layer crosses it. The M3 and M5
+# tracks repeat every 0.144 um in x and the M4 tracks every 0.048 um in y,
+# so a block kept upright in x stands at a multiple of 0.144 um. One
+# mirrored in x puts its M5 pins on track with x + width = 0.120 um modulo
+# 0.144 um, and its M3 pins then stand 0.006 um beside their tracks, still
+# over them. Each position is rounded down, so no channel grows past its
+# 11.88 um.
+set x_pitch 0.144
+set y_pitch 0.048
+set mirrored_phase 0.120
+
+proc floor_to {value pitch {phase 0.0}} {
+  return [expr {floor(($value - $phase) / $pitch + 1e-6) * $pitch + $phase}]
 }
 
-set x_west  $die_margin
-set x_east  [expr {$die_margin + $slice_width + $block_channel}]
+set x_west  [floor_to $die_margin $x_pitch]
+set x_east  [expr {[floor_to [expr {$x_west + 2 * $slice_width + $block_channel}] $x_pitch $mirrored_phase] - $slice_width}]
 set y_lower $die_margin
-set y_spine [expr {$die_margin + $slice_height + $block_channel}]
+set y_spine [floor_to [expr {$die_margin + $slice_height + $block_channel}] $y_pitch]
 set y_upper [expr {$y_spine + $spine_height + $block_channel}]
 set corners [dict create \
   upper_west [list $x_west $y_upper] upper_east [list $x_east $y_upper] \
@@ -61,8 +72,8 @@ set corners [dict create \
 
 foreach {name place orientation} $block_placement {
   lassign [dict get $corners $place] x y
-  set x [snap $x $site_width]
-  set y [snap $y $row_height]
+  set x [format %.3f $x]
+  set y [format %.3f $y]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "%-16s %-11s %-4s x %8.3f y %8.3f" $name $place $orientation $x $y]
@@ -87,7 +98,8 @@ tapcell \
 # lanes of all four slices and the list manager's east edge meet. The
 # channels along the spine and the die margins are kept for wires, and
 # only the channels between the slices of a row take buffers. No cell
-# stands under a blockage, so the taps and end caps there are removed.
+# stands under a blockage, so the taps and end caps that reach under one
+# are removed.
 set spine_top  [expr {$y_spine + $spine_height}]
 set keep_clear [list \
   [list 0 0 $die_width $y_spine] \
@@ -115,8 +127,8 @@ foreach blockage [$block getBlockages] {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
-        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+        && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
       odb::dbInst_destroy $inst
       incr removed
     }
