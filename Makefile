@@ -31,7 +31,9 @@ help:
 	@echo "Levels:   $(LEVELS)"
 	@echo "Stages:   LEVEL-synth LEVEL-floorplan LEVEL-macros LEVEL-pins LEVEL-pdn LEVEL-scan_swap"
 	@echo "          LEVEL-global_place LEVEL-scan_stitch LEVEL-place LEVEL-report LEVEL-check"
+	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-finish LEVEL-gds LEVEL-final"
 	@echo "          PARTITION-gates PARTITION-views (the top has no macros stage and no gates)"
+	@echo "Sign-off: signoff (every level to GDS, the sign-off command and the own checks)"
 	@echo "CI:       ci-slice"
 	@echo "Checks:   check-selftest gates-selftest"
 

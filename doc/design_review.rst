@@ -226,3 +226,24 @@ and the covering test or run.
        The top's cells are kept out of the channels beside the spine.
      - Trial global route of the top's placement (run table); the top's
        global and detailed route.
+   * - A9
+     - With every block at x = 5.4 um the blocks' M5 pins stand half a
+       pitch beside the top's M5 tracks, and pin access stops the top's
+       global route (DRT-0073) for every pin of every block.
+     - high
+     - Blocks upright in x stand at multiples of 0.144 um, blocks mirrored
+       in x at x + width = 0.120 um modulo 0.144 um (M3 pins 0.006 um
+       beside their tracks, still over them), and the list manager's y at
+       a multiple of 0.048 um for its M4 pins.
+     - The top's global route (pin access).
+   * - A10
+     - A timing view written before the partition's tree exists gives its
+       ``clk`` pin the unbuffered clock net's load, so the top's tree
+       reaches the list manager 5 ns late, or with latency balancing
+       inserts 1,679 delay buffers (14 ns) in front of the top's
+       registers.
+     - high
+     - The top is built from views written after the partitions' clock
+       trees, from their global route or their finished layout, which give
+       ``clk`` about 13 fF and the partition's insertion delay.
+     - The top's clock tree run (41 delay buffers).

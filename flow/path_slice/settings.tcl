@@ -63,3 +63,11 @@ set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_excluded_cells  {}
 set sync_first_stages    {}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The first detailed route stalled at 65 violations in one 10 um square
+# from its tenth iteration to its sixteenth, so the router stops after ten.
+set route_end_iteration  10
