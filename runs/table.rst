@@ -10,13 +10,16 @@ Run Results
 1. Figures
 ==========
 
-Every figure is read at placement, at the SS corner for setup and the FF
+Runs 1 to 17 are read at placement, at the SS corner for setup and the FF
 corner for hold, on ideal clocks with the scan flops swapped in and
-stitched, from the func constraints. Hold is not yet repaired in any run.
-Overflow counts the gcells of a trial global route that overflow, which the
-router reports up to 20,000. DRC counts the legality violations of
-``check_placement``, since no level is routed yet. Area is the standard
-cell area over the core area.
+stitched, from the func constraints, before any hold repair. Overflow
+counts the gcells of a trial global route that overflow, which the router
+reports up to 20,000, and DRC the legality violations of
+``check_placement``. From run 18 on the clocks are propagated through the
+built trees and hold is repaired. Stage ``grt`` figures are read on the
+global route's estimate, stage ``route`` figures on the extracted finished
+layout, where DRC counts the detailed router's violations. Area is the
+standard cell area over the core area.
 
 The runs are listed below in the order in which they were made.
 
@@ -40,6 +43,9 @@ Run  Level          Change                                   Stage      WNS (ps)
 15   path_slice     lanes and broadcast buses at die centre  placement  +28.2     0         -19.4      0         0    2,664 of 7,500
 16   list_manager   100.6 x 169.6 um, east-slice buses east  placement  +16.9     0         n/a        n/a       0    n/a
 17   polar_decoder  runs 15 and 16, spine channels kept      placement  +15.1     0         -15.3      306       0    2,292 of 88,650
+18   path_slice     tree, repair in two modes, route         route      -22.4     -182.3    -10.4      0         65   55.4%
+19   list_manager   as run 18, route stopped after pass 1    grt        -7.1      -40.8     -6.9       0         n/a  n/a
+20   polar_decoder  views of runs 18, 19 at global route     grt        -42.6     -206      +2.9       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -55,4 +61,6 @@ Path Slice Placement                       2, 3, 10
 List Manager Placement                     4, 5, 11, 13
 Decoder Top Placement                      6 to 9, 12, 14, 17
 Floorplan Check and Design Gates           check and gates on run 3
+Partition Clock Trees and Repair           18, 19
+First Routing Pass                         18 to 20
 =========================================  ===========================

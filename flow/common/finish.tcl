@@ -13,7 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Fill
 # ============================================================================
 
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of both threshold flavours, since each row mixes LVT and RVT cells.
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $filler_masters
 global_connect
 set violations [check_placement -verbose]

@@ -14,19 +14,25 @@ SRAM macros.
 
 ![Placed top level](runs/polar_decoder_place.png)
 
-The picture is the top's placement (run 14 of `runs/table.rst`): the list
-manager in the west half of the spine, the top's own logic east of it, and
-the four slices above and below it in their planned orientations.
+The picture is the top's placement (run 17 of `runs/table.rst`): the list
+manager at the spine's west end, the top's own logic east of it under the
+lane ends of all four slices, and the slices above and below in their
+planned orientations.
 
-The design is **not signed off**. It is placed at every level at full size;
-clock trees, routing, GDS and the full sign-off runs are still open.
+The design is **not signed off**. Every level is placed, has its clock tree
+and is globally routed at full size. The path slice is routed, filled and
+streamed to GDS, with 65 routing violations left in one hot spot under its
+port edge and -22.4 ps of setup slack; the list
+manager's route was stopped after its first pass, and the top's route stops
+on one pin of a mirrored slice (`runs/first_routing.rst`). The items still
+open stand in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it. Bench figures come from
-`signoff run signoff/polar_decoder.toml --only lock,design,bench` on the
-committed RTL (`runs/function.rst`); placement figures from the runs listed
-in `runs/table.rst`.
+`signoff run signoff/polar_decoder.toml --only lock,design,bench,coverage,mutants`
+on the committed RTL (`runs/function.rst`); layout figures from the runs
+listed in `runs/table.rst` and their records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -35,38 +41,49 @@ in `runs/table.rst`.
 | Model count at FG_PER_SLICE 16 / 8 | about 4,100 for margin | 3,532 / 4,201 cycles | `model/polar_model.py --budget` |
 | MBIST, all 23 macros | at most 8,000 cycles | 2,574 cycles, every pass bit read back | bench run `mbist_idle` |
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
-| Cells, all levels | about 112,000 | 151,965 placed (20,493 per slice, 55,303 list manager, 14,690 top) | runs 10, 13 and 14, `make check-slvt` |
-| Placed setup slack, path_slice | within 55 ps of 1,111 ps | +6.6 ps | run 10 |
-| Placed setup slack, list_manager | within 55 ps | +33.9 ps | run 13 |
-| Placed setup slack, polar_decoder | within 55 ps | +52.1 ps (trial route overflows) | run 14 |
-| Slice outline and utilization | 2:1, 52% | 122.4 x 61.3 um, 51.5% | run 10 |
-| List manager utilization | 54% | 52.6% (131.6 x 125.3 um) | run 13 |
-| Channels | at most 12 um | 11.88 um | runs 10, 13 and 14 |
-| Scan chains | at most 500 flops (450 planned) | 8 a slice (at most 348), 20 in the list manager, 8 at the top | floorplan check |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | `make check-slvt` on runs 10, 13 and 14 |
-| Four-state reset | no control output unknown | none of 7 unknown | `make check-fourstate` |
-| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops | `make check-scan-shift` on runs 10, 13 and 14 |
+| Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
+| Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
+| Setup slack after global route | 0 at sign-off | slice -10.7 ps, list manager -7.1 ps, top -42.6 ps | runs 18 to 20 |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -22.4 ps (TNS -182.3 ps), hold -10.4 ps, 22,822 cells, 55.4% | run 18, `final_report.txt` |
+| Hold slack after global route (FF) | 0 at sign-off | slice -6.9 ps, list manager -6.9 ps, top +2.9 ps | runs 18 to 20 |
+| Top trial route | no overflow | 306 gcells (was more than 20,000) | run 17 |
+| Detailed route | no violation | slice 65 after 10 iterations; list manager 33,069 after the first pass (stopped); top stopped (DRT-0255) | runs 18 to 20 |
+| Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
+| List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
+| Die | fixed at RTL freeze | 271.7 x 331.0 um (not yet frozen) | run 17 |
+| Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
+| Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
+| SLVT share | at most 35% | 0% (LVT and RVT only) | `make check-slvt` |
+| Four-state reset | no control output unknown | none of 7 unknown | `make check-fourstate` (synthesized netlists) |
+| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops | `make check-scan-shift` (placed databases) |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF, 2,574 cycles | `make check-mbist-netlist` (synthesized netlists) |
-| Static IR drop | 3% per rail | not run (no routed grid yet) | |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | `runs/function.rst` |
-| Sign-off | SIGNOFF PASS at every level | not run; lock, design, bench and mutants pass, early runs pass | `runs/function.rst`, `make ci` |
+| Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
+| Static IR drop | 3% per rail | not run on a routed grid | |
+| Flat timing | every mode, slow and fast | not run on routed netlists | |
+| Sign-off | SIGNOFF PASS at every level | not reached: the slice's first full run was started on its finished layout and had not ended at landing; the other levels have no finished layout | `signoff run signoff/path_slice.toml` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (`doc/`), the
 bit-exact reference model and its vectors, the whole RTL at full size, the
-top-level testbench (12 runs, all passing), the constraints of every level
-and mode, the sign-off configuration, and the flow through placement of all
-three levels with their scan chains stitched.
+top-level testbench (12 runs, 100% line and branch coverage, mutants in
+CI), the constraints of every level and mode, the sign-off configuration,
+the flow of every level through the clock tree and global route, and the
+project's own checks, flat timing and `make signoff`.
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The top's trial global route overflows (over 20,000 gcells): the lane and
-  list-manager buses do not fit the 12 um channels and M6 bands as placed.
-- The list manager is 2.9 times its planned size, so the total is about 36%
+- Timing and area of the routed slice: -22.4 ps of setup, -10.4 ps of hold,
+  and 55.4% utilization against 52% after its hold cells.
+- Detailed routing: the slice's hot spot under its port edge, the list
+  manager's density, and pin access of the slices mirrored in x at the top.
+  Until these are fixed the list manager and the top have no finished
+  database, GDS or full sign-off run, and flat timing has not run on routed
+  netlists.
+- The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
-- No clock tree, routing, GDS, abstracts from routed blocks, flat timing,
-  IR drop or full sign-off run yet. Hold is not repaired.
+- RTL freeze is not declared, and the die outline is not fixed.
 
 ## Use
 
@@ -74,18 +91,23 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design, bench
-and mutant checks, the path slice flow through placement with its design
-gates and the floorplan check (and that check's self-test on a bad layout),
-synthesis of the other levels, and `signoff run --early` on every level. It
-ends with a line `N passed, N failed`. In a fresh clone with an empty build
-folder it gave 9 passed, 0 failed in about 24 minutes on 8 cores.
+It runs the model's self-test, the sign-off command's lock, design, bench,
+coverage and mutant checks, the path slice flow through placement with its
+design gates and the floorplan check (and that check's self-test on a bad
+layout), synthesis of the other levels, and `signoff run --early` on every
+level. It ends with a line `N passed, N failed`. In a fresh clone with an
+empty build folder it gave 9 passed, 0 failed in about 24 minutes on 4 to 8
+cores.
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
-`LEVEL-place`, `LEVEL-check`, `PARTITION-views`), `make cases` regenerates
-the test vectors, and `scripts/checks.mk` holds the project's own checks
-(`check-slvt`, `check-fourstate`, `check-scan-shift`, `check-mbist-netlist`,
-`check-map`).
+`LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
+`LEVEL-detail_route`, `LEVEL-finish`, `LEVEL-gds` and `PARTITION-views`;
+`LEVEL-final` builds all of them). `make signoff` rebuilds every level to
+GDS, runs the sign-off command on each and the project's own checks on the
+routed design, and prints one summary; it takes hours and runs outside CI.
+`make cases` regenerates the test vectors, and `scripts/checks.mk` holds
+the project's own checks (`check-slvt`, `check-fourstate`,
+`check-scan-shift`, `check-mbist-netlist`, `check-map`, `flat-timing`).
 
 ## Required tools
 
