@@ -63,4 +63,5 @@ Decoder Top Placement                      6 to 9, 12, 14, 17
 Floorplan Check and Design Gates           check and gates on run 3
 Partition Clock Trees and Repair           18, 19
 First Routing Pass                         18 to 20
+Path Slice First Sign-off Run              18
 =========================================  ===========================

@@ -61,7 +61,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
 | Static IR drop | 3% per rail | not run on a routed grid | |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached: the slice's first full run was started on its finished layout and had not ended at landing; the other levels have no finished layout | `signoff run signoff/path_slice.toml` |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (setup, hold, scan-enable slew, shorts); the other levels have no finished layout | `runs/path_slice_signoff.rst` |
 
 ## What is closed and what is open
 
