@@ -61,6 +61,11 @@ The failures read from the report are these:
   was never repaired. It needs a buffer tree built with the net free.
 - Routing: 7 shorts and the rest of the 65 violations of the hot spot.
 - GDS: one M2 shape of the database missing from the GDS.
+- Gate-level simulation: with the slice as its synthesized netlist every
+  bench run stops on the assertion at ``lm_survivor.sv:194``, from three
+  random starts and from all ones. The cause is not yet found.
+- Mutants: the slice's own draw of control mutants is caught 12 of 20
+  times (at least 14 are needed), though the top's draw passes.
 - Structure: ``test_mode`` is an unread input of the slice, which needs an
   ``[[allow]]`` entry with its reason or a use.
 
