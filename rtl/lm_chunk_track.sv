@@ -84,6 +84,6 @@ module lm_chunk_track
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) !bits_load || (&bits_valid));
+  assert property (@(posedge clk) disable iff (rst) bits_valid == {SLICES{bits_load}});
 
 endmodule

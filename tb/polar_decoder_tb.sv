@@ -653,6 +653,8 @@ module polar_decoder_tb;
         // Output handshake rules
         if (dec_valid && !in_flight)
           fail("dec_valid high with no codeword in flight");
+        if (!dec_valid && (dec_last || dec_crc_ok || dec_error))
+          fail($sformatf("dec_valid low but dec_last %0b dec_crc_ok %0b dec_error %0b", dec_last, dec_crc_ok, dec_error));
         if (dec_hold && (!dec_valid || got != dec_hold_beat))
           fail($sformatf("dec_* changed under backpressure: held %h, now valid %0b %h", dec_hold_beat, dec_valid, got));
 
@@ -1120,6 +1122,7 @@ module polar_decoder_tb;
     repeat (REG_RST_MIN + 4) @(reg_sampled);
     if (!checks_on || !reg_checks_on)
       fatal("power-on reset did not reach the checks");
+    $asserton(0, dut);
   endtask
 
   // rst_n low for exactly its minimum, from a point inside the clk cycle
@@ -1847,6 +1850,13 @@ module polar_decoder_tb;
     run_mbist(CTRL_START | CTRL_INJECT | (32'(slice_macro) << 8), PASS_ALL & ~(32'd1 << slice_macro),
               $sformatf("MBIST with a fault in macro %0d", slice_macro));
     run_mbist(CTRL_START | CTRL_INJECT | (32'd22 << 8), PASS_ALL & ~(32'd1 << 22), "MBIST with a fault in macro 22");
+
+    // Faults in the other macros
+    for (int macro = 0; macro < MACROS - 1; macro++)
+      if (macro != slice_macro)
+        run_mbist(CTRL_START | CTRL_INJECT | (32'(macro) << 8), PASS_ALL & ~(32'd1 << macro),
+                  $sformatf("MBIST with a fault in macro %0d", macro));
+
     run_mbist(CTRL_START, PASS_ALL, "MBIST without a fault");
     plan_clear();
     plan_case();
@@ -2288,6 +2298,7 @@ module polar_decoder_tb;
       if (!checks_on || !reg_checks_on)
         fatal("resets did not reach the checks");
       wait_recovered();
+      $asserton(0, dut);
 
       // Clean traffic
       if (round == 0)
@@ -2434,6 +2445,10 @@ module polar_decoder_tb;
            reg_phase_ns / clk_period_ns - $floor(reg_phase_ns / clk_period_ns) > 0.9)
       reg_phase_ns = reg_phase_ns + 0.1;
     note($sformatf("test %s, seed %0d, clk %0.4f ns, reg_clk 10 ns from %0.3f ns", test_name, seed, clk_period_ns, reg_phase_ns));
+
+    // The design's own assertions judge state that only a reset defines,
+    // and every register may start at random.
+    $assertoff(0, dut);
 
     fork
       run_clk();
