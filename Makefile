@@ -16,6 +16,10 @@ OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -thread
 
 # A stage may pin its own thread count, which its results depend on.
 THREADS_list_manager_detail_route := 8
+THREADS_list_manager_eco          := 8
+THREADS_path_slice_eco            := 8
+THREADS_polar_decoder_detail_route := 8
+THREADS_polar_decoder_eco          := 8
 openroad_at    = $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash \
                  -threads $(or $(THREADS_$(1)_$(2)),$(THREADS)) -exit
 
@@ -31,7 +35,7 @@ help:
 	@echo "Levels:   $(LEVELS)"
 	@echo "Stages:   LEVEL-synth LEVEL-floorplan LEVEL-macros LEVEL-pins LEVEL-pdn LEVEL-scan_swap"
 	@echo "          LEVEL-global_place LEVEL-scan_stitch LEVEL-place LEVEL-report LEVEL-check"
-	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-finish LEVEL-gds LEVEL-final"
+	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-eco LEVEL-finish LEVEL-gds LEVEL-final"
 	@echo "          PARTITION-gates PARTITION-views (the top has no macros stage and no gates)"
 	@echo "Sign-off: signoff (every level to GDS, the sign-off command and the own checks)"
 	@echo "CI:       ci-slice"
@@ -100,12 +104,19 @@ $(1)-$(2): $(5)
 	@$(STAMP) --stamp $(BUILD)/$(1)/$(2).stamp --log $(BUILD)/$(1)/logs/$(2).log \
 	  --inputs $(3) $(4) $(SDC_$(1)) $(SDC_SHARED) \
 	    $(PROJECT_ROOT)/flow/common/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
+	    $(COMMON_SOURCED) \
 	  --outputs $(6) \
-	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) \
+	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) $(STAGE_ENV_$(2)) \
     $(call openroad_at,$(1),$(2)) $(3)
 endef
 
 COMMON        := $(PROJECT_ROOT)/flow/common
+# Scripts that the stages source besides setup.tcl: every stage counts them
+# among its inputs, so that a change to one reruns what reads it.
+COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
+
+# The finish stage reads the ECO's routed database.
+STAGE_ENV_finish := ROUTE_STAGE=5_3_eco
 
 # Views: the abstract, then one timing view a corner, each in its own
 # session, from the finished database (VIEW_STAGE=3_place gives early views
@@ -176,7 +187,8 @@ $(call stage_rule,$(1),report,$(COMMON)/report.tcl,$(BUILD)/$(1)/3_place.odb $(B
 $(call stage_rule,$(1),cts,$(COMMON)/cts.tcl,$(BUILD)/$(1)/3_place.odb $(COMMON)/repair.tcl,$(1)-place,$(BUILD)/$(1)/4_cts.odb)
 $(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_cts.odb $(COMMON)/repair.tcl,$(1)-cts,$(BUILD)/$(1)/5_1_global_route.odb)
 $(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
-$(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/5_2_route.odb,$(1)-detail_route,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
+$(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
+$(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/5_3_eco.odb,$(1)-eco,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
 $(call gds_rule,$(1))
 
@@ -212,7 +224,8 @@ $(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tc
 $(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
 $(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
-$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
+$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
+$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 
 .PHONY: $(TOP)-final

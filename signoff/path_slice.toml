@@ -41,6 +41,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in and stitched by location after placement, so the RTL ports stay unconnected until then."
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "The slice has no clock gate or reset bypass of its own. Its test_mode port is declared so that every level carries the same scan ports, and the top drives it."
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

@@ -3,8 +3,11 @@
 # Fill, extraction, final reports and hand-off views
 # ============================================================================
 
+# The flow names the routed database (ROUTE_STAGE): the ECO's, or the
+# detailed route's where no ECO runs.
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
-load_stage $build_dir/5_2_route.odb 1
+set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_2_route"}]
+load_stage $build_dir/$route_stage.odb 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -63,8 +66,9 @@ puts $report [format "hold_wns_ps         %.1f" [expr {[sta::worst_slack_cmd min
 puts $report [format "hold_tns_ps         %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 
 set route_drc 0
-if {[file exists $build_dir/5_2_route_drc.rpt]} {
-  set handle [open $build_dir/5_2_route_drc.rpt]
+set drc_report [dict get {5_2_route 5_2_route_drc.rpt 5_3_eco 5_3_eco_drc.rpt} $route_stage]
+if {[file exists $build_dir/$drc_report]} {
+  set handle [open $build_dir/$drc_report]
   set route_drc [regexp -all {violation type} [read $handle]]
   close $handle
 }

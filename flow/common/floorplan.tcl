@@ -65,7 +65,7 @@ initialize_floorplan \
                 [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
   -site asap7sc7p5t
 
-source $platform_dir/openRoad/make_tracks.tcl
+source $::env(PROJECT_ROOT)/flow/common/tracks.tcl
 
 # ============================================================================
 # Tie cells

@@ -8,10 +8,10 @@ load_stage $build_dir/2_5_scan_swap.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+set_layer_adjustments
 
 global_placement -timing_driven -density $placement_density \
-  -pad_left 0 -pad_right 0
+  -pad_left 0 -pad_right $cell_padding_right
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -42,7 +42,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_keepout]
+# The macros' M4 rails are 8 um long, and the core's M5 straps cross each
+# one only once or twice, which left 1.35% of drop on VSS inside a
+# register file. Straps every 1.08 um over each macro land on every rail
+# several times.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -19,7 +19,18 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
+# test_mode and scan_en are held by case analysis in every mode, so that
+# repair_design leaves their nets alone: in the slice's first sign-off run
+# scan_en drove 2,718 SE pins from its port. Their buffer trees are built
+# here with the case lifted, and the SDC is then read again.
+set test_ports [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC_FILE)
+foreach port $test_ports {
+  set net [[sta::sta_to_db_port $port] getNet]
+  puts [format "%-10s drives %d pins" [get_name $port] [llength [$net getITerms]]]
+}
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -9,7 +9,7 @@ load_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+set_layer_adjustments
 estimate_parasitics -placement
 
 set report [open $build_dir/3_place_report.txt w]

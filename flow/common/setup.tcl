@@ -135,6 +135,45 @@ proc load_stage {odb {tree_built 0}} {
     set_propagated_clock [all_clocks]
   }
   source $platform_dir/setRC.tcl
+  set_padding
+}
+
+# ============================================================================
+# Placement padding and routing adjustments
+# ============================================================================
+
+# Hold repair puts its delay cells beside their loads: in the slice's first
+# routing 116 HB4xp67 stood in one 9 x 10 um square under its port edge,
+# where ten router iterations left 65 violations. One site on each side of
+# every delay cell gives their pins room. A level may also pad every cell on
+# its right (cell_padding_right, in sites) for the router's pin access; the
+# global placer then counts the same padding.
+if {![info exists cell_padding_right]} {
+  set cell_padding_right 0
+}
+proc set_padding {} {
+  global cell_padding_right
+  if {$cell_padding_right > 0} {
+    set_placement_padding -global -right $cell_padding_right
+  }
+  set delay_masters {}
+  foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
+    lappend delay_masters [get_name $cell]
+  }
+  set_placement_padding -masters $delay_masters -left 1 -right 1
+}
+
+# Global routing capacity held back on each layer: 0.25, unless the level
+# lists its own as layer and fraction pairs (layer_adjustments).
+if {![info exists layer_adjustments]} {
+  set layer_adjustments {}
+}
+proc set_layer_adjustments {} {
+  global max_routing_layer layer_adjustments
+  set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+  foreach {layer fraction} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $fraction
+  }
 }
 
 # Cells added by repair take their supplies from the rules that the grid

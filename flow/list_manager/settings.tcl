@@ -14,7 +14,14 @@ set target_utilization   0.54
 set core_aspect          1.70
 set core_margin          1.08
 set max_routing_layer    M6
-set placement_density    0.58
+set placement_density    0.62
+
+# The first detailed route left 33,069 violations after its first pass and
+# was still at 25,859 halfway through the second. One site of padding on
+# every cell's right (which the global placer counts too, hence the higher
+# density target) gives the router room for pin access. Holding back 0.45
+# of M2 and 0.35 of M3 as well left 183 overflowing gcells.
+set cell_padding_right   1
 
 # Channel buffer pair at the west end beside the LLR input, the node list
 # next to it with its pins toward the sorter.

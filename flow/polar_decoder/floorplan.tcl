@@ -38,7 +38,7 @@ initialize_floorplan \
   -core_area [list $core_margin $core_margin \
                 [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
+source $::env(PROJECT_ROOT)/flow/common/tracks.tcl
 
 # ============================================================================
 # Blocks
@@ -47,14 +47,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Block pins stand on the blocks' own tracks, and a block's pin can be
 # reached only where the top's track of its layer crosses it. The M3 and M5
 # tracks repeat every 0.144 um in x and the M4 tracks every 0.048 um in y,
-# so a block kept upright in x stands at a multiple of 0.144 um. One
-# mirrored in x puts its M5 pins on track with x + width = 0.120 um modulo
-# 0.144 um, and its M3 pins then stand 0.006 um beside their tracks, still
-# over them. Each position is rounded down, so no channel grows past its
-# 11.88 um.
+# so a block kept upright in x stands at a multiple of 0.144 um. With the
+# M5 grid of tracks.tcl, one mirrored in x has its M3 and M5 pins on track
+# with x + width = 0.126 um modulo 0.144 um. Each position is rounded down,
+# so no channel grows past its 11.88 um.
 set x_pitch 0.144
 set y_pitch 0.048
-set mirrored_phase 0.120
+set mirrored_phase 0.126
 
 proc floor_to {value pitch {phase 0.0}} {
   return [expr {floor(($value - $phase) / $pitch + 1e-6) * $pitch + $phase}]
