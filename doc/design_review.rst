@@ -247,3 +247,26 @@ and the covering test or run.
        trees, from their global route or their finished layout, which give
        ``clk`` about 13 fF and the partition's insertion delay.
      - The top's clock tree run (41 delay buffers).
+   * - A11
+     - The M3 pins of a slice mirrored in x stand 0.006 um beside the
+       top's M3 tracks, and the top's detailed route stops on them
+       (DRT-0255 on ``u_slice3/chan_data[54]``). With the platform's track
+       offsets (M3 0.009 um, M5 0.012 um) no block position puts both
+       layers on track once mirrored.
+     - high
+     - Every level moves its M5 grid to an offset of 0.015 um, so that
+       twice the M3 and M5 offsets agree modulo 0.012 um. Blocks mirrored
+       in x then stand at x + width = 0.126 um modulo 0.144 um, with both
+       layers on track. This replaces the mirrored position of A9.
+     - Pin positions of the slice read back on track (1,278 pins); the
+       top's detailed route not yet rerun.
+   * - A12
+     - Gate-level simulation starts every register at random, and the
+       design's own assertions judged that state before any reset had
+       acted, so every run stopped in the list manager
+       (``lm_survivor``, ``lm_output``).
+     - medium
+     - The testbench turns the design's assertions off at time zero and on
+       once the power-on or random-start reset has acted.
+     - Gate-level simulation of the slice, 24 of 24 runs.
+

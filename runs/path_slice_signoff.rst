@@ -1,10 +1,10 @@
 .. ============================================================================
 .. path_slice_signoff.rst
-.. First full sign-off run of the routed path slice
+.. Full sign-off runs of the routed path slice
 .. ============================================================================
 
 =====================================
-Path Slice First Sign-off Run
+Path Slice Sign-off Runs
 =====================================
 
 1. Design
@@ -74,3 +74,44 @@ The failures read from the report are these:
 
 The list manager and the top were not judged, since neither has a
 finished layout from this pass.
+
+4. Second run, after the ECO
+============================
+
+The slice of run 22 (second routing pass with the ECO stage, see the
+Second Routing Pass record) was judged by the same command, with the
+pending list rewritten before routing. The verdict was again
+``SIGNOFF FAIL path_slice``, but 21 groups passed, among them gatesim (24
+of 24 runs), mutants, ir, power, crossings, equiv and structure. The
+groups that did not pass are these.
+
+.. code-block:: text
+
+   FAIL  lvs          5 of 7 items passed, 98 s
+   OPEN  electrical   20 of 25 items passed, 300 s
+   OPEN  slack        69 of 72 items passed, 301 s
+   OPEN  routing      4 of 21 items passed, 442 s
+   OPEN  drc          2 of 7 items passed, 571 s
+   FAIL  clocks       16 of 20 items passed, 605 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL path_slice (not signed off): 21 passed; failed: lvs, clocks;
+   open: routing, drc, slack, electrical, record
+
+The figures read from it are the following.
+
+- Setup -42.8 ps at SS in func, capture and mbist (10 of 5,810 endpoints,
+  181 ps in all, worst ``xbar_dst_lane0[35]`` to ``bank_operand[35]``).
+  Hold is met (+2.5 ps). The flow's own extraction read -33.2 ps.
+- Two shorts on M4 and 38 pins over the slew limit, all in the square at
+  x = 70 to 78 um, y = 48 to 58 um, where the router left 8 violations.
+- Corner-spacing and minimum-area misses over the whole block in the
+  routing check and in the GDS (V1.M2.EN.2 8,527, M3.S.6 1,359, M2.S.6
+  243), which the router does not report. Their cause is not yet found.
+- Clock-pin slew of 95.2 ps at TT (limit 60) on 38 clock pins of the
+  fg_array image registers behind a clock gate.
+- 233 ports with no buffer, the scan ports among them.
+- Three M2 shapes of the database missing from the GDS.
+
+The IR drop passed on both rails with the denser M5 straps over the
+macros, where the first run had 1.35% on VSS.
+

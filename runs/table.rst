@@ -46,6 +46,11 @@ Run  Level          Change                                   Stage      WNS (ps)
 18   path_slice     tree, repair in two modes, route         route      -22.4     -182.3    -10.4      0         65   55.4%
 19   list_manager   as run 18, route stopped after pass 1    grt        -7.1      -40.8     -6.9       0         n/a  n/a
 20   polar_decoder  views of runs 18, 19 at global route     grt        -42.6     -206      +2.9       0         n/a  n/a
+21   path_slice     M5 tracks, scan_en tree, padding         route      -85.1     -272.0    -24.5      0         133  56.2%
+22   path_slice     ECO on run 21, routed again              route      -33.2     -114.3    +2.2       0         8    56.3%
+23   list_manager   padding, M2 0.45 and M3 0.35 held back   grt        failed    n/a       n/a        183       n/a  n/a
+24   list_manager   as run 23, 0.25 on every layer           grt        -19.7     -69.5     -3.8       0         n/a  n/a
+25   polar_decoder  views of runs 21, 24, new M5 tracks      grt        -103.9    -824.2    +2.7       0         0    n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -64,4 +69,5 @@ Floorplan Check and Design Gates           check and gates on run 3
 Partition Clock Trees and Repair           18, 19
 First Routing Pass                         18 to 20
 Path Slice First Sign-off Run              18
+Second Routing Pass                        21 to 25
 =========================================  ===========================

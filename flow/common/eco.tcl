@@ -96,9 +96,11 @@ if {$violations > 0} {
 # only the touched nets stripped, its first pass on the slice rose past
 # 700,000 violations. Every signal wire is therefore removed, and the whole
 # block is routed again from the new global route.
+# With nothing to repair the routed database passes on unchanged, since the
+# extraction above has dropped the router's patches from this copy.
 if {[llength $changed] == 0} {
   file copy -force $build_dir/5_2_route_drc.rpt $build_dir/5_3_eco_drc.rpt
-  save_stage 5_3_eco
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 

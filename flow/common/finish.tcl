@@ -47,6 +47,13 @@ puts "Port nets renamed: $renamed"
 # Parasitics
 # ============================================================================
 
+# Hand-off views are written before the extraction, which drops the
+# router's patches (minimum-area and via-enclosure fixes) from the wires.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $filler_masters {TAPCELL_ASAP7_75t_L}] $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
+
 # The kit has one rule set, used at both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -104,7 +111,3 @@ report_clock_latency >> $build_dir/final_clock.rpt
 # Views
 # ============================================================================
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $filler_masters {TAPCELL_ASAP7_75t_L}] $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc

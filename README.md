@@ -20,12 +20,13 @@ lane ends of all four slices, and the slices above and below in their
 planned orientations.
 
 The design is **not signed off**. Every level is placed, has its clock tree
-and is globally routed at full size. The path slice is routed, filled and
-streamed to GDS, with 65 routing violations left in one hot spot under its
-port edge and -22.4 ps of setup slack; the list
-manager's route was stopped after its first pass, and the top's route stops
-on one pin of a mirrored slice (`runs/first_routing.rst`). The items still
-open stand in `signoff/pending`.
+and is globally routed at full size. The path slice is routed, repaired on
+its routed database (ECO), filled and streamed to GDS, and its full
+sign-off run passes 21 groups, with -42.8 ps of setup, two shorts and
+8 routing violations left in one square (`runs/path_slice_signoff.rst`).
+The list manager is globally routed with no overflow, and the top's
+detailed route now passes pin access on every block pin
+(`runs/second_pass.rst`). The items still open stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,11 +44,11 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice -10.7 ps, list manager -7.1 ps, top -42.6 ps | runs 18 to 20 |
-| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -22.4 ps (TNS -182.3 ps), hold -10.4 ps, 22,822 cells, 55.4% | run 18, `final_report.txt` |
-| Hold slack after global route (FF) | 0 at sign-off | slice -6.9 ps, list manager -6.9 ps, top +2.9 ps | runs 18 to 20 |
+| Setup slack after global route | 0 at sign-off | slice -77.3 ps, list manager -19.7 ps, top -103.9 ps | runs 21, 24, 25 |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -33.2 ps (TNS -114.3 ps), hold +2.2 ps, 23,222 cells, 56.3% | run 22 (ECO), `final_report.txt` |
+| Hold slack after global route (FF) | 0 at sign-off | slice -33.6 ps, list manager -3.8 ps, top +2.7 ps | runs 21, 24, 25 |
 | Top trial route | no overflow | 306 gcells (was more than 20,000) | run 17 |
-| Detailed route | no violation | slice 65 after 10 iterations; list manager 33,069 after the first pass (stopped); top stopped (DRT-0255) | runs 18 to 20 |
+| Detailed route | no violation | slice 8 after the ECO's 10 iterations; list manager not run since the first pass; top 0 after six iterations (39 min at 8 threads) | runs 22, 25 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
 | Die | fixed at RTL freeze | 271.7 x 331.0 um (not yet frozen) | run 17 |
@@ -59,9 +60,9 @@ listed in `runs/table.rst` and their records.
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF, 2,574 cycles | `make check-mbist-netlist` (synthesized netlists) |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
-| Static IR drop | 3% per rail | not run on a routed grid | |
+| Static IR drop, slice | 1% per rail in a partition | VDD 0.36%, VSS 0.93% | run 22, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (setup, hold, scan-enable slew, shorts); the other levels have no finished layout | `runs/path_slice_signoff.rst` |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (21 groups pass; setup -42.8 ps, 2 shorts, clock-pin slew, routing and GDS rule misses); the other levels have no finished layout | `runs/path_slice_signoff.rst` section 4 |
 
 ## What is closed and what is open
 
@@ -74,13 +75,15 @@ project's own checks, flat timing and `make signoff`.
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- Timing and area of the routed slice: -22.4 ps of setup, -10.4 ps of hold,
-  and 55.4% utilization against 52% after its hold cells.
-- Detailed routing: the slice's hot spot under its port edge, the list
-  manager's density, and pin access of the slices mirrored in x at the top.
-  Until these are fixed the list manager and the top have no finished
-  database, GDS or full sign-off run, and flat timing has not run on routed
-  netlists.
+- Timing and area of the routed slice: -42.8 ps of setup at sign-off after
+  the ECO (hold met), and 56.3% utilization against 52% after its hold
+  cells.
+- Detailed routing: the slice's square under its port edge (8 router
+  violations, 2 shorts), and corner-spacing and minimum-area misses over
+  the whole slice in the sign-off routing and GDS checks. The list manager's
+  detailed route has not been run since the first pass, and the top has no
+  ECO, finish or GDS, so neither has a full sign-off run, and flat timing
+  has not run on routed netlists.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
 - RTL freeze is not declared, and the die outline is not fixed.
@@ -101,7 +104,8 @@ cores.
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
-`LEVEL-detail_route`, `LEVEL-finish`, `LEVEL-gds` and `PARTITION-views`;
+`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-finish`, `LEVEL-gds` and
+`PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
 GDS, runs the sign-off command on each and the project's own checks on the
 routed design, and prints one summary; it takes hours and runs outside CI.
