@@ -115,3 +115,31 @@ The figures read from it are the following.
 The IR drop passed on both rails with the denser M5 straps over the
 macros, where the first run had 1.35% on VSS.
 
+5. Third run, views written before extraction
+=============================================
+
+The second run's report noted that no wire had a patch: the finish stage
+wrote the database, DEF and netlist after ``extract_parasitics``, which
+drops the router's patches. The block-wide minimum-area, corner-spacing and
+via-enclosure misses came from that. With the views written before the
+extraction (same layout, finish, GDS and views rerun), the third run gave
+the following.
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 93 s
+   OPEN  electrical   20 of 25 items passed, 116 s
+   OPEN  slack        69 of 72 items passed, 117 s
+   OPEN  routing      4 of 9 items passed, 292 s
+   OPEN  clocks       16 of 20 items passed, 521 s
+   FAIL  drc          3 of 4 items passed, 540 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL path_slice (not signed off): 21 passed; failed: drc; open:
+   routing, lvs, slack, clocks, electrical, record
+
+The GDS rule deck and the GDS wire check now pass, and drc failed only on
+its pending row, which no longer covers a failure and has been removed.
+The routing check is left with the 8 router violations of the square at
+x = 70 to 78 um, and lvs with 3 shorts there. Slack, clock-pin slew and the
+port buffers are as in the second run.
+

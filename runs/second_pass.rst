@@ -69,6 +69,12 @@ router did not keep the other wires (its first pass rose past 700,000
 violations), so the stage now removes every signal wire and routes the
 block from a new global route. That takes 43 minutes at 8 threads.
 
+Its first sign-off run then found corner-spacing, minimum-area and
+via-enclosure misses over the whole block. They came from the finish
+stage, which wrote the database after ``extract_parasitics`` had dropped
+the router's patches. The views are now written before the extraction, and
+the GDS rule deck passes (Path Slice Sign-off Runs, section 5).
+
 The eight violations left are in the same square. The next change is a
 placement one: a lower density, or a partial blockage, under the edge
 where the candidate bus meets the ``clk`` pin.

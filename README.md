@@ -22,8 +22,9 @@ planned orientations.
 The design is **not signed off**. Every level is placed, has its clock tree
 and is globally routed at full size. The path slice is routed, repaired on
 its routed database (ECO), filled and streamed to GDS, and its full
-sign-off run passes 21 groups, with -42.8 ps of setup, two shorts and
-8 routing violations left in one square (`runs/path_slice_signoff.rst`).
+sign-off run passes 21 groups and the GDS rule deck, with -42.8 ps of
+setup, three shorts and 8 routing violations left in one square
+(`runs/path_slice_signoff.rst`).
 The list manager is globally routed with no overflow, and the top's
 detailed route now passes pin access on every block pin
 (`runs/second_pass.rst`). The items still open stand in `signoff/pending`.
@@ -62,7 +63,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.36%, VSS 0.93% | run 22, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (21 groups pass; setup -42.8 ps, 2 shorts, clock-pin slew, routing and GDS rule misses); the other levels have no finished layout | `runs/path_slice_signoff.rst` section 4 |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers); the other levels have no finished layout | `runs/path_slice_signoff.rst` section 5 |
 
 ## What is closed and what is open
 
@@ -79,8 +80,8 @@ Open, with their figures in `signoff/pending` and the run records:
   the ECO (hold met), and 56.3% utilization against 52% after its hold
   cells.
 - Detailed routing: the slice's square under its port edge (8 router
-  violations, 2 shorts), and corner-spacing and minimum-area misses over
-  the whole slice in the sign-off routing and GDS checks. The list manager's
+  violations, 3 shorts), its clock-pin slew behind a clock gate, and its
+  port buffers. The list manager's
   detailed route has not been run since the first pass, and the top has no
   ECO, finish or GDS, so neither has a full sign-off run, and flat timing
   has not run on routed netlists.
