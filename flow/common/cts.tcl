@@ -26,8 +26,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops, and hold repair would pay for it. Their clock
-# pins leave the net here and join the nearest leaf of the register tree
-# after it is built.
+# pins leave the net here and are driven from the register tree once it is
+# built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
@@ -53,7 +53,10 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net whose driver stands nearest to it.
+# Each SRAM takes a buffer of its own, driven from the net that feeds the
+# leaf buffer nearest to it, so that it is clocked with the flops. Its two
+# clock pins load 50 fF, as much as a hundred flops: hung on a leaf with
+# the flops, they slowed that leaf's edges to 100 ps at SS.
 proc iterm_xy {iterm} {
   set average [$iterm getAvgXY]
   if {[llength $average] == 3 && [lindex $average 0]} {
@@ -69,31 +72,47 @@ foreach inst [$block getInsts] {
     lappend leaf_drivers $inst
   }
 }
+
+set sram_pins_by_macro [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm net_name
-  lassign [iterm_xy $iterm] x y
+  dict lappend sram_pins_by_macro [[$iterm getInst] getName] $iterm
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {macro_name iterms} $sram_pins_by_macro {
+  lassign [iterm_xy [lindex $iterms 0]] x y
   set best ""
   set best_distance 1e18
   foreach driver $leaf_drivers {
-    set output [$driver findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [[$driver findITerm Y] getNet] eq "NULL"} {
       continue
     }
-    lassign [iterm_xy $output] driver_x driver_y
+    lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $input
     }
   }
   if {$best eq ""} {
-    error "No leaf of the clock tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "No leaf of the clock tree for $macro_name"
   }
-  $iterm connect $best
-  puts [format "%-50s on %-30s %.1f um from its driver" \
-    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set tap_name  clkbuf_sram_[regsub -all {[^A-Za-z0-9_]} $macro_name _]
+  set tap       [odb::dbInst_create $block $tap_master $tap_name]
+  set tap_net   [odb::dbNet_create $block ${tap_name}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $best
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  puts [format "%-50s tap on %-30s %.1f um from the leaf driver" \
+    $macro_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 estimate_parasitics -placement

@@ -13,6 +13,15 @@ set_layer_adjustments
 global_placement -timing_driven -density $placement_density \
   -pad_left 0 -pad_right $cell_padding_right
 
+# Partial blockages steer the global placer alone. The legalizer counts
+# every cell inside one as off its row, so they are removed here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

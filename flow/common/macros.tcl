@@ -84,4 +84,25 @@ tapcell \
   -halo_width_x $macro_keepout \
   -halo_width_y $macro_keepout
 
+# ============================================================================
+# Partial blockages
+# ============================================================================
+
+# Each entry gives a box as fractions of the core and the highest cell
+# density allowed in it. They follow the taps, which would treat them as
+# macros and end their rows, and the global placer removes them.
+if {![info exists partial_blockages]} {
+  set partial_blockages {}
+}
+set core_width  [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+foreach entry $partial_blockages {
+  lassign $entry x_low y_low x_high y_high density
+  set region [list \
+    [expr {$core_lx + $x_low * $core_width}] [expr {$core_ly + $y_low * $core_height}] \
+    [expr {$core_lx + $x_high * $core_width}] [expr {$core_ly + $y_high * $core_height}]]
+  create_blockage -region $region -max_density $density
+  puts [format "Partial blockage at %.1f %.1f %.1f %.1f, density %d%%" {*}$region $density]
+}
+
 save_stage 2_2_macros

@@ -25,6 +25,11 @@ estimate_parasitics -placement
 # here with the case lifted, and the SDC is then read again.
 set test_ports [get_ports -quiet {test_mode scan_en}]
 unset_case_analysis $test_ports
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches. buffer_ports skips
+# inputs under case analysis, so it runs with the case lifted.
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC_FILE)
 foreach port $test_ports {

@@ -29,6 +29,13 @@ set macro_row {
 set macro_orientations   {MY R0}
 set channel_mouth_blockages {}
 
+# The router stalled in runs 18, 21 and 22 under the north edge where the
+# candidate pins end and the clk pin stands, on the cells of
+# g_path[1].u_special_node/u_merge. Cells there are held to 40%.
+set partial_blockages {
+  {0.54 0.72 0.66 1.00 40}
+}
+
 # Bands on M6 left to the top for the crossbar and list buses: one third
 # of every strap period.
 set m6_period            5.4
