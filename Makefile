@@ -17,6 +17,7 @@ OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -thread
 # A stage may pin its own thread count, which its results depend on.
 THREADS_list_manager_detail_route := 8
 THREADS_list_manager_eco          := 8
+THREADS_path_slice_detail_route   := 8
 THREADS_path_slice_eco            := 8
 THREADS_polar_decoder_detail_route := 8
 THREADS_polar_decoder_eco          := 8
@@ -187,7 +188,7 @@ $(call stage_rule,$(1),report,$(COMMON)/report.tcl,$(BUILD)/$(1)/3_place.odb $(B
 $(call stage_rule,$(1),cts,$(COMMON)/cts.tcl,$(BUILD)/$(1)/3_place.odb $(COMMON)/repair.tcl,$(1)-place,$(BUILD)/$(1)/4_cts.odb)
 $(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_cts.odb $(COMMON)/repair.tcl,$(1)-cts,$(BUILD)/$(1)/5_1_global_route.odb)
 $(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
-$(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
+$(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb $(COMMON)/eco_extract.tcl,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
 $(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/5_3_eco.odb,$(1)-eco,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
 $(call gds_rule,$(1))
@@ -224,7 +225,7 @@ $(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tc
 $(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
 $(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
-$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
 $(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 

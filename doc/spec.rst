@@ -64,16 +64,15 @@ lanes 0 to 7 in the lo macro and lanes 8 to 15 in the hi macro, lane k in bits
 8k+7 to 8k of its macro word. The regions of the stages are fixed and do not
 depend on N.
 
-=======  ================  ==============================================
-Stage    Words             Content of word base + w
-=======  ================  ==============================================
-9 to 4   base(s) = 64 - 2^(s-3), 2^(s-4) words
-                           lo lanes k: alpha[8w + k]; hi lanes k: alpha[2^(s-1) + 8w + k]
-3        63 (lo)           lanes 0 to 7: alpha[0..7]
-2        63 (hi)           lanes 8 to 11: alpha[0..3]
-1        63 (hi)           lanes 12 and 13: alpha[0..1]
-0        63 (hi)           lane 14: alpha[0]
-=======  ================  ==============================================
+=======  ======================================  ===============================================================
+Stage    Words                                   Content of word base + w
+=======  ======================================  ===============================================================
+9 to 4   base(s) = 64 - 2^(s-3), 2^(s-4) words   lo lanes k: alpha[8w + k], hi lanes k: alpha[2^(s-1) + 8w + k]
+3        63 (lo)                                 lanes 0 to 7: alpha[0..7]
+2        63 (hi)                                 lanes 8 to 11: alpha[0..3]
+1        63 (hi)                                 lanes 12 and 13: alpha[0..1]
+0        63 (hi)                                 lane 14: alpha[0]
+=======  ======================================  ===============================================================
 
 One read of a stage s word (s >= 4) therefore gives the eight pairs
 (alpha[8w + k], alpha[8w + k + 2^(s-1)]) that an f or g step combines. Stage 3
@@ -176,7 +175,7 @@ leaves is refused (section 3.10).
 
 For a pair (a, b):
 
-- f(a, b) = sign(a) x sign(b) x min(|a|, |b|), negative exactly when one and
+- f(a, b) = sign(a) x sign(b) x min(\|a\|, \|b\|), negative exactly when one and
   only one of a and b is negative, and zero if either is zero;
 - g(a, b, u) = sat(b + a) for u = 0 and sat(b - a) for u = 1, where sat
   clamps to -127 to +127.
@@ -189,13 +188,13 @@ beta_L[j]).
 -------------------
 
 Each leaf of stage s adds penalties to the path metric PM. Over the leaf's
-alpha, S0 is the sum of |alpha| over alpha < 0 and S1 the sum of |alpha| over
+alpha, S0 is the sum of \|alpha\| over alpha < 0 and S1 the sum of \|alpha\| over
 alpha > 0. Each sum is at most 16 bits wide.
 
 - R0: PM becomes PM + S0 and beta is all zero. There is no sort.
 - REP: one sort step with candidates PM + S0 (choice 0, beta all zero) and
   PM + S1 (choice 1, beta all one).
-- R1 and SPC: the leaf gives each path its eight smallest |alpha| as
+- R1 and SPC: the leaf gives each path its eight smallest \|alpha\| as
   m[0] <= m[1] <= ... <= m[7], with their positions q[0] to q[7] (equal
   magnitudes in increasing position), and the parity P of its hard decisions.
   A size below 8 leaves the later entries unused. Each slot keeps its
@@ -478,14 +477,14 @@ interface description.
 6.3 Modes
 ---------
 
-======  ========  =============  ===========  ==============
-Mode    ``clk``   ``test_mode``  ``scan_en``  Collar select
-======  ========  =============  ===========  ==============
-func    1,111 ps  0              0            0
-mbist   1,111 ps  0              0            1
-capture 1,111 ps  1              0            free
-shift   10 ns     1              1            free
-======  ========  =============  ===========  ==============
+=======  ========  =============  ===========  ==============
+Mode     ``clk``   ``test_mode``  ``scan_en``  Collar select
+=======  ========  =============  ===========  ==============
+func     1,111 ps  0              0            0
+mbist    1,111 ps  0              0            1
+capture  1,111 ps  1              0            free
+shift    10 ns     1              1            free
+=======  ========  =============  ===========  ==============
 
 7. Test
 =======
@@ -517,13 +516,19 @@ slices.
 The outlines are listed below. They follow the synthesized area at the
 planned utilization.
 
-=================  ================  ===========  =======================================
-Block              Outline (um)      Utilization  Macros
-=================  ================  ===========  =======================================
-``path_slice``     124.5 x 63.5      52%          five 64x64 upright along the south edge
-``list_manager``   100.6 x 169.6     54%          channel buffer pair and node list, south-west
-``polar_decoder``  271.7 x 331.0                  the five blocks
-=================  ================  ===========  =======================================
+=================  =================  ===========  =======================================
+Block              Outline (um)       Utilization  Macros
+=================  =================  ===========  =======================================
+``path_slice``     124.524 x 63.450   52%          five 64x64 upright along the south edge
+``list_manager``   100.602 x 169.560  54%          channel buffer pair and node list, south-west
+``polar_decoder``  271.728 x 331.020               the five blocks
+=================  =================  ===========  =======================================
+
+The RTL is frozen at commit ``ca5356c``, and the die outline above is fixed
+with it. It follows from the two partition outlines, which the synthesized
+area of that RTL gives at the planned utilization, with 11.88 um channels
+and a 5.4 um margin. A later RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded in the review table.
 
 In the slice's own layout the ports stand on the north edge. The east 26%
 of that edge holds the crossbar lanes and the next 14% the broadcast

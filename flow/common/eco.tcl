@@ -24,13 +24,12 @@ set_wire_rc -clock -layer M5
 # Nets that the repair touches are estimated from the global route, and
 # every other net keeps its extracted parasitics, which are read after the
 # estimate so that they replace it.
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+  $::env(PROJECT_ROOT)/flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+
 pin_access
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_start.spef
 read_spef -corner SS $build_dir/5_3_eco_start.spef
 read_spef -corner FF $build_dir/5_3_eco_start.spef
 
@@ -92,40 +91,68 @@ if {$violations > 0} {
 # Routing
 # ============================================================================
 
-# The detailed router does not keep the wires of a routed database: with
-# only the touched nets stripped, its first pass on the slice rose past
-# 700,000 violations. Every signal wire is therefore removed, and the whole
-# block is routed again from the new global route.
-# With nothing to repair the routed database passes on unchanged, since the
-# extraction above has dropped the router's patches from this copy.
+# With nothing to repair the routed database passes on unchanged.
 if {[llength $changed] == 0} {
   file copy -force $build_dir/5_2_route_drc.rpt $build_dir/5_3_eco_drc.rpt
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "Nets routed again: $rerouted"
+global_route -end_incremental
 
 if {![info exists route_end_iteration]} {
   set route_end_iteration 64
 }
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $build_dir/5_3_eco_drc.rpt \
-  -or_seed 42 \
-  -drc_report_iter_step 5 \
-  -verbose 1
+proc route_block {} {
+  global build_dir route_end_iteration
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/5_3_eco_drc.rpt \
+    -or_seed 42 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  return [drt::detailed_route_num_drvs]
+}
+
+# Only the nets on new and resized cells lose their wires.
+set touched [dict create]
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+set violations [route_block]
+
+# If the router cannot settle around the old wires, every signal wire goes
+# and the whole block is routed again. In the slice's first ECO, before the
+# extraction moved to its own session, this partial route rose past 700,000
+# violations.
+if {$violations > 100} {
+  puts "Partial route left $violations violations, routing every net again"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "Nets routed again: $rerouted"
+  route_block
+}
 check_antennas -report_file $build_dir/5_3_antennas.rpt
 
 save_stage 5_3_eco

@@ -28,8 +28,14 @@ unset_case_analysis $test_ports
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches. buffer_ports skips
-# inputs under case analysis, so it runs with the case lifted.
-buffer_ports -inputs -outputs
+# inputs under case analysis, so it runs with the case lifted. A level may
+# leave them out (port_buffers 0).
+if {![info exists port_buffers]} {
+  set port_buffers 1
+}
+if {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC_FILE)
 foreach port $test_ports {

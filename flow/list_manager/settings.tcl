@@ -79,3 +79,13 @@ set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_excluded_cells  {}
 set sync_first_stages    {}
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+# With a buffer on each of its 2,748 ports, the list manager's global route
+# was still in maze routing after 70 minutes on its repaired cells, where
+# run 24 without them finished. Its ports stay unbuffered until that is
+# solved.
+set port_buffers         0

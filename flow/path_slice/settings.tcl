@@ -31,7 +31,9 @@ set channel_mouth_blockages {}
 
 # The router stalled in runs 18, 21 and 22 under the north edge where the
 # candidate pins end and the clk pin stands, on the cells of
-# g_path[1].u_special_node/u_merge. Cells there are held to 40%.
+# g_path[1].u_special_node/u_merge. Cells there are held to 40%. Holding
+# the lane corner to 50% as well (run 28) moved the overflow to the middle
+# of the block.
 set partial_blockages {
   {0.54 0.72 0.66 1.00 40}
 }
@@ -76,5 +78,7 @@ set sync_first_stages    {}
 # ============================================================================
 
 # The first detailed route stalled at 65 violations in one 10 um square
-# from its tenth iteration to its sixteenth, so the router stops after ten.
-set route_end_iteration  10
+# from its tenth iteration to its sixteenth. That square now has a partial
+# blockage, and run 26 was still falling at its tenth iteration (477, then
+# 374), so the router stops after twenty.
+set route_end_iteration  20

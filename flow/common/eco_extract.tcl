@@ -1,0 +1,13 @@
+# ============================================================================
+# eco_extract.tcl
+# Parasitics of the routed database for the ECO
+# ============================================================================
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own and the ECO reads the SPEF.
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+load_stage $build_dir/5_2_route.odb 1
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_start.spef
