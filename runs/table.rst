@@ -18,8 +18,10 @@ reports up to 20,000, and DRC the legality violations of
 ``check_placement``. From run 18 on the clocks are propagated through the
 built trees and hold is repaired. Stage ``grt`` figures are read on the
 global route's estimate, stage ``route`` figures on the extracted finished
-layout, where DRC counts the detailed router's violations. Area is the
-standard cell area over the core area.
+layout, where DRC counts the detailed router's violations. Stage ``drt``
+gives the global route's timing with the detailed router's count, for a
+layout that was not finished. Area is the standard cell area over the core
+area.
 
 The runs are listed below in the order in which they were made.
 
@@ -51,6 +53,11 @@ Run  Level          Change                                   Stage      WNS (ps)
 23   list_manager   padding, M2 0.45 and M3 0.35 held back   grt        failed    n/a       n/a        183       n/a  n/a
 24   list_manager   as run 23, 0.25 on every layer           grt        -19.7     -69.5     -3.8       0         n/a  n/a
 25   polar_decoder  views of runs 21, 24, new M5 tracks      grt        -103.9    -824.2    +2.7       0         0    n/a
+26   path_slice     SRAM clock taps, port buffers, blockage  drt        -10.0     -41.7     -3.4       0         374  n/a
+27   list_manager   as run 26, port buffers                  grt        stopped   n/a       n/a        n/a       n/a  n/a
+28   path_slice     port buffers moved in, lane corner 50%   grt        failed    n/a       n/a        26        n/a  n/a
+29   list_manager   as run 26, no port buffers, partial ECO  route      -12.0     -13.9     +2.6       0         0    59.5%
+30   path_slice     as run 26, 20 router iterations          drt        -10.0     -41.7     -3.4       0         239  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -70,4 +77,5 @@ Partition Clock Trees and Repair           18, 19
 First Routing Pass                         18 to 20
 Path Slice First Sign-off Run              18
 Second Routing Pass                        21 to 25
+Third Routing Pass                         26 to 30
 =========================================  ===========================

@@ -41,6 +41,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in and stitched by location after placement, so the RTL ports stay unconnected until then."
 
+[[allow]]
+what   = "unread_input"
+names  = ["bits_valid[0]", "bits_valid[1]", "bits_valid[2]", "bits_valid[3]"]
+reason = "The slices' bits_valid flags repeat the list manager's own bits_load. Only the assertion in lm_chunk_track that holds the two equal reads them, so synthesis leaves them unread."
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

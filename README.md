@@ -20,14 +20,16 @@ lane ends of all four slices, and the slices above and below in their
 planned orientations.
 
 The design is **not signed off**. Every level is placed, has its clock tree
-and is globally routed at full size. The path slice is routed, repaired on
-its routed database (ECO), filled and streamed to GDS, and its full
-sign-off run passes 21 groups and the GDS rule deck, with -42.8 ps of
-setup, three shorts and 8 routing violations left in one square
-(`runs/path_slice_signoff.rst`).
-The list manager is globally routed with no overflow, and the top's
-detailed route now passes pin access on every block pin
-(`runs/second_pass.rst`). The items still open stand in `signoff/pending`.
+and is globally routed at full size. The list manager is routed with no
+violation, repaired on its routed database (ECO), filled and streamed to
+GDS, at -12.0 ps of setup and +2.6 ps of hold on its extracted layout
+(run 29, `runs/third_pass.rst`). The path slice's earlier routed layout
+passed 21 sign-off groups and the GDS rule deck
+(`runs/path_slice_signoff.rst`); its third pass, with port buffers and a
+clock buffer for each SRAM, is detail-routed with 239 violations left
+under its lane pins (run 30). The top's detailed route passes pin access
+on every block pin (`runs/second_pass.rst`). The RTL is frozen at
+`ca5356c`. The items still open stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,14 +47,15 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice -77.3 ps, list manager -19.7 ps, top -103.9 ps | runs 21, 24, 25 |
+| Setup slack after global route | 0 at sign-off | slice -10.0 ps, list manager -6.4 ps, top -103.9 ps | runs 26, 29, 25 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | setup -33.2 ps (TNS -114.3 ps), hold +2.2 ps, 23,222 cells, 56.3% | run 22 (ECO), `final_report.txt` |
-| Hold slack after global route (FF) | 0 at sign-off | slice -33.6 ps, list manager -3.8 ps, top +2.7 ps | runs 21, 24, 25 |
+| Hold slack after global route (FF) | 0 at sign-off | slice -3.4 ps, list manager -7.5 ps, top +2.7 ps | runs 26, 29, 25 |
+| Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -12.0 ps (TNS -13.9 ps), hold +2.6 ps, 0 router violations, 64,163 cells, 59.5% | run 29 (ECO), `final_report.txt` |
 | Top trial route | no overflow | 306 gcells (was more than 20,000) | run 17 |
-| Detailed route | no violation | slice 8 after the ECO's 10 iterations; list manager not run since the first pass; top 0 after six iterations (39 min at 8 threads) | runs 22, 25 |
+| Detailed route | no violation | slice 239 after 20 iterations, under the lane pins; list manager 0 after 9 iterations (71 min at 8 threads) and 0 after the ECO's partial reroute (33 min); top 0 after six iterations (39 min) | runs 30, 29, 25 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
-| Die | fixed at RTL freeze | 271.7 x 331.0 um (not yet frozen) | run 17 |
+| Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | `make check-slvt` |
@@ -63,7 +66,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.36%, VSS 0.93% | run 22, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF FAIL on the routed slice (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers); the other levels have no finished layout | `runs/path_slice_signoff.rst` section 5 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice: SIGNOFF FAIL on its run-22 layout (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers). List manager, first full run: 19 groups pass (routing, DRC, LVS, IR and gate-level simulation among them); setup -7.5 ps on 3 endpoints, 98 slew misses at unbuffered output ports, 4 unread inputs, mutants 25 of 30. Top: no finished layout | `runs/path_slice_signoff.rst` section 5, `runs/third_pass.rst` section 4 |
 
 ## What is closed and what is open
 
@@ -72,22 +75,23 @@ bit-exact reference model and its vectors, the whole RTL at full size, the
 top-level testbench (12 runs, 100% line and branch coverage, mutants in
 CI), the constraints of every level and mode, the sign-off configuration,
 the flow of every level through the clock tree and global route, and the
-project's own checks, flat timing and `make signoff`.
+project's own checks, flat timing and `make signoff`. The RTL is frozen at
+`ca5356c`, with the die outline fixed at 271.728 x 331.020 um
+(specification section 8).
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- Timing and area of the routed slice: -42.8 ps of setup at sign-off after
-  the ECO (hold met), and 56.3% utilization against 52% after its hold
-  cells.
-- Detailed routing: the slice's square under its port edge (8 router
-  violations, 3 shorts), its clock-pin slew behind a clock gate, and its
-  port buffers. The list manager's
-  detailed route has not been run since the first pass, and the top has no
-  ECO, finish or GDS, so neither has a full sign-off run, and flat timing
-  has not run on routed netlists.
+- The routed slice: its last finished layout (run 22) misses setup by
+  42.8 ps at sign-off. The third pass (run 30) clears the square under the
+  `clk` pin and the clock-pin slew on the placement estimate, but with a
+  buffer on every port the router leaves 239 violations under the lane
+  pins, and that layout has no ECO, GDS or sign-off run yet.
+- The list manager's ports have no buffers, since with them its global
+  route stalled (run 27).
+- The top has no ECO, finish or GDS, and the slice has no final views of
+  the third pass, so flat timing has not run on routed netlists.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
-- RTL freeze is not declared, and the die outline is not fixed.
 
 ## Use
 
