@@ -117,22 +117,24 @@ cover the rows.
 ========================
 
 The first full sign-off run of the list manager, on run 29's final
-layout (``signoff run signoff/list_manager.toml -j 7``), gave the groups
-below as they finished. The clocks and record groups had not reported when
-this record was written.
+layout (``signoff run signoff/list_manager.toml -j 7``, 2,276 s), ended in
+SIGNOFF FAIL with 23 groups passing.
 
 .. code-block:: text
 
    PASS  lock, size, placement, design, grid, crossings, equiv, lvs,
          parasitics, corners, coverage, bench, macros, routing, power,
-         gatesim, drc, rtl, ir
+         gatesim, drc, rtl, ir, exceptions, clocks (20 of 20), constrained, sdc
+   ERROR record       runs/signoff.csv has no row (needs a run with --record)
    FAIL  structure    5 of 6: bits_valid[0] to [3] unread
    OPEN  electrical   20 of 25: 98 pins over the slew limit, 8 ports with no buffer
    FAIL  slack        69 of 72: setup -7.5 ps at SS in func, capture and mbist,
                       cand_data[918] to cand_data_q[918], 3 of 16,169 endpoints
    FAIL  mutants      1 of 2: all draw 25 of 30 caught (83.3%, at least 85%)
 
-Hold is met in every mode. The sign-off extraction reads 4.5 ps better
+Hold is met in every mode (+0.9 ps), and the clocks group passes, clock
+pin slew and the port registers' spread around the mean arrival included.
+Power reads 31.4 mW. The sign-off extraction reads 4.5 ps better
 than the flow's own (-12.0 ps). The slew misses are output ports such as
 ``chan_data[52]``, each driven by an INVx1 into the port load (0.50 ns
 against 0.32 ns), which buffers on the ports would cure. The four

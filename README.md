@@ -66,7 +66,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.36%, VSS 0.93% | run 22, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice: SIGNOFF FAIL on its run-22 layout (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers). List manager, first full run: 19 groups pass (routing, DRC, LVS, IR and gate-level simulation among them); setup -7.5 ps on 3 endpoints, 98 slew misses at unbuffered output ports, 4 unread inputs, mutants 25 of 30. Top: no finished layout | `runs/path_slice_signoff.rst` section 5, `runs/third_pass.rst` section 4 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice: SIGNOFF FAIL on its run-22 layout (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers). List manager, first full run: SIGNOFF FAIL with 23 groups passing (routing, DRC, LVS, IR, clocks and gate-level simulation among them); setup -7.5 ps on 3 endpoints, 98 slew misses at unbuffered output ports, 4 unread inputs, mutants 25 of 30. Top: no finished layout | `runs/path_slice_signoff.rst` section 5, `runs/third_pass.rst` section 4 |
 
 ## What is closed and what is open
 
