@@ -157,6 +157,14 @@ DEEP_NOISE = (
 )
 
 
+# Seed picked from the model's traces. Slot 2 takes the path of slot 6 inside
+# the left half of a stage 6 node, before that node is read for its right
+# child, and the survivor passes its CRC in slot 4.
+LIST_COPY = (
+    (8, 140, 1.0, [93, 1]),
+)
+
+
 def low_snr(n, k, ebn0_db, seed):
     note = f"N {1 << n}, K {k}, {ebn0_db} dB, low SNR"
     return coded(note, n, k, model.weight_mask(n, k), ebn0_db, seed)
@@ -202,7 +210,7 @@ def mixed_case():
         # desc_last on the header: the missing mask beats read as frozen
         refused("N 64, K 20, header only (refused)", 6, 20, np.zeros(64, dtype=np.uint8),
                 [21, 40], mask_beats=0),
-    ]
+    ] + [low_snr(n, k, ebn0_db, seed) for n, k, ebn0_db, seed in LIST_COPY]
 
 
 def short_case():
@@ -230,6 +238,16 @@ def listed_survivor(result):
     valid = [slot for slot in range(model.LIST_SIZE) if result.valid[slot]]
     best = min(valid, key=lambda slot: (result.metrics[slot], slot))
     return result.crc_ok and result.survivor != best
+
+
+def check_survivor_slots(cases):
+    # A CRC-passing survivor in every slot, so that each slot's CRC-11 unit
+    # decides some output
+    slots = {word.outcome.result.survivor for _, _, codewords in cases for word in codewords
+             if word.outcome.refused is None and word.outcome.result.crc_ok}
+    missing = sorted(set(range(model.LIST_SIZE)) - slots)
+    if missing:
+        raise RuntimeError(f"no CRC-passing survivor in slots {missing}")
 
 
 def check_case(name, codewords):
@@ -313,6 +331,7 @@ def build_cases(fg_per_slice):
             word.outcome = model.run_descriptor(word.n, word.k, word.mask, word.llr, fg_per_slice)
         check_case(name, codewords)
         cases.append((name, purpose, codewords))
+    check_survivor_slots(cases)
     return cases
 
 

@@ -415,11 +415,12 @@ module polar_decoder_tb;
   // Stream plan
   // ==========================================================================
 
-  int plan_cw [PLAN_DEPTH]        = '{default: 0};
-  int plan_llr_mode [PLAN_DEPTH]  = '{default: 0};
-  int plan_llr_delay [PLAN_DEPTH] = '{default: 0};
-  int plan_desc_mode [PLAN_DEPTH] = '{default: 0};
-  int plan_len                    = 0;
+  int plan_cw [PLAN_DEPTH]         = '{default: 0};
+  int plan_llr_mode [PLAN_DEPTH]   = '{default: 0};
+  int plan_llr_delay [PLAN_DEPTH]  = '{default: 0};
+  int plan_desc_mode [PLAN_DEPTH]  = '{default: 0};
+  int plan_desc_extra [PLAN_DEPTH] = '{default: 0};
+  int plan_len                     = 0;
 
   bit stream_run     = 1'b0;
   bit restart_req    = 1'b0;
@@ -438,17 +439,35 @@ module polar_decoder_tb;
   endtask
 
   task automatic plan_add(input int cw, input int llr_mode = LLR_FREE, input int llr_delay = 0,
-                          input int desc_mode = DESC_FREE);
+                          input int desc_mode = DESC_FREE, input int desc_extra = 0);
     if (plan_len >= PLAN_DEPTH)
       fatal("stream plan too long");
     if (cw < 0 || cw >= cw_count)
       fatal($sformatf("stream plan names codeword %0d of %0d", cw, cw_count));
-    plan_cw[plan_len]        = cw;
-    plan_llr_mode[plan_len]  = llr_mode;
-    plan_llr_delay[plan_len] = llr_delay;
-    plan_desc_mode[plan_len] = desc_mode;
+    plan_cw[plan_len]         = cw;
+    plan_llr_mode[plan_len]   = llr_mode;
+    plan_llr_delay[plan_len]  = llr_delay;
+    plan_desc_mode[plan_len]  = desc_mode;
+    plan_desc_extra[plan_len] = desc_extra;
     plan_len++;
   endtask
+
+  // Mask beats past the last one that N needs follow the descriptor's own,
+  // each the complement of a mask beat, so that any of them taken into the
+  // mask would change the decoding.
+  function automatic int desc_length(input int entry);
+    return cw_desc_beats[plan_cw[entry]] + plan_desc_extra[entry];
+  endfunction
+
+  function automatic logic [63:0] desc_word(input int entry, input int beat);
+    int cw;
+    int mask_beats;
+    cw = plan_cw[entry];
+    if (beat < cw_desc_beats[cw])
+      return desc_mem[cw_desc_first[cw] + beat][63:0];
+    mask_beats = cw_desc_beats[cw] - 1;
+    return ~desc_mem[cw_desc_first[cw] + 1 + (beat - cw_desc_beats[cw]) % mask_beats][63:0];
+  endfunction
 
   task automatic plan_case(input int repeats = 1);
     for (int r = 0; r < repeats; r++)
@@ -493,6 +512,7 @@ module polar_decoder_tb;
   bit     llr_complete [PLAN_DEPTH]    = '{default: 1'b0};
   bit     header_done [PLAN_DEPTH]     = '{default: 1'b0};
   bit     out_done [PLAN_DEPTH]        = '{default: 1'b0};
+  bit     out_wrong [PLAN_DEPTH]       = '{default: 1'b0};
   longint llr_first_cycle [PLAN_DEPTH] = '{default: 0};
   longint llr_done_cycle [PLAN_DEPTH]  = '{default: 0};
   longint header_cycle [PLAN_DEPTH]    = '{default: 0};
@@ -530,6 +550,7 @@ module polar_decoder_tb;
       llr_complete[e]  = 1'b0;
       header_done[e]      = 1'b0;
       out_done[e]      = 1'b0;
+      out_wrong[e]     = 1'b0;
       llr_first_cycle[e] = 0;
       llr_done_cycle[e]  = 0;
       header_cycle[e]       = 0;
@@ -689,10 +710,15 @@ module polar_decoder_tb;
           cw       = plan_cw[out_entry];
           index    = cw_out_first[cw] + out_beat;
           expected = out_mem[index];
-          if (got != expected[66:0])
+          if (got != expected[66:0]) begin
+            if (plan_desc_extra[out_entry] > 0 && !out_wrong[out_entry])
+              fail($sformatf("entry %0d (codeword %0d): output changed by %0d mask beats past the %0d that N needs",
+                             out_entry, cw, plan_desc_extra[out_entry], cw_desc_beats[cw] - 1));
+            out_wrong[out_entry] = 1'b1;
             fail($sformatf("entry %0d (codeword %0d) beat %0d: got err %0b crc %0b last %0b data %h, expected err %0b crc %0b last %0b data %h",
                            out_entry, cw, out_beat, got[66], got[65], got[64], got[63:0],
                            expected[66], expected[65], expected[64], expected[63:0]));
+          end
           out_beat++;
           if (out_beat == cw_out_beats[cw]) begin
             out_done[out_entry]     = 1'b1;
@@ -722,7 +748,7 @@ module polar_decoder_tb;
           flight_changes++;
         end
         desc_beat++;
-        if (desc_beat == cw_desc_beats[plan_cw[desc_entry]]) begin
+        if (desc_beat == desc_length(desc_entry)) begin
           desc_entry++;
           desc_beat = 0;
         end
@@ -800,10 +826,9 @@ module polar_decoder_tb;
     // Descriptor source
     if (!desc_valid || desc_fired || flushed) begin
       if (desc_may_offer() && (desc_eager || !chance(desc_gap_pct))) begin
-        index      = cw_desc_first[plan_cw[desc_entry]] + desc_beat;
         desc_valid = 1'b1;
-        desc_data  = desc_mem[index][63:0];
-        desc_last  = desc_mem[index][64];
+        desc_data  = desc_word(desc_entry, desc_beat);
+        desc_last  = desc_beat == desc_length(desc_entry) - 1;
       end else begin
         desc_valid = 1'b0;
         desc_last  = 1'b0;
@@ -1346,6 +1371,8 @@ module polar_decoder_tb;
     int          entry [3];
     int          follow;
     int          draw;
+    int          extra;
+    int          padded;
     int          timed_count;
     logic [31:0] status;
     load_case("mixed");
@@ -1383,6 +1410,7 @@ module polar_decoder_tb;
     kinds[2] = 2;
     entry[0] = -1;
     entry[1] = -1;
+    padded   = 0;
     plan_clear();
     for (int i = 0; i < cw_count; i++) begin
       if (i == refused[0] && entry[0] < 0) begin
@@ -1392,15 +1420,20 @@ module polar_decoder_tb;
         entry[1] = plan_len;
         plan_add(i, LLR_SPLIT);
       end else begin
+        extra = (!cw_refused[i] && cw_n[i] == 10) ? 2 : 0;
+        if (extra > 0)
+          padded++;
         draw = rand_range(0, 5);
         if (draw < 2)
-          plan_add(i, LLR_AFTER_HEADER, rand_range(0, 300));
+          plan_add(i, LLR_AFTER_HEADER, rand_range(0, 300), DESC_FREE, extra);
         else if (draw == 2)
-          plan_add(i, LLR_FREE, 0, DESC_AFTER_LLR);
+          plan_add(i, LLR_FREE, 0, DESC_AFTER_LLR, extra);
         else
-          plan_add(i);
+          plan_add(i, LLR_FREE, 0, DESC_FREE, extra);
       end
     end
+    if (padded == 0)
+      fatal("mixed case has no decodable N = 1,024 codeword to follow with extra mask beats");
     if (entry[1] < 0) begin
       entry[1] = plan_len;
       plan_add(refused[1], LLR_SPLIT);
@@ -1430,8 +1463,8 @@ module polar_decoder_tb;
              fail($sformatf("refused entry %0d: LLRs were not sent after the refusal", e));
       endcase
     end
-    note($sformatf("mixed: %0d entries, refused entries %0d (LLRs before), %0d (during), %0d (after)",
-                   plan_len, entry[0], entry[1], entry[2]));
+    note($sformatf("mixed: %0d entries, refused entries %0d (LLRs before), %0d (during), %0d (after), %0d with 2 mask beats past N",
+                   plan_len, entry[0], entry[1], entry[2], padded));
 
     wait_clk(20);
     check_counters("mixed");

@@ -18,6 +18,86 @@ set_layer_adjustments
 set_wire_rc -clock -layer M5
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Cells as routed, so that new and resized ones can be told apart
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Sign-off wants a buffer or an inverter between every port and the logic.
+# An output port driven by another cell, such as a flop or a gate, or an
+# input port that reaches one, gets a buffer next to its pin. This comes
+# ahead of the global route, since the repair stops on nets made after the
+# parasitics were read (EST-0104). The list manager places no port
+# buffers, and hold repair puts delay cells on most of its inputs, which
+# leaves few such ports.
+proc buffer_cell_name {master} {
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+proc port_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return 0
+  }
+  # An output port looks at its driver, an input port at every load.
+  set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+  foreach iterm [$net getITerms] {
+    if {$outward && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {![buffer_cell_name [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc buffer_port {block bterm master index} {
+  set net  [$bterm getNet]
+  set core [odb::dbNet_create $block "eco_port_net_$index"]
+  $core setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $core
+  }
+  set buffer [odb::dbInst_create $block $master "eco_port_buffer_$index"]
+  foreach iterm [$buffer getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$mterm getIoType] eq "INPUT"}]
+    set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+    # An output port is driven by the buffer, whose input takes the core
+    # net. An input port drives the buffer, whose output takes the core net.
+    if {$input == $outward} {
+      $iterm connect $core
+    } else {
+      $iterm connect $net
+    }
+  }
+  # Next to the pin, inside the core; the legalizer finds the site.
+  set core_box [$block getCoreArea]
+  set pin_box  [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer getName]
+}
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set port_buffered {}
+foreach bterm [$block getBTerms] {
+  if {[port_needs_buffer $bterm]} {
+    lappend port_buffered [$bterm getName]
+    buffer_port $block $bterm $port_buffer_master [llength $port_buffered]
+  }
+}
+puts "Port buffers added: [llength $port_buffered] [lrange $port_buffered 0 9]"
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 
@@ -41,20 +121,88 @@ report_tns
 # Repair
 # ============================================================================
 
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # Setup, then hold without giving setup back. The shift mode's scan paths
 # were repaired before routing and are left as they are.
 global_route -start_incremental
+
+# Slew on the extracted wires
+# The repair before routing worked on estimates, and the list manager's
+# first sign-off run found 98 output pins over the slow corner's slew
+# limit, most of them an INVx1 that drives 78 um of wire to a chan_data
+# port. repair_design stops on the extracted parasitics (EST-0104), so the
+# driver of each pin over the limit is sized up instead, to the largest
+# cell of its family within four times its drive, and the check is read
+# again.
+proc slew_violators {} {
+  set report [file join $::build_dir 5_3_eco_slew.rpt]
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+proc stronger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive fast suffix]} {
+    return {}
+  }
+  set best {}
+  set best_drive $drive
+  foreach cell [get_lib_cells */${family}x*_${suffix}] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)f?_${suffix}\$" $name -> other]} {
+      continue
+    }
+    if {[get_property $cell dont_use] || $other <= $best_drive || $other > 4 * $drive} {
+      continue
+    }
+    set best $name
+    set best_drive $other
+  }
+  return $best
+}
+proc upsize_slew_drivers {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set sized 0
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    dict for {name cell} $drivers {
+      set master   [get_property $cell ref_name]
+      set stronger [stronger_cell $master]
+      if {$stronger ne {}} {
+        replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+        incr sized
+      } else {
+        puts "No stronger cell for $name ($master)"
+      }
+    }
+    puts "Slew round $round: [dict size $drivers] drivers, $sized sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
+upsize_slew_drivers
 
 # ============================================================================
 # Legalization

@@ -52,11 +52,16 @@ set m6_band_width        1.8
 # The lanes take the east end, which every copy turns to the die centre.
 # Next to them stand the ports that come from the top or are broadcast,
 # nearest the top's own area, and the rest face the list manager.
+#
+# The 512 lane pins stand evenly over the east 42% of the edge, one every
+# 0.1 um, bit by bit across the four lanes and on M3 and M5 in turn. Packed
+# by place_pins into 28 um they stalled the router (runs 26 and 30).
 set pin_groups {
-  north 0.74 1.00 {xbar_src_* xbar_dst_*}
-  north 0.58 0.74 {cmd_* chan_* clk rst_n mbist_* scan_* test_mode}
-  north 0.00 0.58 {cand_* surv_* bits_*}
+  north 0.58 1.00 {xbar_src_* xbar_dst_*}
+  north 0.44 0.58 {cmd_* chan_* clk rst_n mbist_* scan_* test_mode}
+  north 0.00 0.44 {cand_* surv_* bits_*}
 }
+set pin_even_patterns    {xbar_src_* xbar_dst_*}
 set pin_spacing_tracks   2
 set pin_layers_horizontal_edge {M3 M5}
 set pin_layers_vertical_edge   {M4}
