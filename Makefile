@@ -36,7 +36,7 @@ help:
 	@echo "Levels:   $(LEVELS)"
 	@echo "Stages:   LEVEL-synth LEVEL-floorplan LEVEL-macros LEVEL-pins LEVEL-pdn LEVEL-scan_swap"
 	@echo "          LEVEL-global_place LEVEL-scan_stitch LEVEL-place LEVEL-report LEVEL-check"
-	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-eco LEVEL-finish LEVEL-gds LEVEL-final"
+	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-eco LEVEL-eco2 LEVEL-finish LEVEL-gds LEVEL-final"
 	@echo "          PARTITION-gates PARTITION-views (the top has no macros stage and no gates)"
 	@echo "Sign-off: signoff (every level to GDS, the sign-off command and the own checks)"
 	@echo "CI:       ci-slice"
@@ -108,6 +108,7 @@ $(1)-$(2): $(5)
 	    $(COMMON_SOURCED) \
 	  --outputs $(6) \
 	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) $(STAGE_ENV_$(2)) \
+    $(if $(filter finish,$(2)),ROUTE_STAGE=$(call eco_last,$(1))) \
     $(call openroad_at,$(1),$(2)) $(3)
 endef
 
@@ -116,8 +117,18 @@ COMMON        := $(PROJECT_ROOT)/flow/common
 # among its inputs, so that a change to one reruns what reads it.
 COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
 
-# The finish stage reads the ECO's routed database.
-STAGE_ENV_finish := ROUTE_STAGE=5_3_eco
+# A level may take a second ECO pass on the first pass's routed database,
+# whose own extraction then times the nets that the first pass rerouted.
+# The finish stage reads the last pass.
+ECO_PASSES_path_slice    := 2
+ECO_PASSES_list_manager  := 1
+ECO_PASSES_polar_decoder := 1
+eco_last       = $(if $(filter 2,$(ECO_PASSES_$(1))),5_4_eco,5_3_eco)
+eco_target     = $(if $(filter 2,$(ECO_PASSES_$(1))),$(1)-eco2,$(1)-eco)
+STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco
+THREADS_list_manager_eco2  := 8
+THREADS_path_slice_eco2    := 8
+THREADS_polar_decoder_eco2 := 8
 
 # Views: the abstract, then one timing view a corner, each in its own
 # session, from the finished database (VIEW_STAGE=3_place gives early views
@@ -189,7 +200,8 @@ $(call stage_rule,$(1),cts,$(COMMON)/cts.tcl,$(BUILD)/$(1)/3_place.odb $(COMMON)
 $(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_cts.odb $(COMMON)/repair.tcl,$(1)-cts,$(BUILD)/$(1)/5_1_global_route.odb)
 $(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
 $(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb $(COMMON)/eco_extract.tcl,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
-$(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/5_3_eco.odb,$(1)-eco,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
+$(call stage_rule,$(1),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_3_eco.odb $(COMMON)/eco_extract.tcl,$(1)-eco,$(BUILD)/$(1)/5_4_eco.odb)
+$(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/$(call eco_last,$(1)).odb,$(call eco_target,$(1)),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
 $(call gds_rule,$(1))
 
@@ -226,7 +238,8 @@ $(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.od
 $(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
 $(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
-$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
+$(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
+$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/$(call eco_last,$(TOP)).odb $(TOP_VIEWS),$(call eco_target,$(TOP)),$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 
 .PHONY: $(TOP)-final

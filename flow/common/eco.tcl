@@ -5,7 +5,12 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $::env(PROJECT_ROOT)/flow/common/repair.tcl
-load_stage $build_dir/5_2_route.odb 1
+
+# A second pass (ECO_FROM=5_3_eco ECO_TO=5_4_eco) starts from the first
+# pass's routed database and its own extraction.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+load_stage $build_dir/$eco_from.odb 1
 
 if {![info exists legalizer_options]} {
   set legalizer_options {}
@@ -48,7 +53,9 @@ proc port_needs_buffer {bterm} {
     if {$outward && ![$iterm isOutputSignal]} {
       continue
     }
-    if {![buffer_cell_name [[[$iterm getInst] getMaster] getName]]} {
+    # A partition buffers its own ports.
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![buffer_cell_name [$master getName]]} {
       return 1
     }
   }
@@ -110,8 +117,8 @@ exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
 pin_access
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
-read_spef -corner SS $build_dir/5_3_eco_start.spef
-read_spef -corner FF $build_dir/5_3_eco_start.spef
+read_spef -corner SS $build_dir/${eco_to}_start.spef
+read_spef -corner FF $build_dir/${eco_to}_start.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -134,7 +141,7 @@ global_route -start_incremental
 # cell of its family within four times its drive, and the check is read
 # again.
 proc slew_violators {} {
-  set report [file join $::build_dir 5_3_eco_slew.rpt]
+  set report [file join $::build_dir ${::eco_to}_slew.rpt]
   report_check_types -max_slew -violators > $report
   set pins {}
   set channel [open $report]
@@ -196,9 +203,15 @@ proc upsize_slew_drivers {} {
   }
 }
 
+# A pin swap keeps the cell and reconnects its nets, whose wires would then
+# end on the wrong pins, so the ECO makes none. A level may add its own
+# options (eco_setup_options).
+if {![info exists eco_setup_options]} {
+  set eco_setup_options {}
+}
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -skip_pin_swap {*}$eco_setup_options -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
@@ -209,13 +222,24 @@ upsize_slew_drivers
 # ============================================================================
 
 # Only new and resized cells may move, so that the wires of every other
-# cell stay valid.
+# cell stay valid. A threshold voltage swap keeps the cell where it is with
+# its wires, since the kit's L, R and SL cells differ only in the implant
+# layers. In the slice's second ECO pass 14 of 22 changes were such swaps,
+# and routing their 44 nets again cost 8 ps more than the repair had won.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
 set changed {}
+set swapped {}
 set locked  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {[dict exists $start_masters $name] &&
-      [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
+      [footprint [dict get $start_masters $name]] eq [footprint $master]} {
+    if {[dict get $start_masters $name] ne $master} {
+      lappend swapped $name
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -224,7 +248,7 @@ foreach inst [$block getInsts] {
     lappend changed $name
   }
 }
-puts "Cells new or resized: [llength $changed]"
+puts "Cells new or resized: [llength $changed], threshold voltage swaps: [llength $swapped]"
 
 detailed_placement {*}$legalizer_options
 foreach inst $locked {
@@ -239,23 +263,27 @@ if {$violations > 0} {
 # Routing
 # ============================================================================
 
-# With nothing to repair the routed database passes on unchanged.
+# With no new or resized cell the wires stand as they are. With no swap
+# either, the routed database passes on unchanged.
+global_route -end_incremental
 if {[llength $changed] == 0} {
-  file copy -force $build_dir/5_2_route_drc.rpt $build_dir/5_3_eco_drc.rpt
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file copy -force $build_dir/${eco_from}_drc.rpt $build_dir/${eco_to}_drc.rpt
+  if {[llength $swapped] == 0} {
+    file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
+  } else {
+    save_stage $eco_to
+  }
   exit
 }
-
-global_route -end_incremental
 
 if {![info exists route_end_iteration]} {
   set route_end_iteration 64
 }
 proc route_block {} {
-  global build_dir route_end_iteration
+  global build_dir route_end_iteration eco_to
   detailed_route \
     -droute_end_iter $route_end_iteration \
-    -output_drc $build_dir/5_3_eco_drc.rpt \
+    -output_drc $build_dir/${eco_to}_drc.rpt \
     -or_seed 42 \
     -drc_report_iter_step 5 \
     -verbose 1
@@ -301,6 +329,6 @@ if {$violations > 100} {
   puts "Nets routed again: $rerouted"
   route_block
 }
-check_antennas -report_file $build_dir/5_3_antennas.rpt
+check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
 
-save_stage 5_3_eco
+save_stage $eco_to

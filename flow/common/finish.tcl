@@ -73,7 +73,7 @@ puts $report [format "hold_wns_ps         %.1f" [expr {[sta::worst_slack_cmd min
 puts $report [format "hold_tns_ps         %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 
 set route_drc 0
-set drc_report [dict get {5_2_route 5_2_route_drc.rpt 5_3_eco 5_3_eco_drc.rpt} $route_stage]
+set drc_report ${route_stage}_drc.rpt
 if {[file exists $build_dir/$drc_report]} {
   set handle [open $build_dir/$drc_report]
   set route_drc [regexp -all {violation type} [read $handle]]

@@ -89,3 +89,8 @@ set sync_first_stages    {}
 # run 24 without them finished. Its ports stay unbuffered until that is
 # solved.
 set port_buffers         0
+
+# The ECO's setup repair stopped on RSZ-0074 in run 35, when rebuffering
+# found a global route to 1 of the 3 pins of a net in u_survivor, so the
+# list manager's ECO resizes and swaps cells but buffers no net for setup.
+set eco_setup_options    {-skip_buffering}

@@ -28,6 +28,14 @@ set block_keepout        1.0
 set max_routing_layer    M7
 set placement_density    0.60
 
+# The list manager's channel and descriptor pins face the west ports across
+# the 5.4 um die margin, which holds no rows. Placement's port buffers went
+# east of the list manager, so 192 nets crossed it twice, and the first five
+# global route iterations of run 36 left 51,565 overflows. A port that
+# reaches only partition pins is buffered inside the partition, and the ECO
+# buffers the ports of the top's own logic.
+set port_buffers         0
+
 # Share of the die taken by the top's own cells, measured rather than
 # targeted: the outline follows the partitions.
 set target_utilization   0.0
