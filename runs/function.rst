@@ -135,7 +135,46 @@ Two survivors remain and are listed as weaknesses of the bench:
   only for commands that make no crossbar read. It is probably equivalent,
   but the proof did not finish, so it stands as a survivor.
 
-6. Not run
+6. Bench additions and partition mutants
+========================================
+
+The mixed run now sends two extra mask beats, the complement of the last
+one, after each decodable N = 1,024 descriptor, which the list manager
+must discard, and decodes one more codeword (N = 256, K = 140 at 1.0 dB).
+The vector generator checks that every list slot of every codeword holds
+a survivor that passes its CRC. The bench then took 13.35 s of the 20 s
+allowed.
+
+The table gives the mutant figures of the full sign-off runs and of the
+top's CI run on this bench.
+
+===============================  =================  ==========  ===========
+Level and run                    All (bar 85%)      Control     Survivors
+===============================  =================  ==========  ===========
+Top, CI function run             29 of 30 (96.7%)   19 of 20    28; 105
+Path slice, run 33 sign-off      27 of 30 (90.0%)   14 of 20    2, 18, 26; 91, 93, 97, 101, 103, 106
+List manager, run 35 sign-off    28 of 30 (93.3%)   20 of 20    19, 25
+===============================  =================  ==========  ===========
+
+The list manager's run also found one mutant of the whole draw
+equivalent and drew another. The extra mask beats and the new codeword
+catch the list manager's mutants 10 (a bit of the descriptor row count),
+14 (one CRC unit's pass flag) and 26 (a bit of the path state's LLR
+pointer), which survived run 29's sign-off. Two survivors stay as
+weaknesses of the bench. Mutant 19 holds a clock gate's test enable at 0,
+which only scan shift shows, and the bench runs no scan. Mutant 25 drops
+the parity term of ``flip_next`` in ``lm_path_state``, and no run makes a
+single parity check step that depends on it.
+
+The slice's control draw stands exactly at its 70% bar. Its survivors in
+``slice_special_node`` and ``slice_min8_merge`` (the first-batch flag, a
+held magnitude bit and a merged position bit), ``slice_command_pipe`` (a
+sort command bit), ``slice_address_map`` (the u transform and sum read
+selects, the close write and the leaf half) and ``slice_closing`` (the
+close of a Rate-N node) are weaknesses of the bench, which reaches the
+slice only through the top.
+
+7. Not run
 ==========
 
 Gate-level simulation by the sign-off command runs in the full sign-off

@@ -20,8 +20,10 @@ built trees and hold is repaired. Stage ``grt`` figures are read on the
 global route's estimate, stage ``route`` figures on the extracted finished
 layout, where DRC counts the detailed router's violations. Stage ``drt``
 gives the global route's timing with the detailed router's count, for a
-layout that was not finished. Area is the standard cell area over the core
-area.
+layout that was not finished. Stage ``eco`` gives the extraction of an ECO
+pass's routed database before the finish stage, and the Overflow column
+of runs 36 and 37 counts the top's global route overflow itself. Area is
+the standard cell area over the core area.
 
 The runs are listed below in the order in which they were made.
 
@@ -58,6 +60,13 @@ Run  Level          Change                                   Stage      WNS (ps)
 28   path_slice     port buffers moved in, lane corner 50%   grt        failed    n/a       n/a        26        n/a  n/a
 29   list_manager   as run 26, no port buffers, partial ECO  route      -12.0     -13.9     +2.6       0         0    59.5%
 30   path_slice     as run 26, 20 router iterations          drt        -10.0     -41.7     -3.4       0         239  n/a
+31   path_slice     lane pins spread evenly, ECO slew sizing route      -5.4      -14.4     -1.5       0         0    n/a
+32   list_manager   ECO on run 29 with port buffers          eco        cut off   n/a       n/a        n/a       n/a  n/a
+33   path_slice     rebuild, second ECO pass                 route      -13.4     -27.1     -1.6       0         0    56.9%
+34   path_slice     ECO keeps swapped cells, no pin swaps    eco        -6.3      -17.2     -1.8       0         0    n/a
+35   list_manager   rebuild, ECO port buffers, no rebuffer   route      -32.5     -914.3    +2.6       0         0    59.6%
+36   polar_decoder  views of runs 33, 35, port buffers       grt        stopped   n/a       n/a        51,565    n/a  n/a
+37   polar_decoder  as run 36, no top port buffers           grt        -190.0    -931.5    +3.2       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -78,4 +87,5 @@ First Routing Pass                         18 to 20
 Path Slice First Sign-off Run              18
 Second Routing Pass                        21 to 25
 Third Routing Pass                         26 to 30
+Fourth Routing Pass                        31 to 37
 =========================================  ===========================

@@ -224,8 +224,9 @@ upsize_slew_drivers
 # Only new and resized cells may move, so that the wires of every other
 # cell stay valid. A threshold voltage swap keeps the cell where it is with
 # its wires, since the kit's L, R and SL cells differ only in the implant
-# layers. In the slice's second ECO pass 14 of 22 changes were such swaps,
-# and routing their 44 nets again cost 8 ps more than the repair had won.
+# layers. In the slice's second ECO pass of run 33, 14 of 22 changes were
+# such swaps, and with their 44 nets routed again setup read 8 ps worse
+# than before the pass.
 proc footprint {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }

@@ -12,23 +12,24 @@ node sequencer, node list and channel buffer) and the top (`polar_decoder`:
 crossbar, register port, MBIST sequencer and reset synchronizers), with 23
 SRAM macros.
 
-![Placed top level](runs/polar_decoder_place.png)
+![Routed path slice](runs/path_slice_final.png)
 
-The picture is the top's placement (run 17 of `runs/table.rst`): the list
-manager at the spine's west end, the top's own logic east of it under the
-lane ends of all four slices, and the slices above and below in their
-planned orientations.
+The picture is the routed and filled path slice (run 33 of
+`runs/table.rst`): its five SRAMs stand along the south edge in mirrored
+pairs, and the lane pins take the east 42% of the north (spine) edge.
+The top's placement is in `runs/polar_decoder_place.png`.
 
-The design is **not signed off**. Every level is placed, has its clock tree
-and is globally routed at full size. The list manager is routed with no
-violation, repaired on its routed database (ECO), filled and streamed to
-GDS, at -12.0 ps of setup and +2.6 ps of hold on its extracted layout
-(run 29, `runs/third_pass.rst`). The path slice's earlier routed layout
-passed 21 sign-off groups and the GDS rule deck
-(`runs/path_slice_signoff.rst`); its third pass, with port buffers and a
-clock buffer for each SRAM, is detail-routed with 239 violations left
-under its lane pins (run 30). The top's detailed route passes pin access
-on every block pin (`runs/second_pass.rst`). The RTL is frozen at
+The design is **not signed off**. Both partitions are routed with no
+violation, repaired on their routed databases (ECO), filled and streamed
+to GDS at full size. The path slice's full sign-off run on its run-33
+layout passes 22 groups, the GDS rule deck and LVS among them, and misses
+setup by 15.2 ps on 3 endpoints and the slew limit on one pin
+(`runs/fourth_pass.rst`). The list manager's full sign-off run on its
+run-35 layout passes LVS, DRC, routing, IR and gate-level simulation among
+20 groups, with every port buffered, and misses setup by 32.5 ps on 65
+endpoints and the slew limit on two pins. The top is globally routed with
+no overflow (run 37) but misses setup by 190 ps on its scan inputs and has
+no detailed route, GDS or sign-off run yet. The RTL is frozen at
 `ca5356c`. The items still open stand in `signoff/pending`.
 
 ## Targets and results
@@ -47,12 +48,12 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice -10.0 ps, list manager -6.4 ps, top -103.9 ps | runs 26, 29, 25 |
-| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -33.2 ps (TNS -114.3 ps), hold +2.2 ps, 23,222 cells, 56.3% | run 22 (ECO), `final_report.txt` |
-| Hold slack after global route (FF) | 0 at sign-off | slice -3.4 ps, list manager -7.5 ps, top +2.7 ps | runs 26, 29, 25 |
-| Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -12.0 ps (TNS -13.9 ps), hold +2.6 ps, 0 router violations, 64,163 cells, 59.5% | run 29 (ECO), `final_report.txt` |
-| Top trial route | no overflow | 306 gcells (was more than 20,000) | run 17 |
-| Detailed route | no violation | slice 239 after 20 iterations, under the lane pins; list manager 0 after 9 iterations (71 min at 8 threads) and 0 after the ECO's partial reroute (33 min); top 0 after six iterations (39 min) | runs 30, 29, 25 |
+| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top -190.0 ps | runs 33, 35, 37 |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -13.4 ps (TNS -27.1 ps), hold -1.6 ps, 24,031 cells, 56.9%; sign-off reads -15.2 ps and +3.0 ps | run 33 (two ECO passes), `final_report.txt` and sign-off |
+| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top +3.2 ps | runs 33, 35, 37 |
+| Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
+| Top global route | no overflow | 0 after 20 extra iterations; 51,565 with port buffers placed east of the list manager | runs 37, 36 |
+| Detailed route | no violation | slice 0 (run 33, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top not run | runs 33, 35 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
@@ -63,10 +64,10 @@ listed in `runs/table.rst` and their records.
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops | `make check-scan-shift` (placed databases) |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF, 2,574 cycles | `make check-mbist-netlist` (synthesized netlists) |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `runs/function.rst` |
-| Static IR drop, slice | 1% per rail in a partition | VDD 0.36%, VSS 0.93% | run 22, slice sign-off |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 33 and 35 sign-off, `runs/function.rst` |
+| Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 33, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice: SIGNOFF FAIL on its run-22 layout (21 groups and the GDS deck pass; setup -42.8 ps, 3 shorts and 8 routing violations in one square, clock-pin slew, port buffers). List manager, first full run: SIGNOFF FAIL with 23 groups passing (routing, DRC, LVS, IR, clocks and gate-level simulation among them); setup -7.5 ps on 3 endpoints, 98 slew misses at unbuffered output ports, 4 unread inputs, mutants 25 of 30. Top: no finished layout | `runs/path_slice_signoff.rst` section 5, `runs/third_pass.rst` section 4 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 33): 22 groups pass; setup -15.2 ps on 3 endpoints and one pin 3.7 ps over the slew limit stay open. List manager (run 35): 20 groups pass, the mutant bar among them; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top: no finished layout | `runs/fourth_pass.rst` sections 5 and 6 |
 
 ## What is closed and what is open
 
@@ -74,22 +75,27 @@ Closed: the specification and interface description (`doc/`), the
 bit-exact reference model and its vectors, the whole RTL at full size, the
 top-level testbench (12 runs, 100% line and branch coverage, mutants in
 CI), the constraints of every level and mode, the sign-off configuration,
-the flow of every level through the clock tree and global route, and the
-project's own checks, flat timing and `make signoff`. The RTL is frozen at
+the flow of both partitions to GDS and their views, the top's flow through
+the global route, and the project's own checks, flat timing and
+`make signoff`. The RTL is frozen at
 `ca5356c`, with the die outline fixed at 271.728 x 331.020 um
 (specification section 8).
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The routed slice: its last finished layout (run 22) misses setup by
-  42.8 ps at sign-off. The third pass (run 30) clears the square under the
-  `clk` pin and the clock-pin slew on the placement estimate, but with a
-  buffer on every port the router leaves 239 violations under the lane
-  pins, and that layout has no ECO, GDS or sign-off run yet.
-- The list manager's ports have no buffers, since with them its global
-  route stalled (run 27).
-- The top has no ECO, finish or GDS, and the slice has no final views of
-  the third pass, so flat timing has not run on routed netlists.
+- The routed slice misses setup by 15.2 ps on 3 endpoints and the slew
+  limit on one pin at sign-off (run 33). Its ECO now keeps threshold
+  voltage swaps with their wires and makes no pin swaps (run 34), and its
+  second pass is not finished.
+- The routed list manager misses setup by 32.5 ps on 65 endpoints on its
+  extracted layout (run 35), after the ECO's port buffers, 56 slew
+  drivers sized after the timing repair and 355 rerouted nets; run 29
+  without them had read -12.0 ps.
+- The top reaches the global route with no overflow (run 37) but misses
+  setup by 190 ps on the scan inputs from the north edge to the
+  partitions' scan pins, in modes where `scan_en` is 0. It has no
+  detailed route, ECO, finish or GDS, so it has no sign-off run, and flat
+  timing and the own checks have not run on routed netlists.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
 
@@ -105,11 +111,13 @@ design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. It ends with a line `N passed, N failed`. In a fresh clone with an
 empty build folder it gave 9 passed, 0 failed in about 24 minutes on 4 to 8
-cores.
+cores, and again 9 passed, 0 failed in 61 minutes at low priority while
+four flow runs shared the machine.
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
-`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-finish`, `LEVEL-gds` and
+`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` (a second ECO pass, which the
+slice takes), `LEVEL-finish`, `LEVEL-gds` and
 `PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
 GDS, runs the sign-off command on each and the project's own checks on the
