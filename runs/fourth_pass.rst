@@ -110,7 +110,12 @@ database, and the second pass's extraction read it at -6.26 ps of setup
 (TNS -17.2 ps) and -1.80 ps of hold, against -5.39 and -1.54 ps for the
 first pass of run 33. Keeping the swaps in place did not help this pass,
 whose 31 other changes (20 hold buffers among them) still route again.
-The second pass of run 34 was not finished in this session.
+Its second pass (2,365 s) changed 22 cells, one of them a swap, and
+routed 48 nets again with no violation, and the finish stage read -14.5 ps
+of setup (TNS -33.2 ps) and -1.5 ps of hold. Two passes of this ECO thus
+end near -14 ps either way, and the slice's last misses need a change
+that the partial reroute does not undo, such as a larger setup margin on
+the nets that it routes again.
 
 Run 35 rebuilt the list manager with the ECO's port buffers. Its first ECO
 stopped in the setup repair on RSZ-0074, when rebuffering found a global
@@ -231,17 +236,18 @@ slice's figures to ``runs/signoff.csv``.
 ========================
 
 The full sign-off run on run 35's layout
-(``signoff run signoff/list_manager.toml -j 8 --record``) ended as the
-table below gives. The mutants group failed only because its pending row
-no longer fails, and the row was removed.
+(``signoff run signoff/list_manager.toml -j 8 --record``, 3,830 s) ended
+in SIGNOFF FAIL with 24 groups passing. The mutants and record groups
+failed only because their pending rows no longer fail, and the rows were
+removed.
 
 .. code-block:: text
 
    PASS  size, placement, structure, design, grid, crossings, equiv, lvs,
          bench, macros, parasitics, power, corners, coverage, ir, routing,
-         gatesim, drc, rtl, lock
-   FAIL  mutants      nothing fails under the pending row
-                      (all 28 of 30, control 20 of 20)
+         gatesim, drc, rtl, lock, exceptions, clocks, constrained, sdc
+   FAIL  mutants, record   nothing fails under the pending row
+                           (mutants: all 28 of 30, control 20 of 20)
    OPEN  electrical   u_channel_buffer/_2254_/Y 0.3274 ns and place1908/A
                       0.3219 ns against 0.32 at SS
    OPEN  slack        setup -32.5 ps at SS in func, capture and mbist,
@@ -251,7 +257,9 @@ no longer fails, and the row was removed.
 
 With a buffer on every port, the 98 slew misses of run 29 came down to
 two, and no port is left unbuffered. The slack miss grew from 3 to 65
-endpoints (section 4).
+endpoints (section 4). Hold and the clocks group pass in every mode, and
+power reads 31.4 mW. The run added the list manager's figures to
+``runs/signoff.csv``.
 
 7. Figures
 ==========
@@ -269,16 +277,16 @@ Setup after global route     +1.9 ps     +1.9 ps     -6.4 ps     -190.0 ps
 Hold after global route      -13.1 ps    -13.1 ps    -7.5 ps     +3.2 ps
 Global route overflow        0           0           0           0
 Router violations            0           0           0           not run
-Extracted setup, final       -13.4 ps    -6.3 ps     -32.5 ps    n/a
-Extracted hold, final        -1.6 ps     -1.8 ps     +2.6 ps     n/a
+Extracted setup, final       -13.4 ps    -14.5 ps    -32.5 ps    n/a
+Extracted hold, final        -1.6 ps     -1.5 ps     +2.6 ps     n/a
 ===========================  ==========  ==========  ==========  ==========
 
-Run 34's figures are read at the start of its second pass, on the first
-pass's routed database.
+Run 34's final figures are those of its second pass; after its first
+pass it read -6.3 ps of setup and -1.8 ps of hold.
 
 8. Not run
 ==========
 
 The top's detailed route, ECO, finish, GDS and sign-off, flat timing and
-the own checks on routed netlists, and the second ECO pass of run 34 were
-not run to the end in this pass.
+the own checks on routed netlists were not run in this pass, nor the GDS,
+views and sign-off of run 34's layout.

@@ -63,7 +63,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 31   path_slice     lane pins spread evenly, ECO slew sizing route      -5.4      -14.4     -1.5       0         0    n/a
 32   list_manager   ECO on run 29 with port buffers          eco        cut off   n/a       n/a        n/a       n/a  n/a
 33   path_slice     rebuild, second ECO pass                 route      -13.4     -27.1     -1.6       0         0    56.9%
-34   path_slice     ECO keeps swapped cells, no pin swaps    eco        -6.3      -17.2     -1.8       0         0    n/a
+34   path_slice     ECO keeps swapped cells, no pin swaps    route      -14.5     -33.2     -1.5       0         0    56.9%
 35   list_manager   rebuild, ECO port buffers, no rebuffer   route      -32.5     -914.3    +2.6       0         0    59.6%
 36   polar_decoder  views of runs 33, 35, port buffers       grt        stopped   n/a       n/a        51,565    n/a  n/a
 37   polar_decoder  as run 36, no top port buffers           grt        -190.0    -931.5    +3.2       0         n/a  n/a

@@ -25,12 +25,13 @@ to GDS at full size. The path slice's full sign-off run on its run-33
 layout passes 22 groups, the GDS rule deck and LVS among them, and misses
 setup by 15.2 ps on 3 endpoints and the slew limit on one pin
 (`runs/fourth_pass.rst`). The list manager's full sign-off run on its
-run-35 layout passes LVS, DRC, routing, IR and gate-level simulation among
-20 groups, with every port buffered, and misses setup by 32.5 ps on 65
-endpoints and the slew limit on two pins. The top is globally routed with
-no overflow (run 37) but misses setup by 190 ps on its scan inputs and has
-no detailed route, GDS or sign-off run yet. The RTL is frozen at
-`ca5356c`. The items still open stand in `signoff/pending`.
+run-35 layout passes LVS, DRC, routing, IR, clocks and gate-level
+simulation among 24 groups, with every port buffered, and misses setup by
+32.5 ps on 65 endpoints and the slew limit on two pins. The top is
+globally routed with no overflow (run 37) but misses setup by 190 ps on
+its scan inputs and has no detailed route, GDS or sign-off run yet. The
+RTL is frozen at `ca5356c`. The items still open stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -67,7 +68,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 33 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 33, slice sign-off |
 | Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 33): 22 groups pass; setup -15.2 ps on 3 endpoints and one pin 3.7 ps over the slew limit stay open. List manager (run 35): 20 groups pass, the mutant bar among them; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top: no finished layout | `runs/fourth_pass.rst` sections 5 and 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 33): 22 groups pass; setup -15.2 ps on 3 endpoints and one pin 3.7 ps over the slew limit stay open. List manager (run 35): 24 groups pass, the mutant bar among them; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top: no finished layout | `runs/fourth_pass.rst` sections 5 and 6 |
 
 ## What is closed and what is open
 
@@ -84,9 +85,9 @@ the global route, and the project's own checks, flat timing and
 Open, with their figures in `signoff/pending` and the run records:
 
 - The routed slice misses setup by 15.2 ps on 3 endpoints and the slew
-  limit on one pin at sign-off (run 33). Its ECO now keeps threshold
-  voltage swaps with their wires and makes no pin swaps (run 34), and its
-  second pass is not finished.
+  limit on one pin at sign-off (run 33). With the ECO keeping threshold
+  voltage swaps in place and making no pin swaps, two passes end at
+  -14.5 ps on the flow's extraction (run 34), as before.
 - The routed list manager misses setup by 32.5 ps on 65 endpoints on its
   extracted layout (run 35), after the ECO's port buffers, 56 slew
   drivers sized after the timing repair and 355 rerouted nets; run 29
