@@ -34,3 +34,13 @@ source $constraints/polar_decoder_register.sdc
 source $constraints/polar_decoder_scan.sdc
 source $constraints/polar_decoder_resets.sdc
 source $constraints/polar_decoder_crossings.sdc
+
+# Scan data ports
+# scan_en is held at 0, so the first flop of every chain takes its
+# functional input and nothing launched at scan_in is captured, and
+# scan_out is read by the tester only while the chains shift at 10 ns. The
+# setup checks on these ports are cut and their hold checks kept. The scan
+# port check traces every scan_in port to scan data pins alone and every
+# scan_out port back to a scan flop output.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -14,11 +14,12 @@ Each level of the decoder is signed off on its own, and the sign-off command
 judges timing, layout, the bench and the netlists of that level. It times
 the top with the partitions' Liberty views, so paths inside a partition and
 across its edge are never timed together. The project's own scripts cover
-that and six more points: the share of SLVT cells, the reset state of the
+that and seven more points: the share of SLVT cells, the reset state of the
 top's control outputs in a four-state simulation, the scan chains in shift,
 the memory self-test on the netlists, the map of macros, collars and chains,
-and the floorplan and scan targets. Each check prints lines that start with
-PASS or FAIL and carry its figures, and exits non-zero on a failure.
+the cones of the scan ports, and the floorplan and scan targets. Each check
+prints lines that start with PASS or FAIL and carry its figures, and exits
+non-zero on a failure.
 
 The checks are listed below with what each reads on the routed design.
 
@@ -32,6 +33,9 @@ targets                                          every level
 SLVT share              ``check-slvt``           netlists of ``final.odb``             at most 35% SLVT in every level and chip
 Scan and MBIST map      ``check-map``            ``final.odb`` and chain lists         every macro has a collar, no chain over 450
                                                                                        flops
+Scan ports              ``check-scan-ports``     ``final.odb`` and the top's mode      every scan_in reaches SI pins alone, every
+                                                 SDC files                             scan_out is driven by a scan flop alone,
+                                                                                       every SI flop's SE is scan_en, not inverted
 Scan shift              ``check-scan-shift``     netlists of ``final.odb``, chain      every chain has its listed length and sense
                                                  lists
 Four-state reset        ``check-fourstate``      netlists of ``final.odb``             no control output X or Z once reset acts
@@ -345,3 +349,70 @@ the data read from the databases:
 .. code-block:: none
 
    make check-map CHECK_FAULT=1
+
+5.8 Scan ports
+--------------
+
+The func, capture and mbist constraints of the top cut the setup checks on
+the scan data ports and keep their hold checks. The two exceptions and the
+reasons they hold are listed below.
+
+=====================================================  ==============================================
+Exception                                              Reason
+=====================================================  ==============================================
+``set_false_path -setup -from [get_ports scan_in*]``   ``scan_en`` is held at 0 by case analysis, so
+                                                       the first flop of every chain takes its
+                                                       functional input and nothing launched at a
+                                                       scan input is captured
+``set_false_path -setup -to [get_ports scan_out*]``    ``scan_out`` is read by the tester only while
+                                                       the chains shift at 10 ns, which the shift
+                                                       mode times
+=====================================================  ==============================================
+
+``check_scan_ports.py`` proves both on the three databases, which
+``scan_ports_dump.tcl`` reads, and on the constraint files. Every port that
+the ``scan_in*`` or ``scan_out*`` glob takes is dumped and must be a
+``scan_in`` input or a ``scan_out`` output.
+
+The loads of every ``scan_in`` port are followed through BUF, INV and HB
+cells. At the top they must be SI pins of SDFH or SDFL flops or
+``scan_in`` pins of a partition, and in a partition SI pins alone. The SE
+pin of every flop so reached, and the ``scan_en`` pin of every partition
+copy, is followed back through BUF and INV cells to the ``scan_en`` port.
+The inverters are counted over the top and the partition together and must
+be even in number.
+
+The driver of every ``scan_out`` port is followed back through BUF, INV and
+HB cells. At the top it must be the QN or Q output of an SDFH or SDFL flop
+or a ``scan_out`` pin of a partition, and in a partition the output of a
+scan flop alone. A partition pin must be a ``scan_out`` port of that
+partition, whose own trace then covers it. Which flop of its chain drives
+the port is left to the scan shift check (section 5.5).
+
+The three held modes must contain the case analysis and both false paths.
+The shift constraints, with every file they source, must contain none of
+the three. Sourced files are followed to any depth, including the sign-off
+command's own ``sdc.tcl``, and a ``source`` command whose file cannot be
+resolved is a failure.
+
+The check fails if the top does not have exactly 60 scan inputs and 60 scan
+outputs, if a glob takes any other port, if an input reaches another pin or
+none, if an output is driven by anything but a scan flop, if an SE is
+driven from anything but ``scan_en`` or is inverted, or if a constraint
+file breaks the rule above. A database that cannot be read or a dump line
+that cannot be parsed is a failure too.
+
+The func constraints hold ``scan_en`` at 0 only while ``SDC_TEST_FREE`` is
+unset or 0, and the check accepts this with a note. With
+``SDC_TEST_FREE=1`` both false paths stay while ``scan_en`` is free, so the
+setup paths from the scan inputs and to the scan outputs are then timed in
+shift mode alone.
+
+The fault moves the SI load of a top flop to its D pin, makes the buffer
+that drives a top scan output an AND gate, makes a buffer on a path slice
+scan input an AND gate and makes a buffer on the list manager's SE tree an
+inverter, in the dumps:
+
+.. code-block:: none
+
+   make check-scan-ports CHECK_FAULT=1

@@ -43,9 +43,9 @@ MACRO_MODELS    := $(CHECK_TB)/macros/fakeregfile_64x64.sv $(CHECK_TB)/macros/fa
                    $(CHECK_TB)/macros/fakeram7_256x32.sv
 
 .PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map check-floorplan \
-        flat-timing
+        check-scan-ports flat-timing
 
-checks: check-slvt check-map check-floorplan check-fourstate check-scan-shift check-mbist-netlist
+checks: check-slvt check-map check-scan-ports check-floorplan check-fourstate check-scan-shift check-mbist-netlist
 
 # ============================================================================
 # Built inputs
@@ -165,6 +165,19 @@ check-map: $(foreach level,$(CHECK_LEVELS),$(call CHECK_ODB,$(level)) $(call CHE
 	  --manager-odb $(call CHECK_ODB,list_manager) --manager-chains $(call CHECK_CHAINS,list_manager) \
 	  --top-odb $(call CHECK_ODB,polar_decoder) --top-chains $(call CHECK_CHAINS,polar_decoder) \
 	  --output $(CHECK_DIR)/map$(FAULT_SUFFIX)/scan_mbist_map.rst
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+SCAN_PORT_SDCS := $(foreach mode,func capture mbist shift,$(PROJECT_ROOT)/constraints/polar_decoder_$(mode).sdc)
+
+check-scan-ports: $(foreach level,$(CHECK_LEVELS),$(call CHECK_ODB,$(level))) $(SCAN_PORT_SDCS) \
+                  $(CHECK_SCRIPTS)/scan_ports_dump.tcl
+	@$(PYTHON) $(CHECK_SCRIPTS)/check_scan_ports.py $(FAULT_FLAG) --threads $(THREADS) \
+	  --top-odb $(call CHECK_ODB,polar_decoder) --slice-odb $(call CHECK_ODB,path_slice) \
+	  --manager-odb $(call CHECK_ODB,list_manager) --constraints $(PROJECT_ROOT)/constraints \
+	  --work $(CHECK_DIR)/scan_ports$(FAULT_SUFFIX)
 
 # ============================================================================
 # Floorplan and scan targets

@@ -125,7 +125,8 @@ GDS, runs the sign-off command on each and the project's own checks on the
 routed design, and prints one summary; it takes hours and runs outside CI.
 `make cases` regenerates the test vectors, and `scripts/checks.mk` holds
 the project's own checks (`check-slvt`, `check-fourstate`,
-`check-scan-shift`, `check-mbist-netlist`, `check-map`, `flat-timing`).
+`check-scan-shift`, `check-mbist-netlist`, `check-map`, `check-scan-ports`,
+`flat-timing`).
 
 ## Required tools
 
