@@ -19,7 +19,7 @@ if {![info exists legalizer_options]} {
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_layer_adjustments
+set_layer_adjustments $route_adjustment
 set_wire_rc -clock -layer M5
 
 # ============================================================================

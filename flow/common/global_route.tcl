@@ -16,7 +16,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 # The same derating as the placer's trial route, which overflowed nowhere.
-set_layer_adjustments
+set_layer_adjustments $route_adjustment
 
 # ============================================================================
 # Route

@@ -164,13 +164,18 @@ proc set_padding {} {
 }
 
 # Global routing capacity held back on each layer: 0.25, unless the level
-# lists its own as layer and fraction pairs (layer_adjustments).
+# lists its own as layer and fraction pairs (layer_adjustments). The routing
+# stages start from route_adjustment, which a level may lower, while the
+# placer keeps 0.25.
 if {![info exists layer_adjustments]} {
   set layer_adjustments {}
 }
-proc set_layer_adjustments {} {
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
+proc set_layer_adjustments {{base 0.25}} {
   global max_routing_layer layer_adjustments
-  set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+  set_global_routing_layer_adjustment M2-$max_routing_layer $base
   foreach {layer fraction} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $fraction
   }

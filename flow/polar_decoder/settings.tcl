@@ -90,3 +90,15 @@ set sync_first_stages    {*u_done_sync/capture* *u_request_sync/capture*}
 # top's cells, up to 45 um from a legal site, so the legalizer searches
 # further than its default of 500 sites and 100 rows.
 set legalizer_options    {-max_displacement {1500 300}}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# At 0.25 held back on every layer, the global route needed 18 extra
+# iterations to clear its overflow, and they sent the clock net of both
+# upper slices round the die margins (488 um of guides for about 150 um,
+# 462 ps at the slice's clock pin, -306 ps of hold, run 39). At 0.10 it
+# needed 9, every partition clock net stayed under 160 um, and setup read
+# -6.5 ps and hold -71.8 ps before repair on the same tree (run 40's).
+set route_adjustment     0.10
