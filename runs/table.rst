@@ -22,8 +22,9 @@ layout, where DRC counts the detailed router's violations. Stage ``drt``
 gives the global route's timing with the detailed router's count, for a
 layout that was not finished. Stage ``eco`` gives the extraction of an ECO
 pass's routed database before the finish stage, and the Overflow column
-of runs 36 and 37 counts the top's global route overflow itself. Area is
-the standard cell area over the core area.
+of runs 36 to 41 counts the top's global route overflow itself. Runs 39
+and 40 were stopped after the global route, and their figures are read
+before its repair. Area is the standard cell area over the core area.
 
 The runs are listed below in the order in which they were made.
 
@@ -67,6 +68,10 @@ Run  Level          Change                                   Stage      WNS (ps)
 35   list_manager   rebuild, ECO port buffers, no rebuffer   route      -32.5     -914.3    +2.6       0         0    59.6%
 36   polar_decoder  views of runs 33, 35, port buffers       grt        stopped   n/a       n/a        51,565    n/a  n/a
 37   polar_decoder  as run 36, no top port buffers           grt        -190.0    -931.5    +3.2       0         n/a  n/a
+38   polar_decoder  scan ports cut, pin slew limit, LM bufs  grt        -1,691.4  -35,328.2 +3.0       0         n/a  n/a
+39   polar_decoder  list manager output buffers alone        grt        -323.7    n/a       -305.7     0         n/a  n/a
+40   polar_decoder  run 37's settings, scan ports cut        grt        -248.6    n/a       -285.6     0         n/a  n/a
+41   polar_decoder  run 40, 0.10 held back, no ECO           route      -20.7     -101.8    -1.7       0         0    58.0%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -88,4 +93,5 @@ Path Slice First Sign-off Run              18
 Second Routing Pass                        21 to 25
 Third Routing Pass                         26 to 30
 Fourth Routing Pass                        31 to 37
+Fifth Routing Pass                         38 to 41
 =========================================  ===========================

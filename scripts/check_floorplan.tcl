@@ -386,7 +386,16 @@ proc check_layers {block top_layer is_partition} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+      set wire_layers [dict create]
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+          dict set wire_layers [$layer getName] 1
+        }
+      }
+      foreach layer_name [dict keys $wire_layers] {
         if {[layer_level $layer_name] > $limit} {
           lappend high "[$net getName] wire on $layer_name"
         }

@@ -74,6 +74,13 @@ modes  = ["capture", "shift"]
 reason = "In test mode reset_sync passes the pin straight to the logic, and the tester drives it on the clock of its domain."
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_list_manager.scan_in", "u_slice*.scan_in"]
+modes  = ["func", "capture", "mbist"]
+reason = "These modes hold scan_en at 0 and cut the setup check from scan_in, so the chain heads inside the partitions take their functional inputs and nothing from scan_in is captured. The chains shift only in shift mode, which times scan_in at 10 ns. check-scan-ports traces every scan_in to scan data pins alone."
+
+[[crossing]]
 scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is set before a test and held for all of it, and every mode holds it by case analysis."

@@ -102,3 +102,8 @@ set legalizer_options    {-max_displacement {1500 300}}
 # needed 9, every partition clock net stayed under 160 um, and setup read
 # -6.5 ps and hold -71.8 ps before repair on the same tree (run 40's).
 set route_adjustment     0.10
+
+# The ECO's rebuffering stops on nets whose global route reaches only some
+# of their pins (RSZ-0074, u_output_buffer/_1252_ in run 41), as in the list
+# manager, so its setup repair sizes and swaps cells without buffering.
+set eco_setup_options    {-skip_buffering}

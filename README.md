@@ -12,26 +12,33 @@ node sequencer, node list and channel buffer) and the top (`polar_decoder`:
 crossbar, register port, MBIST sequencer and reset synchronizers), with 23
 SRAM macros.
 
-![Routed path slice](runs/path_slice_final.png)
+![Routed decoder top](runs/polar_decoder_final.png)
 
-The picture is the routed and filled path slice (run 33 of
-`runs/table.rst`): its five SRAMs stand along the south edge in mirrored
-pairs, and the lane pins take the east 42% of the north (spine) edge.
-The top's placement is in `runs/polar_decoder_place.png`.
+The picture is the routed top (run 41 of `runs/table.rst`): the four
+path slices above and below the spine, the list manager in the spine's
+west half, and the top's own cells and fill in its east half and in the
+channels between the slices. The routed path slice is in
+`runs/path_slice_final.png`.
 
 The design is **not signed off**. Both partitions are routed with no
 violation, repaired on their routed databases (ECO), filled and streamed
-to GDS at full size. The path slice's full sign-off run on its run-33
-layout passes 22 groups, the GDS rule deck and LVS among them, and misses
-setup by 15.2 ps on 3 endpoints and the slew limit on one pin
-(`runs/fourth_pass.rst`). The list manager's full sign-off run on its
+to GDS at full size. The path slice's full sign-off run on its run-34
+layout passes 25 groups, the GDS rule deck and LVS among them, and misses
+setup by 18.1 ps on 5 endpoints and the slew limit on one pin
+(`runs/fifth_pass.rst`). The list manager's full sign-off run on its
 run-35 layout passes LVS, DRC, routing, IR, clocks and gate-level
 simulation among 24 groups, with every port buffered, and misses setup by
-32.5 ps on 65 endpoints and the slew limit on two pins. The top is
-globally routed with no overflow (run 37) but misses setup by 190 ps on
-its scan inputs and has no detailed route, GDS or sign-off run yet. The
-RTL is frozen at `ca5356c`. The items still open stand in
-`signoff/pending`.
+32.5 ps on 65 endpoints and the slew limit on two pins
+(`runs/fourth_pass.rst`). The top is detailed-routed with no violation
+(run 41) and finished from that route, since its ECO stopped in its
+partial route. Its first full sign-off run misses setup by 10.4 ps on 4
+endpoints and hold by 1.7 ps on 2, leaves 141 pins over the slew limit
+and 278 ports without a buffer, misses taps under 373 cells and the
+clock slew limit on one pin, and fails one register port crossing. Flat
+timing on the routed netlists reads -682.6 ps on the list manager's
+command outputs into the slices, which the top's own sign-off, timed on
+the partition views, does not see. The RTL is frozen at `ca5356c`. The items still
+open stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,26 +56,26 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top -190.0 ps | runs 33, 35, 37 |
-| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -13.4 ps (TNS -27.1 ps), hold -1.6 ps, 24,031 cells, 56.9%; sign-off reads -15.2 ps and +3.0 ps | run 33 (two ECO passes), `final_report.txt` and sign-off |
-| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top +3.2 ps | runs 33, 35, 37 |
+| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top -6.8 ps | runs 34, 35, 41 |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | setup -14.5 ps (TNS -33.2 ps), hold -1.5 ps, 24,031 cells, 56.9%; sign-off reads -18.1 ps and +3.4 ps | run 34 (two ECO passes), `final_report.txt` and sign-off |
+| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -24.3 ps | runs 34, 35, 41 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
-| Top global route | no overflow | 0 after 20 extra iterations; 51,565 with port buffers placed east of the list manager | runs 37, 36 |
-| Detailed route | no violation | slice 0 (run 33, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top not run | runs 33, 35 |
+| Top global route | no overflow | 0 after 9 extra iterations with 0.10 of each layer held back; at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41, 39 and 40, 36 |
+| Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 4,706 s, its ECO's partial route stopped on DRT-1231 | runs 34, 35, 41 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | `make check-slvt` |
-| Four-state reset | no control output unknown | none of 7 unknown | `make check-fourstate` (synthesized netlists) |
-| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops | `make check-scan-shift` (placed databases) |
-| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF, 2,574 cycles | `make check-mbist-netlist` (synthesized netlists) |
+| SLVT share | at most 35% | 0% of 176,855 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 41 |
+| Four-state reset | no control output unknown | none of 7 unknown in 3,174 samples | `make check-fourstate` on the routed netlists, run 41 |
+| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 41 |
+| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 41 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 33 and 35 sign-off, `runs/function.rst` |
-| Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 33, slice sign-off |
-| Flat timing | every mode, slow and fast | not run on routed netlists | |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 33): 22 groups pass; setup -15.2 ps on 3 endpoints and one pin 3.7 ps over the slew limit stay open. List manager (run 35): 24 groups pass, the mutant bar among them; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top: no finished layout | `runs/fourth_pass.rst` sections 5 and 6 |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
+| Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
+| Flat timing | every mode, slow and fast | func at SS: setup -682.6 ps (TNS -14,106 ps), hold -18.4 ps, no unannotated net; func at FF -186.7 ps and -4.3 ps; shift met at SS, hold -1.7 ps at FF; capture as func; mbist not finished at landing | `make flat-timing` on the routed netlists, run 41 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 41): 19 groups pass; LVS fails on 39 shorts and 41 untapped wells in the GDS trace, and setup -10.4 ps, hold -1.7 ps, 141 slew pins, 278 unbuffered ports, 373 cells without taps, one clock pin's slew and a register port crossing fail; IR and DRC had not finished at landing | `runs/fifth_pass.rst` sections 5 and 7, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -76,27 +83,32 @@ Closed: the specification and interface description (`doc/`), the
 bit-exact reference model and its vectors, the whole RTL at full size, the
 top-level testbench (12 runs, 100% line and branch coverage, mutants in
 CI), the constraints of every level and mode, the sign-off configuration,
-the flow of both partitions to GDS and their views, the top's flow through
-the global route, and the project's own checks, flat timing and
-`make signoff`. The RTL is frozen at
-`ca5356c`, with the die outline fixed at 271.728 x 331.020 um
-(specification section 8).
+the flow of every level to a routed database and GDS, the partitions'
+views, and the project's own checks, flat timing and `make signoff`. The
+RTL is frozen at `ca5356c`, with the die outline fixed at
+271.728 x 331.020 um (specification section 8).
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The routed slice misses setup by 15.2 ps on 3 endpoints and the slew
-  limit on one pin at sign-off (run 33). With the ECO keeping threshold
-  voltage swaps in place and making no pin swaps, two passes end at
-  -14.5 ps on the flow's extraction (run 34), as before.
+- The routed slice misses setup by 18.1 ps on 5 endpoints and the slew
+  limit on one pin at sign-off (run 34).
 - The routed list manager misses setup by 32.5 ps on 65 endpoints on its
   extracted layout (run 35), after the ECO's port buffers, 56 slew
   drivers sized after the timing repair and 355 rerouted nets; run 29
-  without them had read -12.0 ps.
-- The top reaches the global route with no overflow (run 37) but misses
-  setup by 190 ps on the scan inputs from the north edge to the
-  partitions' scan pins, in modes where `scan_en` is 0. It has no
-  detailed route, ECO, finish or GDS, so it has no sign-off run, and flat
-  timing and the own checks have not run on routed netlists.
+  without them had read -12.0 ps. Sizing those drivers ahead of the
+  repair stopped on EST-0104 in a trial of this pass.
+- The list manager drives the top's long nets from its own port cells.
+  With the views' pins unlimited, the top leaves up to 1.5 ns of slew at
+  the slices' pins (read on run 37's global route), and flat timing reads
+  -682.6 ps on those paths (run 41). Buffering them at the top
+  (runs 38, 39) moved repair buffers up to 137 um or lengthened a clock
+  route, so the fix belongs in the list manager's port drivers and the
+  top's channel plan.
+- The top (run 41) is finished from its detailed route, since its ECO's
+  partial route stopped on a list manager pin without an access point
+  (DRT-1231). Its sign-off misses are listed above, among them 278
+  unbuffered ports that the ECO would have buffered and the taps in the
+  channels between the slices.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
 
@@ -111,9 +123,9 @@ coverage and mutant checks, the path slice flow through placement with its
 design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. It ends with a line `N passed, N failed`. In a fresh clone with an
-empty build folder it gave 9 passed, 0 failed in about 24 minutes on 4 to 8
-cores, and again 9 passed, 0 failed in 61 minutes at low priority while
-four flow runs shared the machine.
+empty build folder and an empty home it gave 9 passed, 0 failed in about
+35 minutes on 7 cores at low priority, while the top's flow shared the
+machine (commit `964bfeb`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
