@@ -196,7 +196,7 @@ flat.
 
    PASS  lock, size, structure, equiv, design, bench, coverage, gatesim,
          grid, power, rtl, parasitics, corners, macros, constrained,
-         exceptions, sdc, mutants, routing
+         exceptions, sdc, mutants, routing, goals
    FAIL  placement    373 cells on a well with no tap cell, for example
                       _04_ at (139.32, 329.4)
    FAIL  crossings    52 scan inputs into partition scan pins unlisted in
@@ -213,13 +213,31 @@ flat.
    FAIL  lvs          41 n-wells reach no tap; 39 shorts between top
                       nets, for example scan_in[13] to xbar_dst[294],
                       xbar_dst[375] and xbar_dst[393]
-   n/a   ir, drc      still running when these records were written
+   FAIL  drc          238 markers in 7 rules that stock blocks do not
+                      break, on 191 of 952 windows: M4.AUX.3 204, M4.S.1 22,
+                      V3.S.2 4, M3.S.6 3, M4.S.2 2, V2.S.2 2, V4.S.1-2-3 1
+   ERROR ir           power.sources ['M9', 20.0, 20.0] lies on no wire of VDD
+                      (an ir-only run with the sources moved: VDD 7.13%,
+                      VSS 7.38% against 2%)
+   FAIL  levels       the partitions are not signed off
+
+   SIGNOFF FAIL polar_decoder: 20 passed
 
 The router reported no violation, so the 39 shorts are made where the
 merged GDS joins the top's wires to shapes of the partitions' own layout.
-They have not yet been traced. The scan inputs were cut for setup in this pass, and the crossing check
+They have not yet been traced. Nearly every DRC marker stands where the
+top's wires reach the slices' pin edges (y = 68.7 and 262.2 um). The
+power sources had been written with the rails swapped: the grid puts
+VDD's M9 straps at 38.4 to 40.0 um plus 40 um steps and VSS's 20 um
+lower, so the sources now stand on each rail's strap crossings. A run of the IR
+group alone then read 7.13% on VDD and 7.38% on VSS against the top's 2%,
+the worst points inside ``u_slice2`` and ``u_slice1``, so the path from
+the top's M7 to M9 mesh down to the partitions' M6 supply pins is the
+next thing to measure. The scan inputs were cut for setup in this pass, and the crossing check
 then counts them as asynchronous inputs. They now have a crossing entry
-of scheme other in those three modes, which the next run will read. The
+of scheme other in those three modes, and a run of the crossings group
+alone (``--only crossings``) then passed 12 of its 13 items, leaving
+qualified/reg_write open. The
 taps are missing where the floorplan removes every tap that reaches
 under a blockage, in the channel between the upper slices up to the
 north edge. The 278 unbuffered ports are those that the stopped ECO
@@ -259,7 +277,8 @@ levels' netlists and SPEF in one session for each mode and corner:
    shift    FF      +654.1 ps   0             -1.7 ps    -2.3 ps
    capture  SS      -682.6 ps   -14,106.3 ps  -18.4 ps   -24.8 ps
    capture  FF      -186.7 ps   -649.6 ps     -4.3 ps    -61.7 ps
-   mbist    SS, FF  still running when these records were written
+   mbist    SS      -682.6 ps   -14,106.3 ps  -18.4 ps   -24.8 ps
+   mbist    FF      -186.7 ps   -649.6 ps     -4.3 ps    -61.7 ps
 
 No net was left without parasitics in any session. Shift mode leaves
 12,769 endpoints unconstrained and capture 5, which the check lists
@@ -297,5 +316,5 @@ The top's ECO did not finish, so its port buffers, slew sizing and
 timing repair are not in the layout. The list manager's views and layout
 are run 35's, and no change in this pass reached them. The crossing entry
 for the scan inputs and the floorplan check's wire decoding were made
-after the sign-off run and the first check run that they answer; the
-floorplan check was run again, the crossing check was not.
+after the sign-off run and the first check run that they answer, and
+each was run again on its own.

@@ -123,28 +123,30 @@ lib  = { slow = "build/list_manager/views/list_manager_slow.lib", typical = "bui
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump sites on M9, 40 um apart for each rail, VSS offset by 20 um in x and
-# y, over the whole 271.7 x 331.0 um die
+# Bump sites on M9, 40 um apart for each rail, where the rail's M9 and M8
+# straps cross at their centre lines: VDD at 39.2 + 40i um in x and y, VSS
+# 20 um lower in each, as the top's grid lays its straps over the
+# 271.7 x 331.0 um die
 [power]
 sources.VDD = [
-  ["M9",  20.0,  20.0], ["M9",  60.0,  20.0], ["M9", 100.0,  20.0], ["M9", 140.0,  20.0], ["M9", 180.0,  20.0], ["M9", 220.0,  20.0], ["M9", 260.0,  20.0],
-  ["M9",  20.0,  60.0], ["M9",  60.0,  60.0], ["M9", 100.0,  60.0], ["M9", 140.0,  60.0], ["M9", 180.0,  60.0], ["M9", 220.0,  60.0], ["M9", 260.0,  60.0],
-  ["M9",  20.0, 100.0], ["M9",  60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
-  ["M9",  20.0, 140.0], ["M9",  60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0],
-  ["M9",  20.0, 180.0], ["M9",  60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0],
-  ["M9",  20.0, 220.0], ["M9",  60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0], ["M9", 180.0, 220.0], ["M9", 220.0, 220.0], ["M9", 260.0, 220.0],
-  ["M9",  20.0, 260.0], ["M9",  60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0], ["M9", 180.0, 260.0], ["M9", 220.0, 260.0], ["M9", 260.0, 260.0],
-  ["M9",  20.0, 300.0], ["M9",  60.0, 300.0], ["M9", 100.0, 300.0], ["M9", 140.0, 300.0], ["M9", 180.0, 300.0], ["M9", 220.0, 300.0], ["M9", 260.0, 300.0],
+  ["M9",   39.2,   39.2], ["M9",   79.2,   39.2], ["M9",  119.2,   39.2], ["M9",  159.2,   39.2], ["M9",  199.2,   39.2], ["M9",  239.2,   39.2],
+  ["M9",   39.2,   79.2], ["M9",   79.2,   79.2], ["M9",  119.2,   79.2], ["M9",  159.2,   79.2], ["M9",  199.2,   79.2], ["M9",  239.2,   79.2],
+  ["M9",   39.2,  119.2], ["M9",   79.2,  119.2], ["M9",  119.2,  119.2], ["M9",  159.2,  119.2], ["M9",  199.2,  119.2], ["M9",  239.2,  119.2],
+  ["M9",   39.2,  159.2], ["M9",   79.2,  159.2], ["M9",  119.2,  159.2], ["M9",  159.2,  159.2], ["M9",  199.2,  159.2], ["M9",  239.2,  159.2],
+  ["M9",   39.2,  199.2], ["M9",   79.2,  199.2], ["M9",  119.2,  199.2], ["M9",  159.2,  199.2], ["M9",  199.2,  199.2], ["M9",  239.2,  199.2],
+  ["M9",   39.2,  239.2], ["M9",   79.2,  239.2], ["M9",  119.2,  239.2], ["M9",  159.2,  239.2], ["M9",  199.2,  239.2], ["M9",  239.2,  239.2],
+  ["M9",   39.2,  279.2], ["M9",   79.2,  279.2], ["M9",  119.2,  279.2], ["M9",  159.2,  279.2], ["M9",  199.2,  279.2], ["M9",  239.2,  279.2],
+  ["M9",   39.2,  319.2], ["M9",   79.2,  319.2], ["M9",  119.2,  319.2], ["M9",  159.2,  319.2], ["M9",  199.2,  319.2], ["M9",  239.2,  319.2],
 ]
 sources.VSS = [
-  ["M9",  40.0,  40.0], ["M9",  80.0,  40.0], ["M9", 120.0,  40.0], ["M9", 160.0,  40.0], ["M9", 200.0,  40.0], ["M9", 240.0,  40.0],
-  ["M9",  40.0,  80.0], ["M9",  80.0,  80.0], ["M9", 120.0,  80.0], ["M9", 160.0,  80.0], ["M9", 200.0,  80.0], ["M9", 240.0,  80.0],
-  ["M9",  40.0, 120.0], ["M9",  80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
-  ["M9",  40.0, 160.0], ["M9",  80.0, 160.0], ["M9", 120.0, 160.0], ["M9", 160.0, 160.0], ["M9", 200.0, 160.0], ["M9", 240.0, 160.0],
-  ["M9",  40.0, 200.0], ["M9",  80.0, 200.0], ["M9", 120.0, 200.0], ["M9", 160.0, 200.0], ["M9", 200.0, 200.0], ["M9", 240.0, 200.0],
-  ["M9",  40.0, 240.0], ["M9",  80.0, 240.0], ["M9", 120.0, 240.0], ["M9", 160.0, 240.0], ["M9", 200.0, 240.0], ["M9", 240.0, 240.0],
-  ["M9",  40.0, 280.0], ["M9",  80.0, 280.0], ["M9", 120.0, 280.0], ["M9", 160.0, 280.0], ["M9", 200.0, 280.0], ["M9", 240.0, 280.0],
-  ["M9",  40.0, 320.0], ["M9",  80.0, 320.0], ["M9", 120.0, 320.0], ["M9", 160.0, 320.0], ["M9", 200.0, 320.0], ["M9", 240.0, 320.0],
+  ["M9",   19.2,   19.2], ["M9",   59.2,   19.2], ["M9",   99.2,   19.2], ["M9",  139.2,   19.2], ["M9",  179.2,   19.2], ["M9",  219.2,   19.2], ["M9",  259.2,   19.2],
+  ["M9",   19.2,   59.2], ["M9",   59.2,   59.2], ["M9",   99.2,   59.2], ["M9",  139.2,   59.2], ["M9",  179.2,   59.2], ["M9",  219.2,   59.2], ["M9",  259.2,   59.2],
+  ["M9",   19.2,   99.2], ["M9",   59.2,   99.2], ["M9",   99.2,   99.2], ["M9",  139.2,   99.2], ["M9",  179.2,   99.2], ["M9",  219.2,   99.2], ["M9",  259.2,   99.2],
+  ["M9",   19.2,  139.2], ["M9",   59.2,  139.2], ["M9",   99.2,  139.2], ["M9",  139.2,  139.2], ["M9",  179.2,  139.2], ["M9",  219.2,  139.2], ["M9",  259.2,  139.2],
+  ["M9",   19.2,  179.2], ["M9",   59.2,  179.2], ["M9",   99.2,  179.2], ["M9",  139.2,  179.2], ["M9",  179.2,  179.2], ["M9",  219.2,  179.2], ["M9",  259.2,  179.2],
+  ["M9",   19.2,  219.2], ["M9",   59.2,  219.2], ["M9",   99.2,  219.2], ["M9",  139.2,  219.2], ["M9",  179.2,  219.2], ["M9",  219.2,  219.2], ["M9",  259.2,  219.2],
+  ["M9",   19.2,  259.2], ["M9",   59.2,  259.2], ["M9",   99.2,  259.2], ["M9",  139.2,  259.2], ["M9",  179.2,  259.2], ["M9",  219.2,  259.2], ["M9",  259.2,  259.2],
+  ["M9",   19.2,  299.2], ["M9",   59.2,  299.2], ["M9",   99.2,  299.2], ["M9",  139.2,  299.2], ["M9",  179.2,  299.2], ["M9",  219.2,  299.2], ["M9",  259.2,  299.2],
 ]
 
 # ----------------------------------------------------------------------------

@@ -31,10 +31,12 @@ simulation among 24 groups, with every port buffered, and misses setup by
 32.5 ps on 65 endpoints and the slew limit on two pins
 (`runs/fourth_pass.rst`). The top is detailed-routed with no violation
 (run 41) and finished from that route, since its ECO stopped in its
-partial route. Its first full sign-off run misses setup by 10.4 ps on 4
+partial route. Its first full sign-off run (20 groups pass) misses setup by 10.4 ps on 4
 endpoints and hold by 1.7 ps on 2, leaves 141 pins over the slew limit
 and 278 ports without a buffer, misses taps under 373 cells and the
-clock slew limit on one pin, and fails one register port crossing. Flat
+clock slew limit on one pin, and fails one register port crossing,
+LVS on 39 shorts, DRC on 238 markers at the slices' pin edges and
+static IR drop at 7.1% and 7.4% against 2%. Flat
 timing on the routed netlists reads -682.6 ps on the list manager's
 command outputs into the slices, which the top's own sign-off, timed on
 the partition views, does not see. The RTL is frozen at `ca5356c`. The items still
@@ -74,8 +76,9 @@ listed in `runs/table.rst` and their records.
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
-| Flat timing | every mode, slow and fast | func at SS: setup -682.6 ps (TNS -14,106 ps), hold -18.4 ps, no unannotated net; func at FF -186.7 ps and -4.3 ps; shift met at SS, hold -1.7 ps at FF; capture as func; mbist not finished at landing | `make flat-timing` on the routed netlists, run 41 |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 41): 19 groups pass; LVS fails on 39 shorts and 41 untapped wells in the GDS trace, and setup -10.4 ps, hold -1.7 ps, 141 slew pins, 278 unbuffered ports, 373 cells without taps, one clock pin's slew and a register port crossing fail; IR and DRC had not finished at landing | `runs/fifth_pass.rst` sections 5 and 7, `runs/fourth_pass.rst` section 6 |
+| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 7.13%, VSS 7.38%, worst inside the slices | run 41, `signoff run --only ir` |
+| Flat timing | every mode, slow and fast | func at SS: setup -682.6 ps (TNS -14,106 ps), hold -18.4 ps, no unannotated net; func at FF -186.7 ps and -4.3 ps; shift met at SS, hold -1.7 ps at FF; capture and mbist as func | `make flat-timing` on the routed netlists, run 41 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 41): SIGNOFF FAIL with 20 groups passing; LVS fails on 39 shorts and 41 untapped wells in the GDS trace, DRC on 238 markers at the slices' pin edges, and setup -10.4 ps, hold -1.7 ps, 141 slew pins, 278 unbuffered ports, 373 cells without taps, one clock pin's slew and a register port crossing fail; static IR drop reads 7.1% on VDD and 7.4% on VSS against the top's 2% | `runs/fifth_pass.rst` sections 5 and 7, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
