@@ -121,13 +121,9 @@ COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
 # whose own extraction then times the nets that the first pass rerouted.
 # The finish stage reads the last pass, or the detailed route with none.
 #
-# The top's ECO stopped in run 41 in the partial route of its 236 changed
-# nets, on a list manager pin left without an access point (DRT-1231,
-# u_list_manager/bits_data[54]), so the top is finished from its detailed
-# route until the ECO's route gets past that.
 ECO_PASSES_path_slice    := 2
 ECO_PASSES_list_manager  := 1
-ECO_PASSES_polar_decoder := 0
+ECO_PASSES_polar_decoder := 1
 eco_last       = $(if $(filter 0,$(ECO_PASSES_$(1))),5_2_route,$(if $(filter 2,$(ECO_PASSES_$(1))),5_4_eco,5_3_eco))
 eco_target     = $(if $(filter 0,$(ECO_PASSES_$(1))),$(1)-detail_route,$(if $(filter 2,$(ECO_PASSES_$(1))),$(1)-eco2,$(1)-eco))
 STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco

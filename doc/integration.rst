@@ -219,16 +219,23 @@ with the schemes below. Because the register port uses a four-phase
 handshake, its address, write data and read data are held stable while the
 synchronized request or done level selects their capture.
 
-===================================  ============  ==============================  ==============
+===================================  ============  ==============================  ====================
 Crossing                             Scheme        Structure                       Modes
-===================================  ============  ==============================  ==============
+===================================  ============  ==============================  ====================
 ``reg_req`` into ``clk``             synchroniser  ``sync_2ff``                    all
 done into ``reg_clk`` (``reg_ack``)  synchroniser  ``sync_2ff``                    all
-address, write data, read data       qualified     held by the handshake           all
+read data                            qualified     held by the handshake           all
+address, write, write data           other         held by the handshake           all
 ``rst_n``, ``reg_rst_n``             reset         ``reset_sync`` in both domains  func, mbist
 ``rst_n``, ``reg_rst_n``             other         bypass in test mode             capture, shift
+``scan_in`` to partition chains      other         setup cut, ``scan_en`` at 0     func, capture, mbist
 ``test_mode``                        static        held for the whole test         all
-===================================  ============  ==============================  ==============
+===================================  ============  ==============================  ====================
+
+The address, write and write data pins are bounded by a maximum delay and
+have no input delay, so the crossing check takes them as asynchronous and
+cannot tie them to the request synchronizer, which starts in ``reg_clk``.
+They are listed with their reason and are not verified by the check.
 
 The reset entry is limited to func and mbist because ``test_mode`` bypasses
 the synchronizers in the scan modes. There the pins drive the logic of both

@@ -554,7 +554,20 @@ channel buffer macros.
 Channels between blocks and to the die edge are 11.88 um. The top's own
 cells are kept out of the channels along the spine and the die margins,
 which carry only wires. The channels between the two slices of a row take
-buffers for the test and clock nets that run north.
+buffers for the test and clock nets that run north. Each open stretch of
+a row in those channels holds a well tap, since the taps spaced along the
+full rows fall under the blockages beside them.
+
+The command and channel buses leave the list manager's east edge and reach
+all four slices, about 340 um of wire for each bit. Each of these nets is
+split in the top's own area by two repeaters, one for the upper slices and
+one for the lower, which start at the centre of the pins that they join.
+
+A partition's abstract obstructs M1 to M5 over the whole outline except a
+notch round each signal pin, one minimum spacing wide, and M6 except the
+bands left to the top. The obstructions are spaced as minimum-width wires,
+so that the top reaches each pin from outside the outline and never runs
+along the partition's own wires at its edge.
 
 Partitions route on M1 to M6 and keep a third of the M6 tracks free over
 the block for the top. Their grid has M1 and M2 rails and M5 and M6

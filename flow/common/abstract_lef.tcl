@@ -17,18 +17,24 @@ write_abstract_lef $build_dir/views/$level.raw.lef
 # Obstructions
 # ============================================================================
 
-# M1 to M5 belong to the partition and are obstructed but for a strip along
-# the edge that keeps the pins (0.084 um deep) reachable, and M6 everywhere
-# but in the bands that the top routes over. The partition's own wires never
-# enter the bands, which are routing blockages inside it.
+# M1 to M5 belong to the partition and are obstructed whole, but for a
+# notch round each signal pin, one spacing wide on its three inner sides.
+# The partition routes its own wires to the pins along its edges, so an
+# open strip there lets the top's wires short to them (run 41: 39 shorts
+# and 238 DRC markers at the slices' pin edges). M6 is obstructed
+# everywhere but in the bands that the top routes over. The partition's
+# own wires never enter the bands, which are routing blockages inside it.
 proc um {value} {
   global dbu
   return [format %.3f [expr {double($value) / $dbu}]]
 }
-set x_low  [um [$die xMin]]
-set x_high [um [$die xMax]]
-set y_low  [um [$die yMin]]
-set y_high [um [$die yMax]]
+proc rect {x_low y_low x_high y_high} {
+  return "      RECT [um $x_low] [um $y_low] [um $x_high] [um $y_high] ;\n"
+}
+set x_low  [$die xMin]
+set x_high [$die xMax]
+set y_low  [$die yMin]
+set y_high [$die yMax]
 
 set bands {}
 foreach obstruction [$block getObstructions] {
@@ -39,24 +45,137 @@ foreach obstruction [$block getObstructions] {
 }
 set bands [lsort -index 0 -integer $bands]
 
-set pin_strip 0.2
-set inner [list [expr {$x_low + $pin_strip}] [expr {$y_low + $pin_strip}] \
-                [expr {$x_high - $pin_strip}] [expr {$y_high - $pin_strip}]]
+# Notches by layer and edge
+set tech [ord::get_db_tech]
+set notches [dict create]
+set depth 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M1 M2 M3 M4 M5}} {
+        continue
+      }
+      set space [[$tech findLayer $layer] getSpacing]
+      set left   [expr {max($x_low,  [$box xMin] - $space)}]
+      set bottom [expr {max($y_low,  [$box yMin] - $space)}]
+      set right  [expr {min($x_high, [$box xMax] + $space)}]
+      set top    [expr {min($y_high, [$box yMax] + $space)}]
+      if {[$box yMin] == $y_low} {
+        set edge south
+        set reach [expr {$top - $y_low}]
+      } elseif {[$box yMax] == $y_high} {
+        set edge north
+        set reach [expr {$y_high - $bottom}]
+      } elseif {[$box xMin] == $x_low} {
+        set edge west
+        set reach [expr {$right - $x_low}]
+      } elseif {[$box xMax] == $x_high} {
+        set edge east
+        set reach [expr {$x_high - $left}]
+      } else {
+        error "pin [$bterm getName] does not reach the outline"
+      }
+      set depth [expr {max($depth, $reach)}]
+      set boxes {}
+      if {[dict exists $notches $layer $edge]} {
+        set boxes [dict get $notches $layer $edge]
+      }
+      lappend boxes [list $left $bottom $right $top]
+      dict set notches $layer $edge $boxes
+    }
+  }
+}
+set depth [expr {$depth + 4 * [$tech getManufacturingGrid]}]
+
+# Edge strip of one side, cut by its notches
+proc edge_strip {edge boxes} {
+  global x_low x_high y_low y_high depth
+  set text ""
+  if {$edge in {south north}} {
+    if {$edge eq "south"} {
+      set strip [list $y_low [expr {$y_low + $depth}]]
+    } else {
+      set strip [list [expr {$y_high - $depth}] $y_high]
+    }
+    lassign $strip strip_low strip_high
+    set position $x_low
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box left bottom right top
+      if {$left > $position} {
+        append text [rect $position $strip_low $left $strip_high]
+      }
+      if {$edge eq "south" && $top < $strip_high} {
+        append text [rect $left $top $right $strip_high]
+      }
+      if {$edge eq "north" && $bottom > $strip_low} {
+        append text [rect $left $strip_low $right $bottom]
+      }
+      set position [expr {max($position, $right)}]
+    }
+    if {$position < $x_high} {
+      append text [rect $position $strip_low $x_high $strip_high]
+    }
+  } else {
+    if {$edge eq "west"} {
+      set strip [list $x_low [expr {$x_low + $depth}]]
+    } else {
+      set strip [list [expr {$x_high - $depth}] $x_high]
+    }
+    lassign $strip strip_low strip_high
+    set position [expr {$y_low + $depth}]
+    set end      [expr {$y_high - $depth}]
+    foreach box [lsort -integer -index 1 $boxes] {
+      lassign $box left bottom right top
+      if {$bottom > $position} {
+        append text [rect $strip_low $position $strip_high $bottom]
+      }
+      if {$edge eq "west" && $right < $strip_high} {
+        append text [rect $right $bottom $strip_high $top]
+      }
+      if {$edge eq "east" && $left > $strip_low} {
+        append text [rect $strip_low $bottom $left $top]
+      }
+      set position [expr {max($position, $top)}]
+    }
+    if {$position < $end} {
+      append text [rect $strip_low $position $strip_high $end]
+    }
+  }
+  return $text
+}
+
+# The obstructions are spaced as wires of minimum width, as the shapes
+# under them are: at their drawn width the kit's wide-metal spacing
+# (0.072 um on M5) left no access point on any pin.
 set obs "  OBS\n"
 foreach layer {M1 M2 M3 M4 M5} {
-  append obs "    LAYER $layer ;\n      RECT [join [lmap value $inner {format %.3f $value}] " "] ;\n"
+  set width [[$tech findLayer $layer] getWidth]
+  append obs "    LAYER $layer DESIGNRULEWIDTH [um $width] ;\n"
+  append obs [rect [expr {$x_low + $depth}] [expr {$y_low + $depth}] \
+                   [expr {$x_high - $depth}] [expr {$y_high - $depth}]]
+  foreach edge {south north west east} {
+    set boxes {}
+    if {[dict exists $notches $layer $edge]} {
+      set boxes [dict get $notches $layer $edge]
+    }
+    append obs [edge_strip $edge $boxes]
+  }
 }
 append obs "    LAYER M6 ;\n"
-set y [$die yMin]
+set y $y_low
 foreach band $bands {
   lassign $band band_low band_high
   if {$band_low > $y} {
-    append obs "      RECT $x_low [um $y] $x_high [um $band_low] ;\n"
+    append obs [rect $x_low $y $x_high $band_low]
   }
   set y $band_high
 }
-if {$y < [$die yMax]} {
-  append obs "      RECT $x_low [um $y] $x_high $y_high ;\n"
+if {$y < $y_high} {
+  append obs [rect $x_low $y $x_high $y_high]
 }
 append obs "  END\n"
 

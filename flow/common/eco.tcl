@@ -308,7 +308,32 @@ dict for {name net} $touched {
   }
 }
 puts "Nets routed again: [dict size $touched]"
-set violations [route_block]
+
+# The router can stop on a partition pin whose access was taken by the old
+# wires around it (DRT-1231 on u_list_manager/bits_data[54] in run 41,
+# whose net the repair had not touched). That net loses its wires too, and
+# the route starts again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {route_block} result]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
+      || [incr attempts] > 8} {
+    error $result
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $result
+  }
+  set net [$iterm getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "No access point on $pin_name: [$net getName] routed again"
+}
+set violations $result
 
 # If the router cannot settle around the old wires, every signal wire goes
 # and the whole block is routed again. In the slice's first ECO, before the

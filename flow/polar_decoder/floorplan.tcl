@@ -135,6 +135,137 @@ foreach blockage [$block getBlockages] {
 }
 puts "Taps and end caps removed under blockages: $removed"
 
+# The rows above and below the slices reach the open channels between
+# them only through blockages, so the taps that tapcell spaced along them
+# were all removed (run 41: 373 cells on untapped wells there). Every open
+# stretch of a row that is left without a tap gets one at its west end.
+set keepout [expr {round($block_keepout * $dbu)}]
+set closed {}
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  lappend closed [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend closed [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+                         [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  }
+}
+
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_width  [$tap_master getWidth]
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set open [list [list [$box xMin] [$box xMax]]]
+  foreach area $closed {
+    lassign $area x_low y_low x_high y_high
+    if {$y_low >= [$box yMax] || $y_high <= [$box yMin]} {
+      continue
+    }
+    set remaining {}
+    foreach stretch $open {
+      lassign $stretch low high
+      if {$x_high <= $low || $x_low >= $high} {
+        lappend remaining $stretch
+        continue
+      }
+      if {$x_low > $low} {
+        lappend remaining [list $low $x_low]
+      }
+      if {$x_high < $high} {
+        lappend remaining [list $x_high $high]
+      }
+    }
+    set open $remaining
+  }
+  set taps {}
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    set taps [dict get $taps_by_row [$box yMin]]
+  }
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  foreach stretch $open {
+    lassign $stretch low high
+    set tapped 0
+    foreach tap $taps {
+      if {[lindex $tap 0] < $high && [lindex $tap 1] > $low} {
+        set tapped 1
+      }
+    }
+    set x [expr {$origin + int(ceil(double($low - $origin) / $site_width)) * $site_width}]
+    if {$tapped || $x + $tap_width > $high} {
+      continue
+    }
+    set tap [odb::dbInst_create $block $tap_master "channel_tap_$added"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+  }
+}
+puts "Taps added in open channel rows: $added"
+
+# ============================================================================
+# Repeaters on the list manager's broadcast nets
+# ============================================================================
+
+# A list manager output that reaches both rows of slices spans about
+# 340 um of wire. Driven from the partition's port cell alone, run 41 read
+# 145.6 fF and 1,446 ps to a slice's first cell in flat timing, which the
+# views do not show. Each such net is split at the spine: one repeater
+# feeds the upper slices and one the lower, and each starts at the centre
+# of the pins that it joins, inside the spine's open rows.
+set repeater_master [[ord::get_db] findMaster $broadcast_repeater]
+set slice_rows {u_slice0 upper u_slice1 upper u_slice2 lower u_slice3 lower}
+set split 0
+foreach driver [[$block findInst u_list_manager] getITerms] {
+  set net [$driver getNet]
+  if {[$driver getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [dict create]
+  foreach load [$net getITerms] {
+    set name [[$load getInst] getName]
+    if {[dict exists $slice_rows $name]} {
+      dict lappend loads [dict get $slice_rows $name] $load
+    }
+  }
+  if {[dict size $loads] < 2} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach side {upper lower} {
+    set repeater [odb::dbInst_create $block $repeater_master "broadcast_${side}_$split"]
+    set branch [odb::dbNet_create $block "broadcast_${side}_$split"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $branch
+    set x_sum $driver_x
+    set y_sum $driver_y
+    foreach load [dict get $loads $side] {
+      $load disconnect
+      $load connect $branch
+      lassign [$load getAvgXY] found x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set pins [expr {[llength [dict get $loads $side]] + 1}]
+    $repeater setLocation [expr {$x_sum / $pins}] [expr {$y_sum / $pins}]
+    $repeater setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "Broadcast nets split at the spine: $split"
+
 set tie_low  [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 set tie_high [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 0 [lindex $tie_low 0]

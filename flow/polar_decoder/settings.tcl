@@ -27,6 +27,7 @@ set block_channel        11.88
 set block_keepout        1.0
 set max_routing_layer    M7
 set placement_density    0.60
+set broadcast_repeater   BUFx8_ASAP7_75t_R
 
 # The list manager's channel and descriptor pins face the west ports across
 # the 5.4 um die margin, which holds no rows. Placement's port buffers went
