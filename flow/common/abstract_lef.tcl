@@ -94,55 +94,53 @@ set depth [expr {$depth + 4 * [$tech getManufacturingGrid]}]
 # Edge strip of one side, cut by its notches
 proc edge_strip {edge boxes} {
   global x_low x_high y_low y_high depth
-  set text ""
+
+  # Coordinates along and across the edge
   if {$edge in {south north}} {
-    if {$edge eq "south"} {
-      set strip [list $y_low [expr {$y_low + $depth}]]
-    } else {
-      set strip [list [expr {$y_high - $depth}] $y_high]
-    }
-    lassign $strip strip_low strip_high
-    set position $x_low
-    foreach box [lsort -integer -index 0 $boxes] {
-      lassign $box left bottom right top
-      if {$left > $position} {
-        append text [rect $position $strip_low $left $strip_high]
-      }
-      if {$edge eq "south" && $top < $strip_high} {
-        append text [rect $left $top $right $strip_high]
-      }
-      if {$edge eq "north" && $bottom > $strip_low} {
-        append text [rect $left $strip_low $right $bottom]
-      }
-      set position [expr {max($position, $right)}]
-    }
-    if {$position < $x_high} {
-      append text [rect $position $strip_low $x_high $strip_high]
-    }
+    set span_low  $x_low
+    set span_high $x_high
+    lassign [list $y_low $y_high] outline_low outline_high
   } else {
-    if {$edge eq "west"} {
-      set strip [list $x_low [expr {$x_low + $depth}]]
+    set span_low  [expr {$y_low + $depth}]
+    set span_high [expr {$y_high - $depth}]
+    lassign [list $x_low $x_high] outline_low outline_high
+    set boxes [lmap box $boxes {lassign $box a b c d; list $b $a $d $c}]
+  }
+  if {$edge in {south west}} {
+    set strip_low  $outline_low
+    set strip_high [expr {$outline_low + $depth}]
+  } else {
+    set strip_low  [expr {$outline_high - $depth}]
+    set strip_high $outline_high
+  }
+
+  # Pieces between and behind the notches
+  set pieces {}
+  set position $span_low
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box along_low across_low along_high across_high
+    if {$along_low > $position} {
+      lappend pieces [list $position $strip_low $along_low $strip_high]
+    }
+    if {$edge in {south west} && $across_high < $strip_high} {
+      lappend pieces [list $along_low $across_high $along_high $strip_high]
+    }
+    if {$edge in {north east} && $across_low > $strip_low} {
+      lappend pieces [list $along_low $strip_low $along_high $across_low]
+    }
+    set position [expr {max($position, $along_high)}]
+  }
+  if {$position < $span_high} {
+    lappend pieces [list $position $strip_low $span_high $strip_high]
+  }
+
+  set text ""
+  foreach piece $pieces {
+    lassign $piece a b c d
+    if {$edge in {south north}} {
+      append text [rect $a $b $c $d]
     } else {
-      set strip [list [expr {$x_high - $depth}] $x_high]
-    }
-    lassign $strip strip_low strip_high
-    set position [expr {$y_low + $depth}]
-    set end      [expr {$y_high - $depth}]
-    foreach box [lsort -integer -index 1 $boxes] {
-      lassign $box left bottom right top
-      if {$bottom > $position} {
-        append text [rect $strip_low $position $strip_high $bottom]
-      }
-      if {$edge eq "west" && $right < $strip_high} {
-        append text [rect $right $bottom $strip_high $top]
-      }
-      if {$edge eq "east" && $left > $strip_low} {
-        append text [rect $strip_low $bottom $left $top]
-      }
-      set position [expr {max($position, $top)}]
-    }
-    if {$position < $end} {
-      append text [rect $strip_low $position $strip_high $end]
+      append text [rect $b $a $d $c]
     }
   }
   return $text
