@@ -22,7 +22,7 @@ layout, where DRC counts the detailed router's violations. Stage ``drt``
 gives the global route's timing with the detailed router's count, for a
 layout that was not finished. Stage ``eco`` gives the extraction of an ECO
 pass's routed database before the finish stage, and the Overflow column
-of runs 36 to 41 counts the top's global route overflow itself. Runs 39
+of runs 36 to 42 counts the top's global route overflow itself. Runs 39
 and 40 were stopped after the global route, and their figures are read
 before its repair. Area is the standard cell area over the core area.
 
@@ -72,6 +72,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 39   polar_decoder  list manager output buffers alone        grt        -323.7    n/a       -305.7     0         n/a  n/a
 40   polar_decoder  run 37's settings, scan ports cut        grt        -248.6    n/a       -285.6     0         n/a  n/a
 41   polar_decoder  run 40, 0.10 held back, no ECO           route      -20.7     -101.8    -1.7       0         0    58.0%
+42   polar_decoder  notched abstracts, taps, repeaters, ECO  route      +62.5     0         -18.8      0         0    57.9%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -94,4 +95,5 @@ Second Routing Pass                        21 to 25
 Third Routing Pass                         26 to 30
 Fourth Routing Pass                        31 to 37
 Fifth Routing Pass                         38 to 41
+Sixth Routing Pass                         42
 =========================================  ===========================

@@ -21,8 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ============================================================================
 
-# M8 and M9 straps are centred on the bump rows and columns, VDD first:
-# offsets count from the core edge to the strap's lower edge.
+# M8 and M9 straps stand on the bump rows and columns.
 set mesh_width   1.6
 set mesh_spacing [expr {$bump_vss_offset - $bump_vdd_offset - $mesh_width}]
 set m9_offset    [expr {$bump_vdd_offset - $mesh_width / 2 - $core_lx}]
@@ -34,8 +33,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m9_offset
+# Three straps of each rail to a bump pitch, a third of the way apart, so
+# that the bump rows keep theirs and no M7 strap runs more than 6.7 um to
+# an M8 strap of its rail. At one pair per bump pitch the slices' register
+# files along the die's south and north edges were 33 um from the nearest
+# M8 strap of VDD and VSS respectively.
+set strap_width  2.0
+set strap_pitch  [expr {floor($bump_pitch / 3 * 1000) / 1000}]
+set strap_gap    [expr {floor(($strap_pitch / 2 - $strap_width) * 1000) / 1000}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset [expr {$m8_offset - $strap_pitch}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset [expr {$m9_offset - $strap_pitch}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
