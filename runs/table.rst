@@ -61,14 +61,14 @@ Run  Level          Change                                   Stage      WNS (ps)
 28   path_slice     port buffers moved in, lane corner 50%   grt        failed    n/a       n/a        26        n/a  n/a
 29   list_manager   as run 26, no port buffers, partial ECO  route      -12.0     -13.9     +2.6       0         0    59.5%
 30   path_slice     as run 26, 20 router iterations          drt        -10.0     -41.7     -3.4       0         239  n/a
-31   path_slice     lane pins spread evenly, ECO slew sizing route      -5.4      -14.4     -1.5       0         0    n/a
+31   path_slice     lane pins spread evenly, ECO slew sizes  route      -5.4      -14.4     -1.5       0         0    n/a
 32   list_manager   ECO on run 29 with port buffers          eco        cut off   n/a       n/a        n/a       n/a  n/a
 33   path_slice     rebuild, second ECO pass                 route      -13.4     -27.1     -1.6       0         0    56.9%
 34   path_slice     ECO keeps swapped cells, no pin swaps    route      -14.5     -33.2     -1.5       0         0    56.9%
 35   list_manager   rebuild, ECO port buffers, no rebuffer   route      -32.5     -914.3    +2.6       0         0    59.6%
 36   polar_decoder  views of runs 33, 35, port buffers       grt        stopped   n/a       n/a        51,565    n/a  n/a
 37   polar_decoder  as run 36, no top port buffers           grt        -190.0    -931.5    +3.2       0         n/a  n/a
-38   polar_decoder  scan ports cut, pin slew limit, LM bufs  grt        -1,691.4  -35,328.2 +3.0       0         n/a  n/a
+38   polar_decoder  scan ports cut, pin slew limit, LM bufs  grt        -1,691.4  -35,328   +3.0       0         n/a  n/a
 39   polar_decoder  list manager output buffers alone        grt        -323.7    n/a       -305.7     0         n/a  n/a
 40   polar_decoder  run 37's settings, scan ports cut        grt        -248.6    n/a       -285.6     0         n/a  n/a
 41   polar_decoder  run 40, 0.10 held back, no ECO           route      -20.7     -101.8    -1.7       0         0    58.0%

@@ -224,9 +224,11 @@ puts "Taps added in open channel rows: $added"
 # 145.6 fF and 1,446 ps to a slice's first cell in flat timing, which the
 # views do not show. Each such net is split at the spine: one repeater
 # feeds the upper slices and one the lower, and each starts at the centre
-# of the pins that it joins, inside the spine's open rows. The repeaters
-# are kept from the resizer, whose buffer removal in the timing-driven
-# global placement of run 42 took every one of them out again.
+# of the pins that it joins, inside the spine's open rows. The resizer
+# must not touch the branch nets: its buffer removal in the timing-driven
+# global placement of run 42 took every repeater out again, and with the
+# repeaters themselves marked, repair_design stopped on the first net that
+# it wanted to buffer before one (RSZ-3006).
 set repeater_master [[ord::get_db] findMaster $broadcast_repeater]
 set slice_rows {u_slice0 upper u_slice1 upper u_slice2 lower u_slice3 lower}
 set split 0
@@ -263,7 +265,7 @@ foreach driver [[$block findInst u_list_manager] getITerms] {
     set pins [expr {[llength [dict get $loads $side]] + 1}]
     $repeater setLocation [expr {$x_sum / $pins}] [expr {$y_sum / $pins}]
     $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
+    $branch setDoNotTouch 1
   }
   incr split
 }

@@ -14,7 +14,7 @@ SRAM macros.
 
 ![Routed decoder top](runs/polar_decoder_final.png)
 
-The picture is the routed top (run 41 of `runs/table.rst`): the four
+The picture is the routed top (run 42 of `runs/table.rst`): the four
 path slices above and below the spine, the list manager in the spine's
 west half, and the top's own cells and fill in its east half and in the
 channels between the slices. The routed path slice is in
@@ -29,18 +29,19 @@ setup by 18.1 ps on 5 endpoints and the slew limit on one pin
 run-35 layout passes LVS, DRC, routing, IR, clocks and gate-level
 simulation among 24 groups, with every port buffered, and misses setup by
 32.5 ps on 65 endpoints and the slew limit on two pins
-(`runs/fourth_pass.rst`). The top is detailed-routed with no violation
-(run 41) and finished from that route, since its ECO stopped in its
-partial route. Its first full sign-off run (20 groups pass) misses setup by 10.4 ps on 4
-endpoints and hold by 1.7 ps on 2, leaves 141 pins over the slew limit
-and 278 ports without a buffer, misses taps under 373 cells and the
-clock slew limit on one pin, and fails one register port crossing,
-LVS on 39 shorts, DRC on 238 markers at the slices' pin edges and
-static IR drop at 7.1% and 7.4% against 2%. Flat
-timing on the routed netlists reads -682.6 ps on the list manager's
-command outputs into the slices, which the top's own sign-off, timed on
-the partition views, does not see. The RTL is frozen at `ca5356c`. The items still
-open stand in `signoff/pending`.
+(`runs/fourth_pass.rst`). The top (run 42) is routed with no violation,
+repaired by its ECO and streamed to GDS with the partitions. Its full
+sign-off run passes placement, crossings, clocks, LVS, DRC and setup in
+every mode, and misses hold by 18.8 ps on 8 scan data
+pins, the slew limit on 33 pins, a buffer at 230 ports that reach the
+partitions' pins directly, and static IR drop at 7.1% and 7.4% against
+2%. Flat timing on the routed netlists reads -744.1 ps on the list
+manager's command outputs into the slices, which the top's own sign-off,
+timed on the partition views, does not see: the repeaters planned on
+those nets were taken out by the placer's buffer removal
+(`runs/sixth_pass.rst`). The flow as committed keeps them, and adds a
+denser M8 and M9 mesh, for the next top run. The RTL is frozen at
+`ca5356c`. The items still open stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -58,27 +59,28 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top -6.8 ps | runs 34, 35, 41 |
+| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top +70.9 ps | runs 34, 35, 42 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | setup -14.5 ps (TNS -33.2 ps), hold -1.5 ps, 24,031 cells, 56.9%; sign-off reads -18.1 ps and +3.4 ps | run 34 (two ECO passes), `final_report.txt` and sign-off |
-| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -24.3 ps | runs 34, 35, 41 |
+| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -10.0 ps | runs 34, 35, 42 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
-| Top global route | no overflow | 0 after 9 extra iterations with 0.10 of each layer held back; at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41, 39 and 40, 36 |
-| Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 4,706 s, its ECO's partial route stopped on DRT-1231 | runs 34, 35, 41 |
+| Routed top, extracted (SS / FF) | 0 at sign-off | setup +62.5 ps, hold -18.8 ps (TNS -94.8 ps), 0 router violations, 16,099 cells, 57.9%; sign-off meets setup and reads -18.8 ps of hold | run 42 (ECO), `final_report.txt` and sign-off |
+| Top global route | no overflow | 0 after 9 extra iterations with 0.10 of each layer held back (runs 41 and 42); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41, 39 and 40, 36 |
+| Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,001 s, and 0 after the ECO's partial route of 278 nets (run 42); run 41's ECO route stopped on DRT-1231 | runs 34, 35, 42, 41 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
-| SLVT share | at most 35% | 0% of 176,855 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 41 |
+| SLVT share | at most 35% | 0% of 176,390 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 42 |
 | Four-state reset | no control output unknown | none of 7 unknown in 3,174 samples | `make check-fourstate` on the routed netlists, run 41 |
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 41 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 41 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
-| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 7.13%, VSS 7.38%, worst inside the slices | run 41, `signoff run --only ir` |
-| Flat timing | every mode, slow and fast | func at SS: setup -682.6 ps (TNS -14,106 ps), hold -18.4 ps, no unannotated net; func at FF -186.7 ps and -4.3 ps; shift met at SS, hold -1.7 ps at FF; capture and mbist as func | `make flat-timing` on the routed netlists, run 41 |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 41): SIGNOFF FAIL with 20 groups passing; LVS fails on 39 shorts and 41 untapped wells in the GDS trace, DRC on 238 markers at the slices' pin edges, and setup -10.4 ps, hold -1.7 ps, 141 slew pins, 278 unbuffered ports, 373 cells without taps, one clock pin's slew and a register port crossing fail; static IR drop reads 7.1% on VDD and 7.4% on VSS against the top's 2% | `runs/fifth_pass.rst` sections 5 and 7, `runs/fourth_pass.rst` section 6 |
+| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 7.13%, VSS 7.38%, worst inside the slices, where the check draws each partition's current at the middle of its supply pins | run 42, top sign-off |
+| Flat timing | every mode, slow and fast | func at SS: setup -744.1 ps (TNS -15,932 ps), hold -34.4 ps, no unannotated net; func at FF -240.2 ps and -18.8 ps; shift met at SS, hold -6.9 ps at FF; capture and mbist as func | `make flat-timing` on the routed netlists, run 42 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 42): SIGNOFF FAIL with 20 groups passing and 5 more (placement, crossings, clocks, LVS, DRC) failing only on their stale pending rows, since removed; open are hold -18.8 ps on 8 crossbar scan data pins, 33 slew pins, 230 ports without a buffer, static IR drop at 7.1% on VDD and 7.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/sixth_pass.rst` section 5, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -127,9 +129,8 @@ design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. It ends with a line `N passed, N failed`. In a fresh clone with an
 empty build folder and an empty home it gave 9 passed, 0 failed in about
-27 minutes on 14 cores (commit `f2b79d4`), and in about 35 minutes on 7
-cores at low priority while the top's flow shared the machine (commit
-`964bfeb`).
+27 minutes on 14 cores (commit `f2b79d4`), and in about 48 minutes on 4
+cores while the top's flow shared the machine (commit `ee4651e`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
