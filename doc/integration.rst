@@ -266,12 +266,12 @@ File                                             Content
 
 The top is fed from bumps on M9. Each rail has a bump every 40 um in both
 directions, and the VSS bumps are offset from the VDD bumps by 20 um in x
-and in y. For the planned die of about 260 x 191 um, VDD bumps stand at
-x = 20 + 40i um (i = 0 to 5) and y = 20 + 40j um (j = 0 to 4), and VSS bumps
-at x = 40 + 40i um (i = 0 to 5) and y = 40 + 40j um (j = 0 to 3), in die
-coordinates. M9 is vertical, so the flow must place the VDD straps on M9 at
-x = 20 + 40i um and the VSS straps at x = 40 + 40i um, which puts every bump
-on a strap of its net. If the die changes, the list in the top's sign-off
-configuration is recomputed by the same rule.
+and in y. On the 271.728 x 331.020 um die the VDD bumps stand at
+x = 39.2 + 40i um and y = 39.2 + 40j um, and the VSS bumps at
+x = 19.2 + 40i um and y = 19.2 + 40j um, in die coordinates. M9 is vertical
+and M8 horizontal, and each carries three straps of each rail to a bump
+pitch, 2.0 um wide, so that every bump stands on a strap of its net. If
+the die changes, the list in the top's sign-off configuration is
+recomputed by the same rule.
 
 The partitions are fed at their own supply pins on M6.

@@ -572,7 +572,10 @@ along the partition's own wires at its edge.
 Partitions route on M1 to M6 and keep a third of the M6 tracks free over
 the block for the top. Their grid has M1 and M2 rails and M5 and M6
 straps, with supply pins on M6. The top routes on M1 to M7 and adds an M7,
-M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail.
+M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail. M8 and
+M9 carry three straps of each rail to a bump pitch, since with one the
+slices' register files along the south and north die edges were 33 um
+from the nearest M8 strap of VDD and of VSS.
 
 9. Budgets
 ==========
