@@ -46,8 +46,7 @@ set target_utilization   0.0
 # ============================================================================
 
 # Bumps stand on a 40 um grid per rail, VSS offset by 20 um in x and y from
-# VDD. M9 carries the VDD straps at x = 20 + 40i and VSS at x = 40 + 40i,
-# M8 the same in y.
+# VDD: VSS at 19.2 + 40i um and VDD at 39.2 + 40i um in both directions.
 set bump_pitch           40.0
 set bump_vdd_offset      20.0
 set bump_vss_offset      40.0
