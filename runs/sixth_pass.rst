@@ -211,9 +211,8 @@ The committed flow marks the branch nets of the broadcast repeaters as not
 to be touched, which a trial global placement on run 42's database showed
 keeps all 342 repeaters (3,166 buffers removed instead of 3,508). Marking
 the repeaters themselves stopped repair_design on RSZ-3006. The flow also
-has the denser M8 and M9 mesh of section 3. Run 43 of the top with both
-changes was started from its floorplan, and no figure of it is in this
-record.
+has the denser M8 and M9 mesh of section 3. Run 43 of the top took both
+changes from its floorplan on (section 8).
 
 The project's own checks were started on run 42's netlists while run 43
 rewrote the top's chain list (``scan_chains.txt``), so the floorplan check
@@ -222,3 +221,35 @@ found every top chain broken against the new list. Only the SLVT share
 stopped. Flat timing ran in full on run 42's netlists and parasitics
 before run 43 reached its finish stage. The partitions were not run
 again, and their figures are those of runs 34 and 35.
+
+8. Run 43
+=========
+
+Run 43 is run 42 with the repeaters' branch nets kept from the resizer and
+the denser M8 and M9 mesh, from the floorplan stage on. All 342 repeaters
+stood in the routed database.
+
+.. code-block:: text
+
+   stage                          setup       hold       other
+   global placement               +152.5 ps   n/a        3,166 buffers out
+   after the tree                 +45.9 ps    -58.5 ps
+   global route, after repair     +12.6 ps    -24.4 ps   10 extra iterations, 0 overflow
+   detailed route                                        11,081  2,589  2,288  119  12  1  1  0, 5,846 s
+   ECO, extracted start           +20.5 ps    -17.0 ps   50 port buffers, 41 slew drivers sized
+
+The first ECO run stopped at the end of its incremental global route on
+GRT-0116 (congestion left in the estimate), which the stage's first global
+route is allowed to keep. The end of the incremental route now keeps it
+too, for the detailed route to settle. In the second run the partial route
+of 278 nets met DRT-1231 on a scan enable pin inside the crossbar,
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossbar/source_lane\[0\]\[254\]$_DFF_P_/SE does not have access point
+   No access point on u_crossbar/source_lane\[0\]\[254\]$_DFF_P_/SE: net6193 routed again
+
+and the stage took that net's wires off and routed again.
+
+The second ECO run's partial route was still running when this record was
+written, so run 43 has no finished database, sign-off or flat timing here.
