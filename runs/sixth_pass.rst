@@ -251,5 +251,23 @@ of 278 nets met DRT-1231 on a scan enable pin inside the crossbar,
 
 and the stage took that net's wires off and routed again.
 
-The second ECO run's partial route was still running when this record was
-written, so run 43 has no finished database, sign-off or flat timing here.
+The route after the retry did not settle. Its first pass ended at 3,916
+violations and from its second pass on it stayed at 1,644, the count that
+the stopped route had reached at 80% of its first pass, for all 64 passes:
+
+.. code-block:: text
+
+   first route (stopped)   ...  1,644 at 80% of pass 0, then DRT-1231
+   route after the retry   3,916  1,804  1,644  1,644  ...  1,644 (64 passes)
+   violation types         Short 912, Lef58EolKeepOut 362, Metal 138,
+                           Lef58CutSpacingTable 117, Lef58SpacingEndOfLine 75, Cut 40
+
+The shorts lie near the list manager's corners and on the crossbar's clock
+nets, for example ``mbist_cmd[13]`` at (106.0, 80.4) on M4. The retry took
+only the named pin's net off, and the stopped route's wires stayed in the
+database, so the route started again from them. The stage then began to
+route every net again, and run 43 was stopped there for lack of time. A
+retry must start from the wires that the route began with, for example by
+reading the database again before it takes the net off. Run 43 has no
+finished database, sign-off or flat timing, and the top's figures in the
+README are run 42's.

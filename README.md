@@ -102,18 +102,21 @@ Open, with their figures in `signoff/pending` and the run records:
   drivers sized after the timing repair and 355 rerouted nets; run 29
   without them had read -12.0 ps. Sizing those drivers ahead of the
   repair stopped on EST-0104 in a trial of this pass.
-- The list manager drives the top's long nets from its own port cells.
-  With the views' pins unlimited, the top leaves up to 1.5 ns of slew at
-  the slices' pins (read on run 37's global route), and flat timing reads
-  -682.6 ps on those paths (run 41). Buffering them at the top
-  (runs 38, 39) moved repair buffers up to 137 um or lengthened a clock
-  route, so the fix belongs in the list manager's port drivers and the
-  top's channel plan.
-- The top (run 41) is finished from its detailed route, since its ECO's
-  partial route stopped on a list manager pin without an access point
-  (DRT-1231). Its sign-off misses are listed above, among them 278
-  unbuffered ports that the ECO would have buffered and the taps in the
-  channels between the slices.
+- The list manager drives the top's long nets from its own port cells,
+  and the views leave the slices' pins without a slew limit. Flat timing
+  reads -744.1 ps on those paths (run 42), since the timing-driven global
+  placement removed the repeaters planned on the 171 broadcast nets. The
+  flow now keeps them (their branch nets are not touched), and run 43
+  kept all 342 through its detailed route, but it was not finished.
+- The top's ECO (run 43) met DRT-1231 on a crossbar scan enable pin. The
+  stage took that net's wires off and routed again, but from the stopped
+  route's wires, and the route stayed at 1,644 violations for 64 passes.
+  A retry must start from the wires that the route began with.
+- The top (run 42) misses hold by 18.8 ps on 8 crossbar scan data pins
+  after the ECO's partial route, the slew limit on 33 pins, a buffer at
+  230 ports that reach partition pins directly, and static IR drop at
+  7.1% and 7.4% against 2%. A denser M8 and M9 mesh is in the flow for
+  the next run; below 2% needs feed points nearer the die edges.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
 
