@@ -314,7 +314,9 @@ puts "Nets routed again: [dict size $touched]"
 # The router can stop on a partition pin whose access was taken by the old
 # wires around it (DRT-1231 on u_list_manager/bits_data[54] in run 41,
 # whose net the repair had not touched). That net loses its wires too, and
-# the route starts again.
+# the route starts again. The stopped route's own wires stay in the
+# database, so the new route starts from them: in run 43 it stayed at the
+# stopped route's 1,644 violations for all 64 passes.
 set attempts 0
 while 1 {
   utl::teeStringBegin
