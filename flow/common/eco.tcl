@@ -5,6 +5,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $::env(PROJECT_ROOT)/flow/common/repair.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 
 # A second pass (ECO_FROM=5_3_eco ECO_TO=5_4_eco) starts from the first
 # pass's routed database and its own extraction.
@@ -53,9 +54,10 @@ proc port_needs_buffer {bterm} {
     if {$outward && ![$iterm isOutputSignal]} {
       continue
     }
-    # A partition buffers its own ports.
+    # A partition's pin counts as logic, since sign-off reads the top with
+    # the partitions as macros (230 such ports in run 42's sign-off).
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![buffer_cell_name [$master getName]]} {
+    if {![buffer_cell_name [$master getName]]} {
       return 1
     }
   }
@@ -279,20 +281,6 @@ if {[llength $changed] == 0} {
   exit
 }
 
-if {![info exists route_end_iteration]} {
-  set route_end_iteration 64
-}
-proc route_block {} {
-  global build_dir route_end_iteration eco_to
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $build_dir/${eco_to}_drc.rpt \
-    -or_seed 42 \
-    -drc_report_iter_step 5 \
-    -verbose 1
-  return [drt::detailed_route_num_drvs]
-}
-
 # Only the nets on new and resized cells lose their wires.
 set touched [dict create]
 foreach name $changed {
@@ -311,54 +299,47 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-# The router can stop on a partition pin whose access was taken by the old
-# wires around it (DRT-1231 on u_list_manager/bits_data[54] in run 41,
-# whose net the repair had not touched). That net loses its wires too, and
-# the route starts again. The stopped route's own wires stay in the
-# database, so the new route starts from them: in run 43 it stayed at the
-# stopped route's 1,644 violations for all 64 passes.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {route_block} result]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
-      || [incr attempts] > 8} {
-    error $result
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $result
-  }
-  set net [$iterm getNet]
-  odb::dbWire_destroy [$net getWire]
-  puts "No access point on $pin_name: [$net getName] routed again"
-}
-set violations $result
+# Snapshot for a retry
+write_db $build_dir/${eco_to}_unrouted.odb
 
-# If the router cannot settle around the old wires, every signal wire goes
-# and the whole block is routed again. In the slice's first ECO, before the
-# extraction moved to its own session, this partial route rose past 700,000
-# violations.
-if {$violations > 100} {
-  puts "Partial route left $violations violations, routing every net again"
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+# The router can stop on a pin whose access points the old wires around it
+# took (DRT-1231), on a net that the repair had not touched:
+# u_list_manager/bits_data[54] in run 41, a crossbar flop's SE pin in run
+# 43. The stopped router's wires stay in the session, so a retry in the same
+# session began at the stopped route's 1,644 violations and kept them for
+# all 64 passes (run 43). Each retry therefore routes in a new session from
+# the snapshot, with the nets of every such pin unrouted as well.
+utl::teeStringBegin
+set failed [catch {route_block} result]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set unrouted_nets {}
+  set retry_script $::env(PROJECT_ROOT)/flow/common/eco_retry.tcl
+  set no_access    $build_dir/${eco_to}_no_access.txt
+  while {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
+        || [llength $unrouted_nets] >= 8} {
+      error $result
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $result
+    }
+    lappend unrouted_nets [[$iterm getNet] getName]
+    puts "No access point on $pin_name: routing again from the snapshot without the wires of $unrouted_nets"
+    file delete -force $no_access
+    set failed [catch {
+      exec env ECO_UNROUTED_NETS=$unrouted_nets openroad -no_init -no_splash \
+        -threads $::env(THREADS) -exit $retry_script >@ stdout 2>@ stderr
+    } result]
+    set route_log {}
+    if {$failed && [file exists $no_access]} {
+      set channel [open $no_access]
+      set route_log [read $channel]
+      close $channel
     }
   }
-  puts "Nets routed again: $rerouted"
-  route_block
+  exit
 }
-check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
+finish_route $result
 
-save_stage $eco_to
