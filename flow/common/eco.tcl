@@ -54,10 +54,11 @@ proc port_needs_buffer {bterm} {
     if {$outward && ![$iterm isOutputSignal]} {
       continue
     }
-    # A partition's pin counts as logic, since sign-off reads the top with
-    # the partitions as macros (230 such ports in run 42's sign-off).
+    # A partition buffers its own ports. At the top, the list manager's
+    # west pins face the die margin, where no row stands, and buffers for
+    # them went 109 um east of their ports in a trial (run 43).
     set master [[$iterm getInst] getMaster]
-    if {![buffer_cell_name [$master getName]]} {
+    if {![$master isBlock] && ![buffer_cell_name [$master getName]]} {
       return 1
     }
   }
