@@ -73,7 +73,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 40   polar_decoder  run 37's settings, scan ports cut        grt        -248.6    n/a       -285.6     0         n/a  n/a
 41   polar_decoder  run 40, 0.10 held back, no ECO           route      -20.7     -101.8    -1.7       0         0    58.0%
 42   polar_decoder  notched abstracts, taps, repeaters, ECO  route      +62.5     0         -18.8      0         0    57.9%
-43   polar_decoder  repeater nets kept, M8 and M9 denser     drt        +12.6     0         -24.4      0         0    n/a
+43   polar_decoder  repeater nets kept, M8 and M9 denser     route      -7.1      -7.1      -9.6       0         0    58.0%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records

@@ -43,6 +43,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port nets renamed: $renamed"
 
+# The broadcast repeaters' branch nets carry their repeaters' names, and a
+# Verilog netlist cannot hold a net and an instance of one name (Yosys
+# stopped on run 43's netlist, and flat timing found the 342 nets without
+# parasitics). Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # ============================================================================
 # Parasitics
 # ============================================================================
