@@ -271,3 +271,102 @@ retry must start from the wires that the route began with, for example by
 reading the database again before it takes the net off. Run 43 has no
 finished database, sign-off or flat timing, and the top's figures in the
 README are run 42's.
+
+9. Run 43 finished
+==================
+
+The ECO stage now takes a snapshot of the database before its partial
+route. When the route stops on DRT-1231, the stage starts a new OpenROAD
+session on the snapshot, takes the wires off that pin's net as well, and
+routes again, so that no wire of the stopped route is left.
+
+A first trial of this pass also buffered every port that reaches a
+partition pin, which sign-off asks for at the top (230 ports in run 42).
+The ECO added 280 port buffers, but the die margin west of the list
+manager holds no row, so the legalizer put the 200 buffers of the LLR and
+descriptor ports at x = 107 um, east of the list manager and 109 um from
+their ports. Each of those nets then crossed the list manager twice, and
+the partial route's first pass reached 14,300 violations at 80% before it
+met DRT-1231 on the same crossbar pin as before. That trial was stopped,
+and ports that reach only partition pins are again left to the
+partitions' own port buffers. Buffering them at the top needs rows in the
+west die margin, which is a floorplan change.
+
+The ECO of run 43 was then run again from run 43's routed database. Its
+repair was the same as before: 50 port buffers, 41 slew drivers sized
+up, one hold buffer, 103 cells new or resized and 278 nets routed again.
+The partial route met DRT-1231 at 80% of its first pass, and the retry
+from the snapshot settled in six passes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossbar/source_lane\[0\]\[254\]$_DFF_P_/SE does not have access point
+   No access point on u_crossbar/source_lane\[0\]\[254\]$_DFF_P_/SE: routing again from the snapshot without the wires of net6193
+   retry, violations by pass     2,272  160  78  5  5  0
+   ECO stage                     4,686 s
+
+Yosys then stopped on the finished netlist at the first sign-off attempt,
+because each of the 342 broadcast branch nets bore its repeater's name:
+
+.. code-block:: text
+
+   final.v:82404: ERROR: Failed to detect width for identifier \broadcast_upper_0!
+
+The same clash left those 342 nets without parasitics in flat timing. The
+finish stage now gives a net that carries an instance's name a suffix
+(342 nets at the top, none in either partition), and the top's finish
+and GDS stages were run again.
+
+.. code-block:: text
+
+   final_report.txt              setup -7.1 ps, hold -9.6 ps (TNS -59.7 ps)
+                                 0 violations, 16,238 cells, 57.96%
+   worst setup                   dec_ready to u_output_buffer/entry[0][4] D,
+                                 through four hold buffers
+   worst hold (FF)               u_crossbar/destination[228] SI
+
+Flat timing on run 43's routed netlists and parasitics
+(``make -f scripts/checks.mk flat-timing``, every net annotated) reads:
+
+.. code-block:: text
+
+   mode     corner   setup                       hold
+   func     SS       -86.95 ps (TNS -988.4 ps)   -4.00 ps (TNS -24.0 ps)
+   func     FF       +273.0 ps                   -10.25 ps (TNS -549.8 ps)
+   shift    SS, FF   met                         +20.1 ps, +3.2 ps
+   capture  SS, FF   as func                     as func
+
+Run 42 read -744.1 ps in func at SS. With the 342 repeaters in place the
+broadcast nets no longer appear among the worst paths. The worst path now
+is one bit of the survivor decisions from the list manager to
+``u_slice1``, which the sort and prune loop's fifth cycle carries, on a
+point-to-point net of about 150 um, routed 116 um on M4 and the rest on
+M3:
+
+.. code-block:: text
+
+   u_list_manager/place5337/Y (BUFx6f)   72.11 fF            752.58 ps
+   u_slice1/hold4540/Y (HB4xp67)         slew 140.2 ps   +808.41 ps   1,560.99 ps
+   u_slice1/survivor_q[88] D                                   1,637.61 ps
+   slack (VIOLATED)                                            -86.95 ps
+
+The slice's own hold repair put a delay cell on that input, and the
+degraded slope at the end of the long wire makes it slow. The top's own
+timing, on the views, cannot see this, since the views give the slices'
+input pins no slew limit. The next paths (-32.5 ps and on) are the list
+manager's own, as in its run 35. The hold misses lie inside the slices
+(``u_special_node`` to ``mbist_fail`` and ``u_closing``, -10.25 ps at FF),
+about 13 ps worse than the slice alone (+3.4 ps), and inside the crossbar
+on scan data pins.
+
+The top's own timing on the views shows why. Read on run 43's final
+layout with its SPEF, the same net arrives at ``u_slice1/surv_data[88]``
+with a slope of 192.7 ps and 403.8 ps of setup slack, since the slice
+view gives that pin a setup time of 40.7 ps whatever the slope. Of the
+2,484 slice input pins, 1,128 see a slope over 200 ps and 2,075 over
+100 ps, the worst 746.2 ps at ``u_slice3/surv_data[88]``, all on nets
+between the east slices and the list manager (140 um to 200 um between
+pins: 322 from the list manager to ``u_slice1`` and ``u_slice3``, 776 back
+to it). A limit on the slope at the partitions' input pins, in the views
+or in the top's constraints, would let the top's repair buffer those nets
+before routing. It was not tried in this pass.
