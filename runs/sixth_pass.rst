@@ -356,7 +356,7 @@ timing, on the views, cannot see this, since the views give the slices'
 input pins no slew limit. The next paths (-32.5 ps and on) are the list
 manager's own, as in its run 35. The hold misses lie inside the slices
 (``u_special_node`` to ``mbist_fail`` and ``u_closing``, -10.25 ps at FF),
-about 13 ps worse than the slice alone (+3.4 ps), and inside the crossbar
+about 14 ps worse than the slice alone (+3.4 ps), and inside the crossbar
 on scan data pins.
 
 The top's own timing on the views shows why. Read on run 43's final
@@ -370,3 +370,12 @@ pins: 322 from the list manager to ``u_slice1`` and ``u_slice3``, 776 back
 to it). A limit on the slope at the partitions' input pins, in the views
 or in the top's constraints, would let the top's repair buffer those nets
 before routing. It was not tried in this pass.
+
+The denser mesh took the sign-off drop from 7.13% to 4.21% on VDD and
+from 7.38% to 4.45% on VSS, still worst at the middle of the slices'
+supply pin shapes, where the check draws each slice's current. A probe
+with the sign-off's IR check on a copy of run 43's layout, with each bump
+given as three feed points 6 um apart along the M9 strap under it (as a
+pad 16 um across would meet it) in place of one, read 4.09% and 4.24%.
+The feed model is therefore not the cause, and the sign-off configuration
+keeps one point a bump.

@@ -14,7 +14,7 @@ SRAM macros.
 
 ![Routed decoder top](runs/polar_decoder_final.png)
 
-The picture is the routed top (run 42 of `runs/table.rst`): the four
+The picture is the routed top (run 43 of `runs/table.rst`): the four
 path slices above and below the spine, the list manager in the spine's
 west half, and the top's own cells and fill in its east half and in the
 channels between the slices. The routed path slice is in
@@ -29,18 +29,18 @@ setup by 18.1 ps on 5 endpoints and the slew limit on one pin
 run-35 layout passes LVS, DRC, routing, IR, clocks and gate-level
 simulation among 24 groups, with every port buffered, and misses setup by
 32.5 ps on 65 endpoints and the slew limit on two pins
-(`runs/fourth_pass.rst`). The top (run 42) is routed with no violation,
-repaired by its ECO and streamed to GDS with the partitions. Its full
-sign-off run passes placement, crossings, clocks, LVS, DRC and setup in
-every mode, and misses hold by 18.8 ps on 8 scan data
-pins, the slew limit on 33 pins, a buffer at 230 ports that reach the
-partitions' pins directly, and static IR drop at 7.1% and 7.4% against
-2%. Flat timing on the routed netlists reads -744.1 ps on the list
-manager's command outputs into the slices, which the top's own sign-off,
-timed on the partition views, does not see: the repeaters planned on
-those nets were taken out by the placer's buffer removal
-(`runs/sixth_pass.rst`). The flow as committed keeps them, and adds a
-denser M8 and M9 mesh, for the next top run. The RTL is frozen at
+(`runs/fourth_pass.rst`). The top (run 43) is routed with no violation,
+with the 342 broadcast repeaters in place, repaired by its ECO and
+streamed to GDS with the partitions. Its full sign-off run passes
+placement, crossings, routing, gate-level simulation and power among
+its groups, and misses setup by 6.2 ps on one port path, hold by 9.6 ps
+on 13 crossbar scan data pins, port clock skew at the output buffer,
+the slew limit on 23 pins, a buffer at 230 ports that reach the
+partitions' pins directly, and static IR drop at 4.2% and 4.4% against
+2%. Flat timing on the routed netlists reads -86.95 ps (run 42:
+-744.1 ps), on a survivor decision net of about 150 um into `u_slice1`,
+whose slope at the slice pin the top's own timing on the partition views
+does not count (`runs/sixth_pass.rst`). The RTL is frozen at
 `ca5356c`. The items still open stand in `signoff/pending`.
 
 ## Targets and results
@@ -63,23 +63,23 @@ listed in `runs/table.rst` and their records.
 | Routed slice, extracted (SS / FF) | 0 at sign-off | setup -14.5 ps (TNS -33.2 ps), hold -1.5 ps, 24,031 cells, 56.9%; sign-off reads -18.1 ps and +3.4 ps | run 34 (two ECO passes), `final_report.txt` and sign-off |
 | Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -10.0 ps | runs 34, 35, 42 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
-| Routed top, extracted (SS / FF) | 0 at sign-off | setup +62.5 ps, hold -18.8 ps (TNS -94.8 ps), 0 router violations, 16,099 cells, 57.9%; sign-off meets setup and reads -18.8 ps of hold | run 42 (ECO), `final_report.txt` and sign-off |
+| Routed top, extracted (SS / FF) | 0 at sign-off | setup -7.1 ps (one endpoint), hold -9.6 ps (TNS -59.7 ps), 0 router violations, 16,238 cells, 58.0%; sign-off reads -6.2 ps and -9.6 ps; run 42 read +62.5 ps and -18.8 ps | run 43 (ECO), `final_report.txt` and sign-off |
 | Top global route | no overflow | 0 after 9 extra iterations with 0.10 of each layer held back (runs 41 and 42); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41, 39 and 40, 36 |
-| Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,001 s, and 0 after the ECO's partial route of 278 nets (run 42); run 41's ECO route stopped on DRT-1231 | runs 34, 35, 42, 41 |
+| Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,846 s, and 0 after the ECO's partial route of 278 nets, which met DRT-1231 and settled in six passes when routed again from the ECO's snapshot (run 43) | runs 34, 35, 43 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
-| SLVT share | at most 35% | 0% of 176,390 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 42 |
-| Four-state reset | no control output unknown | none of 7 unknown in 3,174 samples | `make check-fourstate` on the routed netlists, run 41 |
-| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 41 |
-| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 41 |
+| SLVT share | at most 35% | 0% of 176,529 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 43 |
+| Four-state reset | no control output unknown | none of 7 unknown in 3,174 samples | `make check-fourstate` on the routed netlists, run 43 |
+| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 43 |
+| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 43 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
-| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 7.13%, VSS 7.38%, worst inside the slices, where the check draws each partition's current at the middle of its supply pins | run 42, top sign-off |
-| Flat timing | every mode, slow and fast | func at SS: setup -744.1 ps (TNS -15,932 ps), hold -34.4 ps, no unannotated net; func at FF -240.2 ps and -18.8 ps; shift met at SS, hold -6.9 ps at FF; capture and mbist as func | `make flat-timing` on the routed netlists, run 42 |
+| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices, where the check draws each partition's current at the middle of its supply pins | run 43, top sign-off |
+| Flat timing | every mode, slow and fast | func at SS: setup -86.95 ps (TNS -988.4 ps, most of it the list manager's own paths), hold -4.0 ps, every net annotated; func at FF: setup met, hold -10.25 ps inside the slices; shift met; capture and mbist as func; run 42 read -744.1 ps | `make flat-timing` on the routed netlists, run 43 |
 | Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 42): SIGNOFF FAIL with 20 groups passing and 5 more (placement, crossings, clocks, LVS, DRC) failing only on their stale pending rows, since removed; open are hold -18.8 ps on 8 crossbar scan data pins, 33 slew pins, 230 ports without a buffer, static IR drop at 7.1% on VDD and 7.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/sixth_pass.rst` section 5, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
@@ -102,21 +102,23 @@ Open, with their figures in `signoff/pending` and the run records:
   drivers sized after the timing repair and 355 rerouted nets; run 29
   without them had read -12.0 ps. Sizing those drivers ahead of the
   repair stopped on EST-0104 in a trial of this pass.
-- The list manager drives the top's long nets from its own port cells,
-  and the views leave the slices' pins without a slew limit. Flat timing
-  reads -744.1 ps on those paths (run 42), since the timing-driven global
-  placement removed the repeaters planned on the 171 broadcast nets. The
-  flow now keeps them (their branch nets are not touched), and run 43
-  kept all 342 through its detailed route, but it was not finished.
-- The top's ECO (run 43) met DRT-1231 on a crossbar scan enable pin. The
-  stage took that net's wires off and routed again, but from the stopped
-  route's wires, and the route stayed at 1,644 violations for 64 passes.
-  A retry must start from the wires that the route began with.
-- The top (run 42) misses hold by 18.8 ps on 8 crossbar scan data pins
-  after the ECO's partial route, the slew limit on 33 pins, a buffer at
-  230 ports that reach partition pins directly, and static IR drop at
-  7.1% and 7.4% against 2%. A denser M8 and M9 mesh is in the flow for
-  the next run; below 2% needs feed points nearer the die edges.
+- Flat timing reads -86.95 ps in func at SS on run 43, so the sort and
+  prune loop does not yet hold across the top. The nets between the east
+  slices and the list manager run 140 um to 200 um, and 1,128 of the
+  slices' 2,484 input pins see a slope over 200 ps, which the views do not
+  limit, so neither the top's repair nor its sign-off sees them. The
+  slices' hold reads about 14 ps worse in flat timing than alone (-10.25 ps
+  against +3.4 ps at FF).
+- The top (run 43) misses setup by 6.2 ps on `dec_ready` through four
+  hold buffers, hold by 9.6 ps on 13 crossbar scan data pins after the
+  ECO's partial route, port clock skew by 70 ps on 47 of the output
+  buffer's registers (run 42 met it), the slew limit on 23 pins of the
+  broadcast nets ahead of their repeaters, and static IR drop at 4.2%
+  and 4.4% against 2%.
+- The 230 ports that reach partition pins directly have no top buffer.
+  The list manager's west pins face the die margin, which holds no row,
+  and a trial put their buffers 109 um east of the ports (run 43). Rows
+  in that margin are a floorplan change for the next top run.
 - The list manager is 2.9 times its planned size, so the total is about 37%
   over the planned 112,000 cells.
 
