@@ -188,21 +188,22 @@ copies of the two abstracts with that keyword removed.
 6. Figures
 ==========
 
-The table compares the top's two routed runs.
+The table compares the top's three routed runs.
 
-===============================  ==============  ==============
-Figure                           Run 41          Run 42
-===============================  ==============  ==============
-Global route, after repair       -6.8 / -24.3    +70.9 / -10.0
-Detailed route                   4,706 s, 0      5,001 s, 0
-ECO                              not finished    278 nets, 0
-Extracted setup / hold (ps)      -20.7 / -1.7    +62.5 / -18.8
-Sign-off groups passing          20              20, and 5 more
-LVS shorts                       39              0
-DRC markers (judged)             238             0
-Cells without a tap              373             0
-Flat timing func SS (ps)         -682.6          -744.1
-===============================  ==============  ==============
+===============================  ==============  ==============  ==============
+Figure                           Run 41          Run 42          Run 43
+===============================  ==============  ==============  ==============
+Global route, after repair       -6.8 / -24.3    +70.9 / -10.0   +12.6 / -24.4
+Detailed route                   4,706 s, 0      5,001 s, 0      5,846 s, 0
+ECO                              not finished    278 nets, 0     278 nets, 0
+Extracted setup / hold (ps)      -20.7 / -1.7    +62.5 / -18.8   -7.1 / -9.6
+Sign-off groups passing          20              20, and 5 more  24
+LVS shorts                       39              0               0
+DRC markers (judged)             238             0               0
+Cells without a tap              373             0               0
+Static IR drop VDD / VSS         7.13 / 7.38%    as run 41       4.21 / 4.45%
+Flat timing func SS (ps)         -682.6          -744.1          -86.95
+===============================  ==============  ==============  ==============
 
 7. Next run and what was not run
 ================================
@@ -379,3 +380,64 @@ given as three feed points 6 um apart along the M9 strap under it (as a
 pad 16 um across would meet it) in place of one, read 4.09% and 4.24%.
 The feed model is therefore not the cause, and the sign-off configuration
 keeps one point a bump.
+
+The full sign-off run of the top on run 43's layout
+(``signoff run signoff/polar_decoder.toml -j 8 --record``, 5,199 s for
+its longest group, the rule deck) gave the following. The partitions are
+timed by their views.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, grid,
+         placement, gatesim, rtl, crossings, macros, parasitics, corners,
+         power, constrained, exceptions, sdc, mutants, routing, lvs, drc,
+         goals
+   FAIL  clocks       port skew 125.1 ps at SS (55.6 ps allowed) on 47 of
+                      273 port registers, u_output_buffer/entry[0][46] at
+                      0.692 ns against a mean of 0.567 ns; clock pin slew
+                      66.1 ps at TT (60 allowed) on 25 output buffer pins
+   OPEN  slack        setup -6.2 ps at SS on one endpoint, dec_ready to
+                      u_output_buffer/entry[0][4]; hold -9.6 ps at FF on
+                      13 endpoints, u_crossbar/source_lane[0][61] to
+                      u_crossbar/destination[228] SI
+   OPEN  electrical   23 pins over the slew limit at SS, worst
+                      broadcast_lower_5/A 0.407 ns; 230 ports meet a
+                      partition pin with no buffer between
+   OPEN  ir           VDD 4.21% at u_slice3 (203.98, 37.08), VSS 4.45% at
+                      u_slice1 (203.98, 294.29), against 2%
+   OPEN  levels       the partitions are not signed off
+
+   SIGNOFF FAIL polar_decoder: 24 passed
+
+Run 42 met the port skew and clock pin slew limits. In run 43 the output
+buffer's registers hang on a BUFx8 leaf that drives 11 flops over a long
+wire, behind a BUFx24 that the tree's clock net repair added, so they
+are clocked 125 ps after the port registers' mean. The clocks item had no
+pending row when the run started and now has one. The own checks on run
+43's netlists all pass but the partitions' utilization (scan shift of
+every chain, MBIST with each of 23 planted faults, four-state reset,
+chain and collar map, scan ports, SLVT at 0.0% of 176,529 cells, the
+top's floorplan check).
+
+10. Next run and what was not run
+=================================
+
+Run 43 is the top's best routed database. Its sign-off and flat timing
+point to these changes for the next run, none of which was tried in this
+pass:
+
+- a slope limit on the partitions' input pins, in the views or in the
+  top's constraints, or repeaters like the broadcast ones on the nets
+  between the east slices and the list manager, so that the sort and
+  prune loop holds in flat timing;
+- more hold margin inside the slices, which read about 14 ps worse flat
+  than alone;
+- rows in the west die margin, so that the LLR and descriptor ports can
+  take a top buffer next to their pins;
+- a clock tree that keeps the output buffer's port registers within the
+  port skew limit, as run 42's did;
+- a power grid change that lowers the drop along the partitions' M6
+  supply pins, which hold most of the remaining 4.2% and 4.4%.
+
+The partitions were not run again in this pass, and their figures are
+those of runs 34 and 35. No second ECO pass was run on the top.

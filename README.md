@@ -31,11 +31,11 @@ simulation among 24 groups, with every port buffered, and misses setup by
 32.5 ps on 65 endpoints and the slew limit on two pins
 (`runs/fourth_pass.rst`). The top (run 43) is routed with no violation,
 with the 342 broadcast repeaters in place, repaired by its ECO and
-streamed to GDS with the partitions. Its full sign-off run passes
-placement, crossings, routing, gate-level simulation and power among
-its groups, and misses setup by 6.2 ps on one port path, hold by 9.6 ps
-on 13 crossbar scan data pins, port clock skew at the output buffer,
-the slew limit on 23 pins, a buffer at 230 ports that reach the
+streamed to GDS with the partitions. Its full sign-off run passes 24
+groups, LVS, DRC, routing, crossings and gate-level simulation among
+them, and misses setup by 6.2 ps on one port path, hold by 9.6 ps on 13
+crossbar scan data pins, port clock skew at the output buffer, the slew
+limit on 23 pins, a buffer at 230 ports that reach the
 partitions' pins directly, and static IR drop at 4.2% and 4.4% against
 2%. Flat timing on the routed netlists reads -86.95 ps (run 42:
 -744.1 ps), on a survivor decision net of about 150 um into `u_slice1`,
@@ -59,12 +59,12 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top +70.9 ps | runs 34, 35, 42 |
+| Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top +12.6 ps (run 42: +70.9 ps) | runs 34, 35, 43 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | setup -14.5 ps (TNS -33.2 ps), hold -1.5 ps, 24,031 cells, 56.9%; sign-off reads -18.1 ps and +3.4 ps | run 34 (two ECO passes), `final_report.txt` and sign-off |
-| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -10.0 ps | runs 34, 35, 42 |
+| Hold slack after global route (FF) | 0 at sign-off | slice -13.1 ps, list manager -7.5 ps, top -24.4 ps (run 42: -10.0 ps) | runs 34, 35, 43 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
 | Routed top, extracted (SS / FF) | 0 at sign-off | setup -7.1 ps (one endpoint), hold -9.6 ps (TNS -59.7 ps), 0 router violations, 16,238 cells, 58.0%; sign-off reads -6.2 ps and -9.6 ps; run 42 read +62.5 ps and -18.8 ps | run 43 (ECO), `final_report.txt` and sign-off |
-| Top global route | no overflow | 0 after 9 extra iterations with 0.10 of each layer held back (runs 41 and 42); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41, 39 and 40, 36 |
+| Top global route | no overflow | 0 after 9 or 10 extra iterations with 0.10 of each layer held back (runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,846 s, and 0 after the ECO's partial route of 278 nets, which met DRT-1231 and settled in six passes when routed again from the ECO's snapshot (run 43) | runs 34, 35, 43 |
 | Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
 | List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
@@ -80,7 +80,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices, where the check draws each partition's current at the middle of its supply pins | run 43, top sign-off |
 | Flat timing | every mode, slow and fast | func at SS: setup -86.95 ps (TNS -988.4 ps, most of it the list manager's own paths), hold -4.0 ps, every net annotated; func at FF: setup met, hold -10.25 ps inside the slices; shift met; capture and mbist as func; run 42 read -744.1 ps | `make flat-timing` on the routed netlists, run 43 |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 42): SIGNOFF FAIL with 20 groups passing and 5 more (placement, crossings, clocks, LVS, DRC) failing only on their stale pending rows, since removed; open are hold -18.8 ps on 8 crossbar scan data pins, 33 slew pins, 230 ports without a buffer, static IR drop at 7.1% on VDD and 7.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/sixth_pass.rst` section 5, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 43): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them; clocks fails on port skew at the output buffer (125.1 ps against 55.6 ps) and 25 clock pins at 66 ps against 60 ps, and open are setup -6.2 ps on one port path, hold -9.6 ps on 13 crossbar scan data pins, 23 slew pins, 230 ports without a buffer, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/sixth_pass.rst` section 9, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -134,8 +134,8 @@ design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. It ends with a line `N passed, N failed`. In a fresh clone with an
 empty build folder and an empty home it gave 9 passed, 0 failed in about
-27 minutes on 14 cores (commit `f2b79d4`), and in about 41 minutes on 7
-cores while the top's flow shared the machine (commit `e2ba626`).
+27 minutes on 14 cores (commit `f2b79d4`), and in about 38 minutes on 7
+cores while the top's sign-off shared the machine (commit `bcbe128`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
