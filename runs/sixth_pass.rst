@@ -440,4 +440,14 @@ pass:
   supply pins, which hold most of the remaining 4.2% and 4.4%.
 
 The partitions were not run again in this pass, and their figures are
-those of runs 34 and 35. No second ECO pass was run on the top.
+those of runs 34 and 35.
+
+A second ECO pass was tried on run 43 (``make polar_decoder-eco2``, 3,481 s),
+with the flow's top still set to one pass. On its mixed parasitics it
+resized one cell for setup, added 12 hold buffers and sized 3 slew
+drivers (22 cells new or resized), and its partial route of 49 nets
+settled in five passes (550, 68, 3, 3, 0) without DRT-1231. Extracted in a
+scratch session, its database reads setup +2.36 ps and hold -4.51 ps on
+one crossbar scan data pin (``u_crossbar/destination[532]`` SI), against
+-7.1 ps and -9.6 ps after the first pass. Its finish stage, flat timing
+and sign-off were not run, and no figure above comes from it.
