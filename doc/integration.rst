@@ -185,6 +185,10 @@ apply.
   leaves out the port drivers. ``write_timing_model`` would otherwise fold
   the clock port's driver (about 25 ps) into every arc and hide hold at the
   top. Each view is written in a session with one corner loaded.
+- Each view is merged from five models written at input slopes of 10 to
+  200 ps, so its setup and hold values are tables over the slope at the
+  pin. Every data input carries a max_transition of 200 ps, and the top's
+  slew repair must hold it.
 - The ORFS synthesis step reads the clock period from the line
   ``set clk_period 1111`` of the mode file.
 

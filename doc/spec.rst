@@ -592,6 +592,15 @@ than the 223 ps left inside at 25% allowed beside the register's setup. At
 the longest of them, from the list manager's east edge to the outer end of
 an east slice's port edge, is about 170 um.
 
+An input budget also depends on the slope at the pin. At SS the worst input
+path of either partition loses about 0.35 ps for every ps of slope, mostly
+where a hold delay cell follows the pin. Each partition's timing view
+therefore gives its setup and hold values as tables over the slope at the
+pin, at 10, 50, 100, 150 and 200 ps, and every data input carries a
+max_transition of 200 ps, which the top's repair must meet. The limit lies
+below the kit's 320 ps because the view sees the partition's own wire
+behind a pin only as capacitance.
+
 10. Sizing
 ==========
 

@@ -33,20 +33,92 @@ if {$view_stage eq "final"} {
 }
 
 file mkdir $build_dir/views
-set view $build_dir/views/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# ============================================================================
+# Input slopes
+# ============================================================================
+
+# A model written at one input slope holds for that slope alone: at SS the
+# worst input path of either partition loses about a third of every ps of
+# slope at its pin, most where a hold delay cell follows the pin. Run 43's
+# top, timed on models written at zero slope, left 871 partition inputs
+# over the kit's 320 ps and one at 746 ps. One model is written for each
+# slope below, every setup and hold value becomes a table over the slope
+# at its pin, and every data input takes the last point as its
+# max_transition, so that the top's repair keeps the slope within the
+# table. The limit is below the kit's because the top's net continues
+# inside the partition, which the model sees only as pin capacitance.
+set input_slopes {10 50 100 150 200}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk reg_clk}} {
+    lappend data_inputs $port
+  }
+}
+
+set models {}
+foreach slope $input_slopes {
+  set_input_transition $slope $data_inputs
+  set model $build_dir/views/${level}_${corner}_slope$slope.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $model
+  set handle [open $model]
+  lappend models [split [read $handle] \n]
+  close $handle
+  file delete $model
+}
+
+# Merge, line by line
+# The models differ only in their numbers, which is checked on every line.
+set base [lindex $models 0]
+set lines {}
+set tables 0
+for {set index 0} {$index < [llength $base]} {incr index} {
+  set line [lindex $base $index]
+  set shape [regsub -all {[-0-9.]+} $line #]
+  foreach model [lrange $models 1 end] {
+    if {[regsub -all {[-0-9.]+} [lindex $model $index] #] ne $shape} {
+      error "models differ in shape at line [expr {$index + 1}]: $line"
+    }
+  }
+  set header [lindex $lines end]
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $header -> indent edge]
+      && [regexp {^(\s*)values\("[-0-9.]+"\);$} $line -> pad]} {
+    set values {}
+    foreach model $models {
+      regexp {values\("([-0-9.]+)"\)} [lindex $model $index] -> value
+      lappend values $value
+    }
+    lset lines end "${indent}${edge}_constraint(input_slope) \{"
+    lappend lines "${pad}index_1(\"[join $input_slopes {, }]\");"
+    lappend lines "${pad}values(\"[join $values {, }]\");"
+    incr tables
+    continue
+  }
+  lappend lines $line
+}
+if {$tables == 0} {
+  error "no setup or hold value found in the model"
+}
+set text [join $lines \n]
+
+set template "  lu_table_template(input_slope) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join $input_slopes {, }]\");\n  }\n"
+if {![regsub {\n(  lu_table_template\()} $text "\n$template\\1" text]} {
+  error "no table template in the model"
+}
+set limit [lindex $input_slopes end]
+set limited [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;\n)(?!\s*clock : true)} $text "\\1\\2  max_transition : $limit;\n" text]
+puts "Input slope tables: $tables, inputs limited to $limit ps: $limited"
 
 if {!$tree_built} {
   # Before the tree is built the arcs are measured from an ideal clock, yet
   # the model states the unbuffered clock gates' delay (about 490 ps) as a
   # clock tree path, which the top takes off every arc while its own clock is
   # ideal. The early view therefore carries a tree path of zero.
-  set handle [open $view]
-  set text [read $handle]
-  close $handle
   set count [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_(?:rise|fall)\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_(?:rise|fall)\(scalar\) \{\s*values\(")[-0-9.]+} $text {\10.00000\20.00000} text]
-  set handle [open $view w]
-  puts -nonewline $handle $text
-  close $handle
   puts "Clock tree paths set to zero: $count"
 }
+
+set view $build_dir/views/${level}_$corner.lib
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
