@@ -26,6 +26,21 @@ estimate_parasitics -placement
 set test_ports [get_ports -quiet {test_mode scan_en}]
 unset_case_analysis $test_ports
 
+# Broadcast branch nets
+# The top's branch nets are kept from the timing-driven global placement,
+# whose buffer removal took their repeaters out in run 42. From here on the
+# repair may buffer them: one repeater drives both slices of a row over
+# about 140 um each way, and in run 44 they held 549 slice pins over the
+# 200 ps input slew limit.
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [string match broadcast_* [$net getName]]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "Broadcast branch nets freed for repair: $freed"
+
 # Port buffers
 # Sign-off wants a buffer at every port that switches. buffer_ports skips
 # inputs under case analysis, so it runs with the case lifted. A level may

@@ -225,10 +225,11 @@ puts "Taps added in open channel rows: $added"
 # views do not show. Each such net is split at the spine: one repeater
 # feeds the upper slices and one the lower, and each starts at the centre
 # of the pins that it joins, inside the spine's open rows. The resizer
-# must not touch the branch nets: its buffer removal in the timing-driven
-# global placement of run 42 took every repeater out again, and with the
-# repeaters themselves marked, repair_design stopped on the first net that
-# it wanted to buffer before one (RSZ-3006).
+# must not touch the branch nets during global placement: its buffer
+# removal in the timing-driven global placement of run 42 took every
+# repeater out again, and with the repeaters themselves marked,
+# repair_design stopped on the first net that it wanted to buffer before
+# one (RSZ-3006). The placement stage frees the branch nets again.
 set repeater_master [[ord::get_db] findMaster $broadcast_repeater]
 set slice_rows {u_slice0 upper u_slice1 upper u_slice2 lower u_slice3 lower}
 set split 0
