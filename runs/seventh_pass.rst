@@ -210,7 +210,9 @@ by their new views.
 
 The top's setup and hold now pass at sign-off for the first time (run 43:
 -6.2 ps and -9.6 ps), and the pending row for them was removed after the
-run. The slew item is new: the views now carry a limit at every data
+run. The slack group alone, run again without that row
+(``signoff run signoff/polar_decoder.toml --only slack``, 460 s), passed
+72 of 72 items. The slew item is new: the views now carry a limit at every data
 input, and the sign-off reads it. Of the 611 pins, 549 are on the
 broadcast branch nets (417 ``chan_data``, 132 ``cmd_word``), where one
 BUFx8 repeater drives both slices of a row, and 43 are the list

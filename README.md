@@ -86,7 +86,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices, where the check draws each partition's current at the middle of its supply pins | runs 43 and 44, top sign-off |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -9.37 ps, every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps; func at FF: setup met, hold -5.79 ps; shift: setup met, hold -5.86 ps; capture and mbist as func; run 43 read -86.95 ps | `make flat-timing` on the routed netlists, run 44 |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, since removed; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/seventh_pass.rst` section 6, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/seventh_pass.rst` section 6, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
