@@ -226,15 +226,16 @@ the top's floorplan check).
 ================================
 
 Run 44 is the top's best routed database. Its sign-off points to these
-changes, none of which was tried in this pass:
+changes. Run 45 takes up the first (section 8), and the others were not
+tried in this pass:
 
 - The list manager's broadcast branch nets are marked do-not-touch, so
   that the resizer keeps their repeaters, and the repair cannot buffer
   them. One repeater feeds both slices of a row over about 140 um each
   way (``broadcast_lower_117``, 50.5 fF), and 549 of the 611 slice pins
   over the 200 ps limit are on these nets (417 ``chan_data``, 132
-  ``cmd_word``). A repeater per slice, or freeing the branch nets after
-  global placement, would let them meet it.
+  ``cmd_word``). Freeing the branch nets after global placement lets the
+  repair buffer them.
 - The list manager's outputs are driven from up to 212 um inside it.
   Buffers at its output pins shortened that to at most 15 um, but cost
   its global route 12 more iterations and setup at every stage after, so
@@ -250,3 +251,26 @@ changes, none of which was tried in this pass:
 The partitions were not run again in this pass. Their figures are those
 of runs 34 and 35, and their views were written again from those
 layouts. Only one ECO pass was run on the top.
+
+8. Run 45 to global route
+=========================
+
+Run 45 frees the broadcast branch nets in the placement stage, after the
+timing-driven global placement that must not remove their repeaters, and
+keeps every other setting of run 44. The placement repair found 429 slew
+violations (run 44: 109) and put 760 buffers on them (run 44: 370), and
+the global route reads:
+
+.. code-block:: text
+
+   global route      15 extra iterations (run 44: 12), overflow 0, 18,437 cells
+                     setup -47.0 ps before repair, +3.7 ps after
+                     hold -12.2 ps before repair, +1.3 ps after
+
+Read on placement estimates, the partition inputs over the 200 ps limit
+fall from 609 on run 44's final layout to 43 on run 45's global route
+database, 38 of them the list manager's ``surv_data`` into the west
+slices and four the broadcast repeaters' own inputs. Its detailed route
+was started; its ECO, finish, flat timing and sign-off were not run in
+this pass, and no figure in sections 3 to 6 comes from it.
+

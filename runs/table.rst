@@ -22,7 +22,7 @@ layout, where DRC counts the detailed router's violations. Stage ``drt``
 gives the global route's timing with the detailed router's count, for a
 layout that was not finished. Stage ``eco`` gives the extraction of an ECO
 pass's routed database before the finish stage, and the Overflow column
-of runs 36 to 44 counts the top's global route overflow itself. Runs 39
+of runs 36 to 45 counts the top's global route overflow itself. Runs 39
 and 40 were stopped after the global route, and their figures are read
 before its repair. Area is the standard cell area over the core area.
 
@@ -75,6 +75,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 42   polar_decoder  notched abstracts, taps, repeaters, ECO  route      +62.5     0         -18.8      0         0    57.9%
 43   polar_decoder  repeater nets kept, M8 and M9 denser     route      -7.1      -7.1      -9.6       0         0    58.0%
 44   polar_decoder  views with slope tables, 200 ps limit    route      +14.2     0         +2.4       0         0    58.2%
+45   polar_decoder  run 44, broadcast branch nets repaired   grt        +3.7      0         +1.3       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -98,5 +99,5 @@ Third Routing Pass                         26 to 30
 Fourth Routing Pass                        31 to 37
 Fifth Routing Pass                         38 to 41
 Sixth Routing Pass                         42, 43
-Seventh Routing Pass                       44
+Seventh Routing Pass                       44, 45
 =========================================  ===========================
