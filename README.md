@@ -143,8 +143,8 @@ design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. It ends with a line `N passed, N failed`. In a fresh clone with an
 empty build folder and an empty home it gave 9 passed, 0 failed in about
-27 minutes on 14 cores (commit `f2b79d4`), and in about 40 minutes on 7
-cores while the top's flow shared the machine (commit `7ef5ab1`).
+27 minutes on 14 cores (commit `f2b79d4`), and in about 33 minutes on 7
+cores while the top's flow shared the machine (commit `22812f9`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
