@@ -151,11 +151,11 @@ The hold misses are a few ps each: ``scan_in[54]`` to
 (-7.13 ps at SS), ``dec_ready`` to ``u_output_buffer/entry[1][62]``
 (-5.79 ps at FF, -5.86 ps in shift at SS), and paths inside
 ``u_slice2``'s special-node units (-5.58 ps at FF, where run 43 read
--10.25 ps). The shift mode met hold in run 43. The top's port constraints
-count from the clock's arrival at the registers, and in flat timing that
-arrival is taken over every register of the hierarchy (507.7 ps at
-``scan_in[54]``'s reference, a flop in ``u_slice1``), where the top's own
-timing on the views takes its own registers. Its port paths therefore read
+-10.25 ps). The shift mode met hold in run 43. The top's port delays
+refer to the register nearest the clock's mean arrival. In flat timing
+that mean is taken over every register of the hierarchy, and the
+reference is a flop in ``u_slice1`` at 507.7 ps, where the top's own
+timing on the views takes only its own registers. Its port paths therefore read
 differently flat, and sign-off on the views met hold on them (+7.9 ps at
 SS). The lane path from ``u_slice0`` is a partition crossing on which both
 clocks are the tree's own and is a real miss.
