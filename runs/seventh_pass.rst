@@ -278,6 +278,8 @@ Read on placement estimates, the partition inputs over the 200 ps limit
 fall from 609 on run 44's final layout to 43 on run 45's global route
 database, 38 of them the list manager's ``surv_data`` into the west
 slices and four the broadcast repeaters' own inputs. Its detailed route
-was started; its ECO, finish, flat timing and sign-off were not run in
-this pass, and no figure in sections 3 to 6 comes from it.
+read 9,837, 1,876 and 1,595 violations after its first three passes (run
+44: 9,633, 1,919 and 1,366) and had not finished at the end of this pass.
+Its ECO, finish, flat timing and sign-off were not run, and no figure in
+sections 3 to 6 comes from it.
 
