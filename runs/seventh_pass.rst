@@ -259,8 +259,8 @@ The partitions were not run again in this pass. Their figures are those
 of runs 34 and 35, and their views were written again from those
 layouts. Only one ECO pass was run on the top.
 
-8. Run 45 to global route
-=========================
+8. Run 45 to detailed route
+===========================
 
 Run 45 frees the broadcast branch nets in the placement stage, after the
 timing-driven global placement that must not remove their repeaters, and
@@ -278,8 +278,8 @@ Read on placement estimates, the partition inputs over the 200 ps limit
 fall from 609 on run 44's final layout to 43 on run 45's global route
 database, 38 of them the list manager's ``surv_data`` into the west
 slices and four the broadcast repeaters' own inputs. Its detailed route
-read 9,837, 1,876 and 1,595 violations after its first three passes (run
-44: 9,633, 1,919 and 1,366) and had not finished at the end of this pass.
-Its ECO, finish, flat timing and sign-off were not run, and no figure in
-sections 3 to 6 comes from it.
+ended with 0 violations after seven passes in 6,341 s (9,837, 1,876,
+1,595, 40, 4, 4, 0; run 44: 5,118 s). Its ECO was started at the end of
+this pass and did not finish. Its finish, flat timing and sign-off were
+not run, and no figure in sections 3 to 6 comes from it.
 

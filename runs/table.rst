@@ -75,7 +75,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 42   polar_decoder  notched abstracts, taps, repeaters, ECO  route      +62.5     0         -18.8      0         0    57.9%
 43   polar_decoder  repeater nets kept, M8 and M9 denser     route      -7.1      -7.1      -9.6       0         0    58.0%
 44   polar_decoder  views with slope tables, 200 ps limit    route      +14.2     0         +2.4       0         0    58.2%
-45   polar_decoder  run 44, broadcast branch nets repaired   grt        +3.7      0         +1.3       0         n/a  n/a
+45   polar_decoder  run 44, broadcast branch nets repaired   drt        +3.7      0         +1.3       0         0    n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
