@@ -22,8 +22,8 @@ it.
 
 Findings R1 to R7 come from the review of the first plan, S1 to S5 from a
 second review of the plan, A1 to A4 from the detailed design of the
-storage and schedule, and A5 to A7 from the integration and the first
-placements. The table gives the failing case, its severity, the fix
+storage and schedule, and A5 to A13 from the integration, the
+placements and the sign-off runs. The table gives the failing case, its severity, the fix
 and the covering test or run.
 
 .. list-table::
@@ -269,4 +269,19 @@ and the covering test or run.
      - The testbench turns the design's assertions off at time zero and on
        once the power-on or random-start reset has acted.
      - Gate-level simulation of the slice, 24 of 24 runs.
-
+   * - A13
+     - The sorter's survivor register feeds a slot decode whose 64 outputs
+       each reach about 130 register inputs in every slot's rows
+       (positions, pointer rows, lineage, flips), besides the sorter's own
+       metric selection. The list manager's sign-off run on its run-35
+       layout missed setup by 32.5 ps at SS on 65 endpoints, worst
+       ``u_core/u_sorter/survive[1]`` to
+       ``u_core/u_path_state/position[0][282]``.
+     - medium
+     - Three copies of the survivor register, each with its own slot
+       decode: one for the sorter's outputs, one for the pointer, lineage
+       and flip rows, one for the positions. A keep attribute stops
+       synthesis from merging them. The loop latency is unchanged, and the
+       list manager grows by 339 cells.
+     - Testbench and mutants on the changed RTL; the list manager's
+       run 47.

@@ -110,37 +110,39 @@ module lm_core
   logic                       select;
   logic                       select_last;
   logic [PATHS*PATHS-1:0]     source;
+  logic [PATHS*PATHS-1:0]     source_position;
   logic [PATHS-1:0]           choice;
   logic [PATHS-1:0]           slot_valid;
   logic [PATHS*PM_BITS-1:0]   metric;
   logic [PATHS*PM_BITS-1:0]   follow;
 
   lm_sorter u_sorter (
-    .clk          (clk),
-    .rst          (rst),
-    .leaf_event   (cmd.valid && cmd.leaf_last),
-    .leaf_kind    (cmd.leaf_type),
-    .leaf_steps   (leaf_steps),
-    .cand_valid   (cand_valid),
-    .rate0_update (rate0_update),
-    .capture      (capture),
-    .form         (form),
-    .arrival_next (arrival_next),
-    .kind_next    (kind_next),
-    .sort_kind    (sort_kind),
-    .sort_step    (sort_step),
-    .next_step    (next_step),
-    .key_metric   (key_metric),
-    .key_valid    (key_valid),
-    .follow_sum   (follow_sum),
-    .select       (select),
-    .select_last  (select_last),
-    .advance      (advance),
-    .source       (source),
-    .choice       (choice),
-    .slot_valid   (slot_valid),
-    .metric       (metric),
-    .follow       (follow)
+    .clk             (clk),
+    .rst             (rst),
+    .leaf_event      (cmd.valid && cmd.leaf_last),
+    .leaf_kind       (cmd.leaf_type),
+    .leaf_steps      (leaf_steps),
+    .cand_valid      (cand_valid),
+    .rate0_update    (rate0_update),
+    .capture         (capture),
+    .form            (form),
+    .arrival_next    (arrival_next),
+    .kind_next       (kind_next),
+    .sort_kind       (sort_kind),
+    .sort_step       (sort_step),
+    .next_step       (next_step),
+    .key_metric      (key_metric),
+    .key_valid       (key_valid),
+    .follow_sum      (follow_sum),
+    .select          (select),
+    .select_last     (select_last),
+    .advance         (advance),
+    .source          (source),
+    .source_position (source_position),
+    .choice          (choice),
+    .slot_valid      (slot_valid),
+    .metric          (metric),
+    .follow          (follow)
   );
 
   // ==========================================================================
@@ -196,6 +198,7 @@ module lm_core
     .sort_kind            (sort_kind),
     .sort_step            (sort_step),
     .source               (source),
+    .source_position      (source_position),
     .choice               (choice),
     .slot_valid           (slot_valid),
     .metric               (metric),

@@ -24,6 +24,7 @@ module lm_path_state
   input  logic [1:0]                       sort_kind,
   input  logic [2:0]                       sort_step,
   input  logic [PATHS*PATHS-1:0]           source,
+  input  logic [PATHS*PATHS-1:0]           source_position,
   input  logic [PATHS-1:0]                 choice,
   input  logic [PATHS-1:0]                 slot_valid,
   input  logic [PATHS*PM_BITS-1:0]         metric,
@@ -75,6 +76,7 @@ module lm_path_state
 
   // Without a decision every slot takes its own row, so the copy also holds
   logic [PATHS-1:0]      take          [PATHS];
+  logic [PATHS-1:0]      take_position [PATHS];
   logic [PATHS-1:0]      lineage_next  [PATHS];
   logic [7:0]            flip_next     [PATHS];
   logic [2:0]            llr_copy      [PATHS][LLR_POINTERS];
@@ -85,8 +87,10 @@ module lm_path_state
     logic [7:0] flip_source;
     logic       odd;
     for (int l = 0; l < PATHS; l++) begin
-      for (int m = 0; m < PATHS; m++)
-        take[l][m] = select ? source[l*PATHS+m] : (m == l);
+      for (int m = 0; m < PATHS; m++) begin
+        take[l][m]          = select ? source[l*PATHS+m] : (m == l);
+        take_position[l][m] = select ? source_position[l*PATHS+m] : (m == l);
+      end
 
       lineage_next[l]  = '0;
       flip_source      = '0;
@@ -97,10 +101,11 @@ module lm_path_state
         partial_copy[l][i] = '0;
 
       for (int m = 0; m < PATHS; m++) begin
+        if (take_position[l][m])
+          position_copy[l] = position_copy[l] | position[m];
         if (take[l][m]) begin
           lineage_next[l]  = lineage_next[l] | lineage[m*PATHS +: PATHS];
           flip_source      = flip_source | flip[m];
-          position_copy[l] = position_copy[l] | position[m];
           for (int i = 0; i < LLR_POINTERS; i++)
             llr_copy[l][i] = llr_copy[l][i] | llr_pointer[m][i];
           for (int i = 0; i < PARTIAL_POINTERS; i++)

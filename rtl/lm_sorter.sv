@@ -35,6 +35,7 @@ module lm_sorter
   output logic                        select_last,
   output logic                        advance,
   output logic [PATHS*PATHS-1:0]      source,
+  output logic [PATHS*PATHS-1:0]      source_position,
   output logic [PATHS-1:0]            choice,
   output logic [PATHS-1:0]            slot_valid,
   output logic [PATHS*PM_BITS-1:0]    metric,
@@ -194,49 +195,64 @@ module lm_sorter
       survive_next[i] = key_valid[i] && !rank[i][3];
   end
 
-  always_ff @(posedge clk) begin
-    survive <= survive_next;
-  end
+  // Three copies of the survivor register: the sorter's own outputs, the
+  // pointer, lineage and flip rows, and the positions. Each slot decode then
+  // drives one group of rows. The keep attribute stops synthesis from
+  // merging the copies.
+  logic [CANDIDATES-1:0] survive_state;
+  logic [CANDIDATES-1:0] survive_position;
+
+  (* keep *) always_ff @(posedge clk) survive          <= survive_next;
+  (* keep *) always_ff @(posedge clk) survive_state    <= survive_next;
+  (* keep *) always_ff @(posedge clk) survive_position <= survive_next;
 
   // ==========================================================================
   // Select: slot assignment
   // ==========================================================================
 
-  logic [PATHS-1:0]   keeps;
-  logic [PATHS-1:0]   doubles;
-  logic [2*PATHS-1:0] pick [PATHS];
-
-  always_comb begin
-    logic [2:0] free_rank [PATHS];
-    logic [2:0] double_rank [PATHS];
-    logic [2:0] free_count;
-    logic [2:0] double_count;
-
+  // Slot l keeps its own survivors, and each extra survivor of a doubled
+  // slot fills the free slots in order.
+  function automatic logic [PATHS*PATHS-1:0] slot_source(input logic [CANDIDATES-1:0] alive);
+    logic [PATHS-1:0] keeps;
+    logic [PATHS-1:0] doubles;
+    logic [2:0]       free_rank [PATHS];
+    logic [2:0]       double_rank [PATHS];
+    logic [2:0]       free_count;
+    logic [2:0]       double_count;
     free_count   = '0;
     double_count = '0;
     for (int l = 0; l < PATHS; l++) begin
-      keeps[l]       = survive[2*l] || survive[2*l+1];
-      doubles[l]     = survive[2*l] && survive[2*l+1];
+      keeps[l]       = alive[2*l] || alive[2*l+1];
+      doubles[l]     = alive[2*l] && alive[2*l+1];
       free_rank[l]   = free_count;
       double_rank[l] = double_count;
       free_count     = free_count + 3'(!keeps[l]);
       double_count   = double_count + 3'(doubles[l]);
     end
-
-    // Extra survivors fill free slots in order
-    for (int l = 0; l < PATHS; l++) begin
+    for (int l = 0; l < PATHS; l++)
       for (int m = 0; m < PATHS; m++)
-        source[l*PATHS+m] = (m == l) ? keeps[l]
-                                     : !keeps[l] && doubles[m] && free_rank[l] == double_rank[m];
+        slot_source[l*PATHS+m] = (m == l) ? keeps[l]
+                                          : !keeps[l] && doubles[m] && free_rank[l] == double_rank[m];
+  endfunction
+
+  logic [PATHS*PATHS-1:0] own_source;
+  logic [2*PATHS-1:0]     pick [PATHS];
+
+  assign own_source      = slot_source(survive);
+  assign source          = slot_source(survive_state);
+  assign source_position = slot_source(survive_position);
+
+  always_comb begin
+    for (int l = 0; l < PATHS; l++) begin
       for (int j = 0; j < 2*PATHS; j++)
         pick[l][j] = 1'b0;
       pick[l][2*l]   = survive[2*l];
       pick[l][2*l+1] = survive[2*l+1] && !survive[2*l];
       for (int m = 0; m < PATHS; m++)
         if (m != l)
-          pick[l][2*m+1] = source[l*PATHS+m];
+          pick[l][2*m+1] = own_source[l*PATHS+m];
       choice[l]     = !survive[2*l];
-      slot_valid[l] = |source[l*PATHS +: PATHS];
+      slot_valid[l] = |own_source[l*PATHS +: PATHS];
     end
 
     // Metric of the picked candidate, and its sum for the next step

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 1.8
 fakeram7_256x32 = 1.5
+
+# Outline fixed at RTL freeze (100.602 x 169.560 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17059

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.2
+
+# Outline fixed at RTL freeze (124.524 x 63.450 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7902

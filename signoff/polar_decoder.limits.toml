@@ -71,3 +71,8 @@ max = 4500
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 8000
+
+# Outline fixed at RTL freeze (271.728 x 331.020 um)
+[[goal]]
+figure = "die_area_um2"
+max = 89948
