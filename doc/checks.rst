@@ -225,7 +225,10 @@ its driven nets is unannotated:
 ``check-floorplan`` runs ``scripts/check_floorplan.tcl`` as the flow's
 ``LEVEL-check`` stage does, with the database of ``CHECK_STAGE`` in
 ``CHECK_ODB`` and the level's chain list in ``CHECK_CHAINS``. It checks
-utilization, macro orientation, channels and keep-outs (at the top the
+utilization on the level's scan-stitched placement
+(``3_2_scan_stitch.odb``, or ``UTILIZATION_ODB``) and prints that of
+``CHECK_ODB`` beside it, and it checks macro orientation, channels and
+keep-outs (at the top the
 partitions' orientation, overlap and channels), pin sides, routing layers,
 supply pins and the chains' lengths, clocks and ends. The report goes to
 ``build/checks/floorplan/LEVEL_STAGE.txt`` through ``CHECK_REPORT``, so the

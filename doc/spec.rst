@@ -22,10 +22,13 @@ also timed flat. The levels are listed below.
 =================  ==================  ==============================  =============  ======
 Level              Module              Instances                       Planned cells  Macros
 =================  ==================  ==============================  =============  ======
-``path_slice``     ``path_slice``      ``u_slice0`` to ``u_slice3``    20,000 each    5 each
-``list_manager``   ``list_manager``    ``u_list_manager``              20,000         3
-``polar_decoder``  ``polar_decoder``   top                             12,000 own     none
+``path_slice``     ``path_slice``      ``u_slice0`` to ``u_slice3``    20,400 each    5 each
+``list_manager``   ``list_manager``    ``u_list_manager``              58,300         3
+``polar_decoder``  ``polar_decoder``   top                             13,900 own     none
 =================  ==================  ==============================  =============  ======
+
+The planned cell counts are those of synthesis at ``FG_PER_SLICE`` = 8,
+which section 10 compares with the statement of work's estimate.
 
 A path slice holds two list paths (slice j holds paths 2j and 2j+1). The
 list manager holds the path metrics, sort and prune, pointer tables, CRC
@@ -524,6 +527,14 @@ Block              Outline (um)       Utilization  Macros
 ``polar_decoder``  271.728 x 331.020               the five blocks
 =================  =================  ===========  =======================================
 
+The utilization of a partition is its cell and macro area over its core
+area, measured on the placed design with its scan flops, before the clock
+tree and timing repair (the scan-stitched placement). The tree, the hold
+delay cells, the repair buffers and the port buffers come later and raise
+it. The floorplan check judges the target within 2 points on that
+database and prints the figure of the database that it checks beside it,
+and the README gives both.
+
 The RTL is frozen at commit ``ca5356c``, and the die outline above is fixed
 with it. It follows from the two partition outlines, which the synthesized
 area of that RTL gives at the planned utilization, with 11.88 um channels
@@ -572,10 +583,45 @@ along the partition's own wires at its edge.
 Partitions route on M1 to M6 and keep a third of the M6 tracks free over
 the block for the top. Their grid has M1 and M2 rails and M5 and M6
 straps, with supply pins on M6. The top routes on M1 to M7 and adds an M7,
-M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail. M8 and
-M9 carry three straps of each rail to a bump pitch, since with one the
-slices' register files along the south and north die edges were 33 um
-from the nearest M8 strap of VDD and of VSS.
+M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail.
+
+The static drop is at most 3% of the 0.7 V supply on each rail, and the
+drops of the two levels add, so 1% (7 mV) is allotted to each partition
+and 2% (14 mV) to the top. The currents are those of the sign-off power
+analysis at TT on run 44, with the SRAM powers at their estimates: 36.8 mW
+a slice (52.6 mA) and 31.4 mW for the list manager (44.8 mA), 178.6 mW for
+the five partitions of the 185.7 mW in all.
+
+A partition's M6 straps are its supply pins, one pair every 5.4 um, the
+M6 period in which 1.8 um is left to the top. At the top the sign-off
+check draws each partition's current from those pins, so the pins carry
+it to the top's M7 straps that cross them. Their width is therefore set
+by the top's share. The kit's width table for M6 ends at 0.544 um, and a
+pair of that width with its 0.096 um gap takes 1.18 um of the 3.6 um that
+the partition keeps in each period, which leaves 2.4 um of M6 to its own
+wires. In run 34 the slice used 37% of its M6 and the list manager 19%.
+
+The top's M7 straps are 0.544 um wide, the width table's end, so their
+pitch is the free choice, and so is the number of M8 and M9 straps to a
+bump pitch. M7 is 1.7% used by the top's signals (run 44). The drop was
+analysed with the sign-off IR check on the top's power grid stage, with
+the partitions' currents alone, for each change in turn. The table below
+gives the worst drop.
+
+===========================================================  =======  =======
+Grid                                                         VDD      VSS
+===========================================================  =======  =======
+M6 pins 0.288 um, M7 every 10.8 um, 3 M8/M9 straps (run 44)  4.20%    4.44%
+M6 pins 0.544 um                                             2.91%    3.11%
+and M7 every 5.4 um                                          2.60%    2.49%
+and M7 every 2.7 um                                          2.24%    2.17%
+and 5 M8/M9 straps of each rail to a bump pitch              1.80%    1.71%
+===========================================================  =======  =======
+
+The grid is built to the last line: 0.544 um M6 pins in the partitions,
+M7 straps of each rail every 2.7 um, and five 2.0 um M8 and M9 straps of
+each rail to a bump pitch, 8 um apart. The top's own cells add their
+current to this, and the remaining margin of about 0.2% is for them.
 
 9. Budgets
 ==========
@@ -623,7 +669,46 @@ reference model gives 4,201 cycles for the workload codeword, inside the
 4,500-cycle target, so the target needs no scaling. ``FG_PER_SLICE`` is set
 to 8.
 
-The list manager is the largest departure from the plan (20,000 cells). Its
-path state, sorter and candidate forming hold eight slots of pointer rows,
-lineages, flip positions and the eight smallest magnitudes of every path,
-and the output queue and mask store add about 11,000 cells.
+Synthesis of the frozen RTL at ``FG_PER_SLICE`` = 8, with the list
+manager's survivor register copies (Design Review Findings, finding
+A13), gives the planned cell count of each level below, beside the
+statement of work's estimate. The design is neither padded nor cut to
+reach an estimate.
+
+=================  ==========  ==========  ====================================================
+Level              Estimate    Planned     Main contents
+=================  ==========  ==========  ====================================================
+``path_slice``     20,000      20,345      f/g array (8 elements), special-node units, banks
+``list_manager``   20,000      58,280      path state, sorter, candidate forming, output queue
+``polar_decoder``  12,000      13,889      128-bit 8x8 crossbar, register port, MBIST
+All                112,000     153,549     four slices, list manager, top
+=================  ==========  ==========  ====================================================
+
+The slice and the top are within 2% and 16% of the estimate. The list
+manager is 2.9 times it, and its modules account for the difference as
+listed below (cells, from the synthesis report).
+
+=========================  =======  ================================================
+Module                     Cells    Cause
+=========================  =======  ================================================
+``lm_path_state``          13,307   eight slots of positions (72 bits), pointer
+                                    rows (42 bits), lineage, flips and metrics, each
+                                    with an 8:1 copy multiplexer for lazy copy
+``lm_candidates``          9,979    follow-on candidates of Rate-1 and single parity
+                                    check nodes from each path's eight smallest
+                                    magnitudes, formed in the list manager
+``lm_sorter``              9,819    120 pairwise compares of 17-bit metrics, rank
+                                    count and slot decode (three copies)
+``lm_output``              6,045    output queue of decoded beats
+``lm_mask_store``          3,273    frozen mask of the node-list build
+``lm_survivor``            2,695    eight CRC-11 units and the survivor choice
+Other modules and ports    13,162   sequencer, node builder, channel buffer, port
+                                    registers of the four slices' buses
+=========================  =======  ================================================
+
+The estimate counted a list manager of path metrics, a sort and pointer
+tables. The plan's follow-on sort steps inside the list manager, which
+keep the codeword within its cycle budget, add the candidate forming and
+the per-slot positions and flip lists, and lazy copy puts a copy
+multiplexer on every slot row. These are the function's own cost, so the
+plan keeps them and states the larger size.

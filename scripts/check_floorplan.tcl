@@ -46,8 +46,7 @@ proc macros_of {block} {
 # Utilization
 # ============================================================================
 
-proc check_utilization {block target} {
-  global limit_utilization_points
+proc utilization_percent {block} {
   set core [$block getCoreArea]
   set used 0.0
   foreach inst [$block getInsts] {
@@ -57,10 +56,20 @@ proc check_utilization {block target} {
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
-  set percent [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+  return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+}
+
+# The target holds for the placed design with its scan flops, before the
+# clock tree and repair. A later database's figure is printed beside it.
+proc check_utilization {placed_block target {checked_block {}}} {
+  global limit_utilization_points
+  set percent [utilization_percent $placed_block]
   set ok [expr {abs($percent - 100.0 * $target) <= $limit_utilization_points}]
-  item utilization $ok [format "%.2f%% against a target of %.1f%% (+/- %.0f points)" \
+  item utilization $ok [format "%.2f%% placed against a target of %.1f%% (+/- %.0f points)" \
     $percent [expr {100.0 * $target}] $limit_utilization_points]
+  if {$checked_block ne {}} {
+    puts [format "NOTE utilization of the checked database %.2f%%" [utilization_percent $checked_block]]
+  }
 }
 
 # ============================================================================
@@ -533,12 +542,16 @@ proc check_scan {block chains chain_count max_flops enable_port sync_patterns} {
 # Whole level
 # ============================================================================
 
-proc check_level {block chains_path is_partition} {
+proc check_level {block chains_path is_partition {placed_block {}}} {
   global target_utilization macro_orientations macro_row macro_keepout pin_groups
   global max_routing_layer scan_chain_count scan_max_flops scan_enable_port sync_first_stages
   global block_placement block_keepout
   if {$is_partition} {
-    check_utilization $block $target_utilization
+    if {$placed_block eq {}} {
+      check_utilization $block $target_utilization
+    } else {
+      check_utilization $placed_block $target_utilization $block
+    }
     check_macros $block $macro_orientations $macro_row $macro_keepout
   } else {
     check_blocks $block $block_placement $block_keepout
@@ -732,7 +745,16 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
   set odb    [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
   set chains [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_chains.txt"}]
   load_stage $odb
-  check_level [ord::get_db_block] $chains [expr {$level ne "polar_decoder"}]
+
+  # Placed database for the utilization target
+  set placed_odb [expr {[info exists ::env(UTILIZATION_ODB)] ? $::env(UTILIZATION_ODB) : "$build_dir/3_2_scan_stitch.odb"}]
+  set placed_block {}
+  if {$level ne "polar_decoder" && [file normalize $placed_odb] ne [file normalize $odb]} {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $placed_odb
+    set placed_block [[$placed_db getChip] getBlock]
+  }
+  check_level [ord::get_db_block] $chains [expr {$level ne "polar_decoder"}] $placed_block
   finish [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/check_floorplan.txt"}]
 }
 if {$failures > 0} {

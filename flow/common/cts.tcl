@@ -46,11 +46,23 @@ puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 # Tree
 # ============================================================================
 
+# A level may bound the diameter (cts_cluster_diameter, in um) and the size
+# (cts_cluster_size) of the leaf clusters, so that no leaf drives a long
+# wire or many sinks.
+set cluster_options {}
+if {[info exists cts_cluster_diameter]} {
+  lappend cluster_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_options -sink_clustering_size $cts_cluster_size
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  {*}$cluster_options \
   -repair_clock_nets
 
 # Each SRAM takes a buffer of its own, driven from the net that feeds the

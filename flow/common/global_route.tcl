@@ -22,10 +22,15 @@ set_layer_adjustments $route_adjustment
 # Route
 # ============================================================================
 
+# With the partitions' M6 supply pins at 0.544 um, M6 keeps 17% fewer
+# tracks, and the list manager's route of run 47 ended its 100 iterations
+# with 39 overflows, at most 3 in a gcell. The detailed router clears so
+# few, so the route goes on and reports what is left.
 pin_access
 global_route \
   -congestion_iterations 100 \
   -congestion_report_file $build_dir/5_1_congestion.rpt \
+  -allow_congestion \
   -verbose
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
@@ -36,7 +41,11 @@ report_worst_slack -min
 # Repair
 # ============================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
+# The ECO can size slew drivers only after its timing repair, since the
+# repair stops on resized cells once the extracted parasitics are read
+# (EST-0104). The list manager's run-35 ECO sized 56 drivers there, at a
+# cost in setup, so slew is repaired here with a 30% margin.
+repair_design -slew_margin 30 -cap_margin 10
 repair_modes
 
 global_route -start_incremental

@@ -70,6 +70,15 @@ def main():
     if missing:
         print(f"{name}: outputs missing: {' '.join(missing)}")
         return 1
+
+    # An output left from an earlier run does not count. The top's ECO of
+    # run 45 ended with exit status 0 after its route, without saving, and
+    # the earlier database passed for its result. File times lag the clock
+    # by a few ms, hence the second of slack.
+    stale = [path for path in args.outputs if os.path.getmtime(path) < start - 1.0]
+    if stale:
+        print(f"{name}: outputs not written by this run: {' '.join(stale)}")
+        return 1
     with open(args.stamp, "w") as handle:
         handle.write(key + "\n")
         for path in inputs:

@@ -43,6 +43,7 @@ set partial_blockages {
 set m6_period            5.4
 set m6_band_offset       2.7
 set m6_band_width        1.8
+set m6_strap_width       0.544
 
 # ============================================================================
 # Pins

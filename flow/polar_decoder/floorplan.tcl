@@ -96,14 +96,16 @@ tapcell \
 # The top's own cells stand in the spine east of the list manager, where the
 # lanes of all four slices and the list manager's east edge meet. The
 # channels along the spine and the die margins are kept for wires, and
-# only the channels between the slices of a row take buffers. No cell
+# only the channels between the slices of a row take buffers. The west
+# margin beside the list manager stays open too, for the buffers of the
+# LLR and descriptor ports, whose list manager pins face it. Closed, it
+# left 214 ports with no buffer before a partition pin (run 44). No cell
 # stands under a blockage, so the taps and end caps that reach under one
 # are removed.
 set spine_top  [expr {$y_spine + $spine_height}]
 set keep_clear [list \
   [list 0 0 $die_width $y_spine] \
   [list 0 $spine_top $die_width $die_height] \
-  [list 0 $y_spine $x_west $spine_top] \
   [list [expr {$die_width - $die_margin}] $y_spine $die_width $spine_top]]
 set central_low  [expr {$x_west + $slice_width}]
 set central_high [expr {$x_east}]

@@ -32,14 +32,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# Three straps of each rail to a bump pitch, a third of the way apart, so
-# that the bump rows keep theirs and no M7 strap runs more than 6.7 um to
-# an M8 strap of its rail. At one pair per bump pitch the slices' register
-# files along the die's south and north edges were 33 um from the nearest
-# M8 strap of VDD and VSS respectively.
+# The top's share of the drop is 2%. With M7 every 10.8 um and three M8
+# and M9 straps of each rail to a bump pitch, run 44 read 4.21% on VDD.
+# Each rail's M7 straps now cross every partition supply pin each 2.7 um,
+# and M8 and M9 carry five straps of each rail to a bump pitch, 8 um apart,
+# so that the bump rows and columns keep theirs.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 set strap_width  2.0
-set strap_pitch  [expr {floor($bump_pitch / 3 * 1000) / 1000}]
+set strap_pitch  [expr {floor($bump_pitch / 5 * 1000) / 1000}]
 set strap_gap    [expr {floor(($strap_pitch / 2 - $strap_width) * 1000) / 1000}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset [expr {$m8_offset - $strap_pitch}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset [expr {$m9_offset - $strap_pitch}]

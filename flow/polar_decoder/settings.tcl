@@ -30,12 +30,12 @@ set placement_density    0.60
 set broadcast_repeater   BUFx8_ASAP7_75t_R
 
 # The list manager's channel and descriptor pins face the west ports across
-# the 5.4 um die margin, which holds no rows. Placement's port buffers went
-# east of the list manager, so 192 nets crossed it twice, and the first five
-# global route iterations of run 36 left 51,565 overflows. A port that
-# reaches only partition pins is buffered inside the partition, and the ECO
-# buffers the ports of the top's own logic.
-set port_buffers         0
+# the 5.4 um die margin. With the margin closed, placement's port buffers
+# went east of the list manager, so 192 nets crossed it twice, and the
+# first five global route iterations of run 36 left 51,565 overflows. The
+# margin beside the list manager now holds open rows, where those buffers
+# stand between the ports and the pins.
+set port_buffers         1
 
 # Share of the die taken by the top's own cells, measured rather than
 # targeted: the outline follows the partitions.
@@ -66,6 +66,19 @@ set pin_groups {
 set pin_layers_horizontal_edge {M5}
 set pin_spacing_tracks   2
 set pin_layers_vertical_edge   {M4}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The output buffer's port registers spread along the east edge. In run 44
+# their leaves drove long wires, 37 clock pins there read 82.8 ps of slew
+# at TT against 60 ps, and 7 port registers stood 56.3 ps from the mean
+# arrival against 55.6 ps. Leaf clusters of at most 20 um keep every leaf
+# wire short. Bounded in diameter alone, the tree builder chose 30 sinks a
+# leaf, whose BUFx8 left 122 ps of slew at SS on those clock pins.
+set cts_cluster_diameter 20
+set cts_cluster_size     12
 
 # ============================================================================
 # Scan
