@@ -41,6 +41,7 @@ help:
 	@echo "Sign-off: signoff (every level to GDS, the sign-off command and the own checks)"
 	@echo "CI:       ci-slice"
 	@echo "Checks:   check-selftest gates-selftest"
+	@echo "Hand-off: handoff (views and files for integration into build/handoff) handoff-check"
 
 # ============================================================================
 # Sources
@@ -209,7 +210,7 @@ $(call gds_rule,$(1))
 .PHONY: $(1)-final
 $(1)-final: $(1)-gds $(1)-views
 $(call stage_rule,$(1),gates,$(COMMON)/design_gates.tcl,$(BUILD)/$(1)/3_place.odb,$(1)-place,$(BUILD)/$(1)/3_place_gates.txt)
-$(call stage_rule,$(1),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/scan_chains.txt,$(1)-place,$(BUILD)/$(1)/check_floorplan.txt)
+$(call stage_rule,$(1),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_2_scan_stitch.odb $(BUILD)/$(1)/scan_chains.txt,$(1)-place,$(BUILD)/$(1)/check_floorplan.txt)
 
 $(1): $(1)-report $(1)-check
 endef
@@ -252,12 +253,16 @@ $(TOP): $(TOP)-report $(TOP)-check
 # Floorplan check self-test
 # ============================================================================
 
+# The self-test sessions are single-threaded database and timing work. They
+# take one thread each, so that CI can run them side by side on its cores.
+SELFTEST_OPENROAD = $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit
+
 .PHONY: check-selftest
 check-selftest:
 	@mkdir -p $(BUILD)/flow/check_selftest
 	env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=path_slice BUILD_DIR=$(BUILD)/flow/check_selftest \
-	  FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC_FILE=none CHECK_SELFTEST=1 \
-	  $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/flow/check_selftest/selftest.log 2>&1 \
+	  FLOW_HOME=$(FLOW_HOME) THREADS=1 SDC_FILE=none CHECK_SELFTEST=1 \
+	  $(SELFTEST_OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/flow/check_selftest/selftest.log 2>&1 \
 	  || (grep -E "^(PASS|FAIL)|Error" $(BUILD)/flow/check_selftest/selftest.log; exit 1)
 	@grep -E "^(PASS|FAIL) selftest" $(BUILD)/flow/check_selftest/selftest.log
 
@@ -265,33 +270,44 @@ check-selftest:
 # Design gate faults
 # ============================================================================
 
-# Each planted fault must make its gate fail on the placed slice.
-GATE_FAULTS   := sdc:sdc_objects endpoint:unconstrained_endpoints macro:legal_macros supply:supply_pins
+# Each planted fault must make its gate fail on the placed slice, one
+# session a fault. The session must also reach its verdict line, so that a
+# crash after the gate's line is not taken for a caught fault.
+GATE_FAULTS   := sdc endpoint macro supply
+GATE_sdc      := sdc_objects
+GATE_endpoint := unconstrained_endpoints
+GATE_macro    := legal_macros
+GATE_supply   := supply_pins
+GATE_TARGETS  := $(addprefix gates-fault-,$(GATE_FAULTS))
 
-.PHONY: gates-selftest
-gates-selftest: path_slice-place
-	@for entry in $(GATE_FAULTS); do \
-	  fault=$${entry%%:*}; gate=$${entry#*:}; \
-	  log=$(BUILD)/path_slice/logs/gates_fault_$$fault.log; \
-	  if env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=path_slice BUILD_DIR=$(BUILD)/path_slice \
-	       FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC_FILE=$(SDC_path_slice) GATES_FAULT=$$fault \
-	       $(OPENROAD) $(COMMON)/design_gates.tcl > $$log 2>&1; then \
-	    echo "fault $$fault: gates passed, expected a failure"; exit 1; \
-	  fi; \
-	  grep -q "^FAIL $$gate" $$log || { echo "fault $$fault: $$gate did not fail"; exit 1; }; \
-	  echo "fault $$fault: $$(grep "^FAIL" $$log | head -1)"; \
-	done
+.PHONY: gates-selftest $(GATE_TARGETS)
+gates-selftest: $(GATE_TARGETS)
+
+$(GATE_TARGETS): gates-fault-%: path_slice-place
+	@log=$(BUILD)/path_slice/logs/gates_fault_$*.log; \
+	if env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=path_slice BUILD_DIR=$(BUILD)/path_slice \
+	     FLOW_HOME=$(FLOW_HOME) THREADS=1 SDC_FILE=$(SDC_path_slice) GATES_FAULT=$* \
+	     $(SELFTEST_OPENROAD) $(COMMON)/design_gates.tcl > $$log 2>&1; then \
+	  echo "fault $*: gates passed, expected a failure"; exit 1; \
+	fi; \
+	grep -q "^FAIL $(GATE_$*)" $$log || { echo "fault $*: $(GATE_$*) did not fail"; exit 1; }; \
+	grep -q "^Design gates failed" $$log || { echo "fault $*: the session ended before its verdict"; exit 1; }; \
+	echo "fault $*: $$(grep "^FAIL" $$log | head -1)"
 
 # ============================================================================
 # CI
 # ============================================================================
 
 # The slice from its RTL through global placement, stitching and
-# legalization, then every gate and the floorplan check, and the planted
-# faults that each must catch.
+# legalization, then its gates, the floorplan check and the planted faults
+# side by side, one thread each. Only the gate and check stages are given
+# one thread, because a change of THREADS would redo the placement stamps.
 ci-slice:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory path_slice-gates path_slice-check check-selftest gates-selftest && \
+	$(MAKE) --no-print-directory path_slice-place && \
+	$(MAKE) --no-print-directory --output-sync=target --keep-going -j $(THREADS) \
+	  THREADS_path_slice_gates=1 THREADS_path_slice_check=1 \
+	  path_slice-gates path_slice-check check-selftest gates-selftest && \
 	echo "ci-slice passed in $$(( $$(date +%s) - start )) s"
 
 # ============================================================================
@@ -304,6 +320,7 @@ cases:
 
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include scripts/handoff.mk
 
 ci:
 	bash scripts/ci.sh

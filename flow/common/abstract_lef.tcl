@@ -1,17 +1,23 @@
 # ============================================================================
 # abstract_lef.tcl
-# Partition abstract with the M6 bands left open
+# Block abstract with notched pin edges and open bands
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 read_db $build_dir/$view_stage.odb
 
+# The hand-off of the top writes elsewhere, obstructs M6 and M7 and takes
+# its supply pins from the M8 and M9 straps.
+set view_dir       [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+set band_layers    [expr {[info exists ::env(ABSTRACT_BAND_LAYERS)] ? $::env(ABSTRACT_BAND_LAYERS) : "M6"}]
+set supply_layers  [expr {[info exists ::env(ABSTRACT_SUPPLY_LAYERS)] ? $::env(ABSTRACT_SUPPLY_LAYERS) : ""}]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-file mkdir $build_dir/views
-write_abstract_lef $build_dir/views/$level.raw.lef
+file mkdir $view_dir
+write_abstract_lef $view_dir/$level.raw.lef
 
 # ============================================================================
 # Obstructions
@@ -36,14 +42,17 @@ set x_high [$die xMax]
 set y_low  [$die yMin]
 set y_high [$die yMax]
 
-set bands {}
+set bands [dict create]
+foreach layer $band_layers {
+  dict set bands $layer {}
+}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M6"} {
-    lappend bands [list [$box yMin] [$box yMax]]
+  set layer [[$box getTechLayer] getName]
+  if {[dict exists $bands $layer]} {
+    dict lappend bands $layer [list [$box yMin] [$box yMax]]
   }
 }
-set bands [lsort -index 0 -integer $bands]
 
 # Notches by layer and edge
 set tech [ord::get_db_tech]
@@ -163,28 +172,102 @@ foreach layer {M1 M2 M3 M4 M5} {
     append obs [edge_strip $edge $boxes]
   }
 }
-append obs "    LAYER M6 ;\n"
-set y $y_low
-foreach band $bands {
-  lassign $band band_low band_high
-  if {$band_low > $y} {
-    append obs [rect $x_low $y $x_high $band_low]
+set band_count 0
+dict for {layer layer_bands} $bands {
+  append obs "    LAYER $layer ;\n"
+  set y $y_low
+  foreach band [lsort -index 0 -integer $layer_bands] {
+    lassign $band band_low band_high
+    if {$band_low > $y} {
+      append obs [rect $x_low $y $x_high $band_low]
+    }
+    set y $band_high
   }
-  set y $band_high
-}
-if {$y < $y_high} {
-  append obs [rect $x_low $y $x_high $y_high]
+  if {$y < $y_high} {
+    append obs [rect $x_low $y $x_high $y_high]
+  }
+  incr band_count [llength $layer_bands]
 }
 append obs "  END\n"
 
-set handle [open $build_dir/views/$level.raw.lef]
+set handle [open $view_dir/$level.raw.lef]
 set text [read $handle]
 close $handle
+
+# ============================================================================
+# Supply pins
+# ============================================================================
+
+# A block without supply terminals gets every special wire of its grid as
+# a pin, vias and followpins included. Such pins and the via definitions
+# that they use are replaced by the straps on the supply layers.
+if {[llength $supply_layers]} {
+  set pins ""
+  set supply_nets {}
+  foreach net [$block getNets] {
+    set use [$net getSigType]
+    if {$use ni {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    lappend supply_nets $name
+    set shapes [dict create]
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {$layer in $supply_layers} {
+          dict append shapes $layer "  [rect [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]"
+        }
+      }
+    }
+    if {[dict size $shapes] != [llength $supply_layers]} {
+      error "$name has straps on [dict keys $shapes], not on every one of $supply_layers"
+    }
+    append pins "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n"
+    foreach layer $supply_layers {
+      append pins "      LAYER $layer ;\n[dict get $shapes $layer]"
+    }
+    append pins "    END\n  END $name\n"
+  }
+  if {![llength $supply_nets]} {
+    error "no supply net in $level"
+  }
+
+  set kept {}
+  set skip ""
+  foreach line [split $text \n] {
+    if {$skip ne ""} {
+      if {$line eq $skip} {
+        set skip ""
+      }
+      continue
+    }
+    if {[regexp {^VIA (\S+)$} $line -> name]} {
+      set skip "END $name"
+      continue
+    }
+    if {[regexp {^  PIN (\S+)$} $line -> name] && $name in $supply_nets} {
+      set skip "  END $name"
+      continue
+    }
+    if {$pins ne "" && ($line eq "  OBS" || $line eq "END $level")} {
+      lappend kept [string trimright $pins \n]
+      set pins ""
+    }
+    lappend kept $line
+  }
+  set text [regsub -all {\n\n\n+} [join $kept \n] "\n\n"]
+  puts "Supply pins of [join $supply_nets {, }] on [join $supply_layers {, }]"
+}
+
 if {![regsub {  OBS\n.*?  END\n} $text $obs text]} {
   regsub "END $level\n" $text "${obs}END $level\n" text
 }
-set handle [open $build_dir/views/$level.lef w]
+set handle [open $view_dir/$level.lef w]
 puts -nonewline $handle $text
 close $handle
-file delete $build_dir/views/$level.raw.lef
-puts "Abstract with [llength $bands] open M6 bands written"
+file delete $view_dir/$level.raw.lef
+puts "Abstract with $band_count open bands on [join $band_layers {, }] written"

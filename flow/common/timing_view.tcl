@@ -1,6 +1,6 @@
 # ============================================================================
 # timing_view.tcl
-# Partition timing view at one corner
+# Block timing view at one corner
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
@@ -8,6 +8,9 @@ source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_libs_one_corner $process
+foreach hard_block $hard_blocks {
+  read_liberty $build_root/$hard_block/views/${hard_block}_$corner.lib
+}
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 read_db $build_dir/$view_stage.odb
 
@@ -32,7 +35,9 @@ if {$view_stage eq "final"} {
   estimate_parasitics -placement
 }
 
-file mkdir $build_dir/views
+# The hand-off of the top names its own folder.
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+file mkdir $view_dir
 
 # ============================================================================
 # Input slopes
@@ -59,7 +64,7 @@ foreach port [all_inputs] {
 set models {}
 foreach slope $input_slopes {
   set_input_transition $slope $data_inputs
-  set model $build_dir/views/${level}_${corner}_slope$slope.lib
+  set model $view_dir/${level}_${corner}_slope$slope.lib
   write_timing_model -library_name ${level}_$corner -cell_name $level $model
   set handle [open $model]
   lappend models [split [read $handle] \n]
@@ -118,7 +123,7 @@ if {!$tree_built} {
   puts "Clock tree paths set to zero: $count"
 }
 
-set view $build_dir/views/${level}_$corner.lib
+set view $view_dir/${level}_$corner.lib
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
