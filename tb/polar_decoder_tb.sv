@@ -27,6 +27,9 @@ module polar_decoder_tb;
   localparam int  READY_RISE_MAX   = 8;
   localparam int  REG_LATENCY_MAX  = 12;
   localparam int  REG_RESET_SLACK  = 6;
+  localparam int  SYNC_PLAIN_EDGES = 2;
+  localparam int  ABANDON_FIRST    = -2;
+  localparam int  ABANDON_LAST     = 5;
   localparam int  REG_TIMEOUT      = 1000;
   localparam int  CW_CYCLES_MAX    = 4500;
   localparam int  MODEL_TOL_PCT    = 2;
@@ -2153,6 +2156,64 @@ module polar_decoder_tb;
     wait_recovered();
   endtask
 
+  // Clk edges are numbered from a reg_clk edge, 1 being the first clk edge
+  // after it. A clk edge within half a picosecond of it samples the old
+  // value and is numbered 0, like the edges before it.
+  function automatic int clk_index(input realtime reg_edge_ns);
+    if ($realtime <= reg_edge_ns + 0.0005)
+      return -int'($floor((reg_edge_ns - $realtime) / clk_period_ns + 0.0005));
+    return int'($ceil(($realtime - reg_edge_ns) / clk_period_ns - 0.0005));
+  endfunction
+
+  // Writes of SCRATCH abandoned by reg_rst_n, falling 0.4 clk periods after
+  // clk edge k as numbered from the reg_clk edge that registers reg_req.
+  // Returns the first k at which the write still takes effect.
+  task automatic abandon_sweep(input string what, output int first_taken);
+    logic [31:0] previous;
+    logic [31:0] pattern;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          completed;
+    bit          taken;
+    first_taken = ABANDON_LAST + 1;
+    reg_read(A_SCRATCH, previous);
+    for (int offset = ABANDON_FIRST; offset <= ABANDON_LAST; offset++) begin
+      pattern = rand32();
+      if (pattern == previous)
+        pattern = ~previous;
+      fork
+        reg_access(1'b1, A_SCRATCH, pattern, unused, completed);
+        begin
+          realtime request_edge_ns;
+          wait (reg_req);
+          request_edge_ns = master_edge_ns + REG_PERIOD_NS;
+          @(posedge clk);
+          while (clk_index(request_edge_ns) < offset)
+            @(posedge clk);
+          #(0.4 * clk_period_ns);
+          reg_rst_n = 1'b0;
+          #(REG_RST_MIN * REG_PERIOD_NS);
+          reg_rst_n = 1'b1;
+        end
+      join
+
+      reg_read(A_SCRATCH, data);
+      taken = data == pattern;
+      if (!taken && data != previous)
+        fail($sformatf("%s, edge %0d: SCRATCH %h, neither %h nor %h", what, offset, data, previous, pattern));
+      else if (completed && !taken)
+        fail($sformatf("%s, edge %0d: acknowledged write lost", what, offset));
+      else if (!taken && first_taken <= ABANDON_LAST)
+        fail($sformatf("%s, edge %0d: write lost, though it took effect from edge %0d", what, offset, first_taken));
+      if (taken && first_taken > ABANDON_LAST)
+        first_taken = offset;
+      previous = data;
+    end
+    if (first_taken == ABANDON_FIRST || first_taken > ABANDON_LAST)
+      fail($sformatf("%s: no edge between %0d and %0d divides lost and completed writes",
+                     what, ABANDON_FIRST, ABANDON_LAST));
+  endtask
+
   // Resets from the pins in test mode. test_mode changes only while both
   // resets are held, as a tester sets it before a test.
   task automatic test_mode_resets();
@@ -2161,10 +2222,13 @@ module polar_decoder_tb;
     int          open_func;
     int          close_test;
     int          open_test;
+    int          taken_func;
+    int          taken_test;
     stream_run = 1'b0;
     measure_reset("functional reset", close_func, open_func);
     if (close_func != RESET_ACT_EDGE + 1)
       fail($sformatf("functional reset: inputs closed at edge %0d, expected %0d", close_func, RESET_ACT_EDGE + 1));
+    abandon_sweep("reg_rst_n in a write", taken_func);
 
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
@@ -2206,6 +2270,16 @@ module polar_decoder_tb;
     #(REG_RST_MIN * REG_PERIOD_NS);
     reg_rst_n = 1'b1;
     reg_expect(A_SCRATCH, pattern, "SCRATCH after reg_rst_n in test mode");
+
+    // In functional mode the two plain flops of the synchronizer hold off
+    // the reset of the crossing's clk side for two more edges. The first
+    // fall that lets the write through must then come two edges earlier.
+    abandon_sweep("reg_rst_n in a write in test mode", taken_test);
+    if (taken_func != taken_test - SYNC_PLAIN_EDGES)
+      fail($sformatf("reg_rst_n in a write: taken from clk edge %0d, %0d in test mode, expected %0d edges apart",
+                     taken_func, taken_test, SYNC_PLAIN_EDGES));
+    note($sformatf("a write abandoned by reg_rst_n takes effect from clk edge %0d, %0d in test mode",
+                   taken_func, taken_test));
 
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
