@@ -19,10 +19,18 @@ THREADS_list_manager_detail_route := 8
 THREADS_list_manager_eco          := 8
 THREADS_path_slice_detail_route   := 8
 THREADS_path_slice_eco            := 8
-THREADS_polar_decoder_detail_route := 8
-THREADS_polar_decoder_eco          := 8
-openroad_at    = $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash \
+# The top's detailed route and ECO run alone, after both partitions, and
+# take 14 threads: at 8 the detailed route took 5,118 s (run 44) and the
+# ECO 5,382 s (run 45).
+THREADS_polar_decoder_detail_route := 14
+THREADS_polar_decoder_eco          := 14
+openroad_at    = $(TIME) taskset -c $(call level_cpus,$(1)) openroad -no_init -no_splash \
                  -threads $(or $(THREADS_$(1)_$(2)),$(THREADS)) -exit
+
+# A level may run on its own processors (CPUS_LEVEL), so that the partitions
+# can be built side by side. The content stamps leave the list out.
+level_cpus     = $(or $(CPUS_$(1)),$(CPUS))
+level_openroad = $(TIME) taskset -c $(call level_cpus,$(1)) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 PARTITIONS    := path_slice list_manager
 LEVELS        := $(PARTITIONS) polar_decoder
@@ -81,7 +89,7 @@ $(1)-synth:
 	    $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.py) \
 	  --outputs $(BUILD)/$(1)/synth.v \
 	  -- bash -c 'set -e; rm -rf $$(ORFS_$(1))/results $$(ORFS_$(1))/logs $$(ORFS_$(1))/reports $$(ORFS_$(1))/objects; \
-	    $(TIME) taskset -c $(CPUS) make -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	    $(TIME) taskset -c $(call level_cpus,$(1)) make -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	      PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$$(ORFS_$(1)) NUM_CORES=$(THREADS) \
 	      RTL_FILES="$(RTL_$(1))" SYNTH_SDC=$(SDC_$(1)) DONT_USE_CELLS="$(DONT_USE)" \
 	      $$(ORFS_RESULTS_$(1))/1_2_yosys.v; \
@@ -130,7 +138,7 @@ eco_target     = $(if $(filter 0,$(ECO_PASSES_$(1))),$(1)-detail_route,$(if $(fi
 STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco
 THREADS_list_manager_eco2  := 8
 THREADS_path_slice_eco2    := 8
-THREADS_polar_decoder_eco2 := 8
+THREADS_polar_decoder_eco2 := 14
 
 # Views: the abstract, then one timing view a corner, each in its own
 # session, from the finished database (VIEW_STAGE=3_place gives early views
@@ -146,9 +154,9 @@ $(1)-views: $(call view_target,$(1))
 	  --inputs $(COMMON)/abstract_lef.tcl $(COMMON)/timing_view.tcl $(call view_inputs,$(1)) \
 	    $(SDC_$(1)) $(SDC_SHARED) $(COMMON)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
 	  --outputs $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef \
-	  -- bash -c 'set -e; env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) $(COMMON)/abstract_lef.tcl; \
+	  -- bash -c 'set -e; env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(call level_openroad,$(1)) $(COMMON)/abstract_lef.tcl; \
 	    for corner in slow typical fast; do \
-	      env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$$$corner $(OPENROAD) $(COMMON)/timing_view.tcl; \
+	      env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$$$corner $(call level_openroad,$(1)) $(COMMON)/timing_view.tcl; \
 	    done'
 endef
 

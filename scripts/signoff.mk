@@ -8,6 +8,12 @@ BUILD           ?= $(PROJECT_ROOT)/build
 THREADS         ?= 4
 PYTHON          ?= python3
 
+# The partitions are built side by side, the list manager, whose detailed
+# route is the longest, on eight processors, then the top alone on all.
+CPUS_SLICE      ?= 0-6
+CPUS_MANAGER    ?= 7-14
+CPUS_TOP        ?= 0-14
+
 SIGNOFF_LOGS    := $(BUILD)/checks/signoff
 SIGNOFF_SUMMARY := $(BUILD)/checks/signoff_summary.txt
 SIGNOFF_OUT     := $(PROJECT_ROOT)/build/signoff
@@ -39,9 +45,10 @@ signoff_step     = mkdir -p $(SIGNOFF_LOGS) && echo "=== $(1)" && \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_SUMMARY)
 
-	@$(call signoff_step,01_path_slice-final,$(SUBMAKE) path_slice-final)
-	@$(call signoff_step,02_list_manager-final,$(SUBMAKE) list_manager-final)
-	@$(call signoff_step,03_polar_decoder-final,$(SUBMAKE) polar_decoder-final)
+	@( $(call signoff_step,01_path_slice-final,$(SUBMAKE) path_slice-final CPUS=$(CPUS_SLICE)) ) & \
+	 ( $(call signoff_step,02_list_manager-final,$(SUBMAKE) list_manager-final CPUS=$(CPUS_MANAGER)) ) & \
+	 wait
+	@$(call signoff_step,03_polar_decoder-final,$(SUBMAKE) polar_decoder-final TOP_DEPS= CPUS=$(CPUS_TOP))
 
 	@$(call signoff_step,04_signoff-path_slice,cd $(PROJECT_ROOT) && signoff run signoff/path_slice.toml -j $(THREADS))
 	@$(call signoff_step,05_signoff-list_manager,cd $(PROJECT_ROOT) && signoff run signoff/list_manager.toml -j $(THREADS))

@@ -212,11 +212,15 @@ proc upsize_slew_drivers {} {
 if {![info exists eco_setup_options]} {
   set eco_setup_options {}
 }
+# Flat timing reads hold inside a partition up to 6 ps worse than the
+# partition alone (run 44: -5.58 ps inside u_slice2 at FF), so the ECO,
+# on extracted wires, repairs hold with at least 8 ps of margin.
+set eco_hold_margin [expr {max($hold_margin, 8)}]
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal -skip_pin_swap {*}$eco_setup_options -verbose
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use $delay_cells
 upsize_slew_drivers
 

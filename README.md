@@ -46,8 +46,22 @@ met, and misses the new slew limit on 611 partition input pins (most on
 the list manager's broadcast branch nets), a buffer at 214 ports that
 reach partition pins directly, port clock skew at the output buffer by
 0.7 ps, clock pin slew there at TT, and static IR drop at 4.2% and 4.4%
-against 2%. The RTL is frozen at `ca5356c`. The items still open
-stand in `signoff/pending`.
+against 2%. The items still open stand in `signoff/pending`.
+
+Since run 44 the list manager's sorter keeps three copies of its
+survivor register, one for each group of loads (review finding A13, the
+only RTL change since the freeze at `ca5356c`; the bench gives the same
+4,205 cycles). The power grid now follows the IR share: 0.544 um supply
+pins in the partitions, M7 straps every 2.7 um and five M8 and M9 straps
+per rail and bump pitch, which read 1.80% and 1.71% on the top's power
+grid stage with the partitions' currents. The top's floorplan holds rows
+in the west margin for the port buffers, and its clock tree bounds the
+leaf clusters (both judged at the clock tree stage in trial run 49). Both
+partitions are being routed again with these changes (runs 47 and 48),
+and the top follows them, so the layout figures below are still those
+of runs 34, 35 and 44 (`runs/eighth_pass.rst`). `make handoff` builds the
+integration views, and the decoder's views agree with flat timing within
+41 ps of setup and 34 ps of hold at its ports (`runs/handoff_views.rst`).
 
 ## Targets and results
 
@@ -63,7 +77,7 @@ listed in `runs/table.rst` and their records.
 | Model count at FG_PER_SLICE 16 / 8 | about 4,100 for margin | 3,532 / 4,201 cycles | `model/polar_model.py --budget` |
 | MBIST, all 23 macros | at most 8,000 cycles | 2,574 cycles, every pass bit read back | bench run `mbist_idle` |
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
-| Cells, synthesized | about 112,000 | 153,210 (20,345 per slice, 57,941 list manager, 13,889 top) | synthesis of this pass |
+| Cells, synthesized | about 112,000 (statement's estimate); planned 153,549 (spec section 10) | 153,549 (20,345 per slice, 58,280 list manager, 13,889 top) | synthesis at `32d2b65` |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
 | Setup slack after global route | 0 at sign-off | slice +1.9 ps, list manager -6.4 ps, top +0.2 ps (run 43: +12.6 ps) | runs 34, 35, 44 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | setup -14.5 ps (TNS -33.2 ps), hold -1.5 ps, 24,031 cells, 56.9%; sign-off reads -18.1 ps and +3.4 ps | run 34 (two ECO passes), `final_report.txt` and sign-off |
@@ -72,8 +86,8 @@ listed in `runs/table.rst` and their records.
 | Routed top, extracted (SS / FF) | 0 at sign-off | setup +14.2 ps, hold +2.4 ps, 0 router violations, 18,105 cells, 58.2%; sign-off meets setup and hold in every mode and corner; run 43 read -7.1 ps and -9.6 ps | run 44 (ECO), `final_report.txt` and sign-off |
 | Top global route | no overflow | 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 34, 35, 44, 43 |
-| Slice outline and utilization | 2:1, 52% | 124.5 x 63.5 um, 51.7% placed | run 15 |
-| List manager utilization | 54% | 100.6 x 169.6 um at 54% | run 16 |
+| Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed | run 34, floorplan check |
+| List manager utilization | 54% on the scan-stitched placement | 100.6 x 169.6 um, 53.03% placed, 59.55% routed | run 35, floorplan check |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
@@ -82,10 +96,11 @@ listed in `runs/table.rst` and their records.
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 44 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
-| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices, where the check draws each partition's current at the middle of its supply pins | runs 43 and 44, top sign-off |
+| Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -9.37 ps, every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps; func at FF: setup met, hold -5.79 ps; shift: setup met, hold -5.86 ps; capture and mbist as func; run 43 read -86.95 ps | `make flat-timing` on the routed netlists, run 44 |
+| Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/seventh_pass.rst` section 6, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
@@ -101,35 +116,38 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The routed slice misses setup by 18.1 ps on 5 endpoints and the slew
-  limit on one pin at sign-off (run 34).
-- The routed list manager misses setup by 32.5 ps on 65 endpoints on its
-  extracted layout (run 35), after the ECO's port buffers, 56 slew
-  drivers sized after the timing repair and 355 rerouted nets; run 29
-  without them had read -12.0 ps. Sizing those drivers ahead of the
-  repair stopped on EST-0104 in a trial of this pass.
+- The routed slice misses setup by 18.1 ps on 5 endpoints, its lane
+  inputs, and the slew limit on one pin at sign-off (run 34). Two hold
+  delay cells stand on each of those lane paths. Holding the operand
+  registers under the lane pins (run 46) tripled the global route's
+  overflow in the macro channels and was taken back.
+- The routed list manager misses setup by 32.5 ps on 65 endpoints (run
+  35). Run 47 carries the survivor register copies and reads -33.5 ps
+  after its clock tree where run 35 read -47.8 ps; its global route,
+  detailed route and ECO are still to come.
 - Flat timing reads -32.52 ps in func at SS on run 44, on the list
   manager's own paths, and every path across a partition edge meets
   setup. Hold misses by up to 9.4 ps at SS on a few top paths (a scan
-  input, a slice lane, `dec_ready`) and by 5.8 ps at FF, inside
-  `u_slice2` and on `dec_ready`; the shift mode misses hold by 5.9 ps on
-  `dec_ready`.
+  input, a slice lane, `dec_ready`) and by 5.8 ps at FF; the shift mode
+  misses hold by 5.9 ps on `dec_ready`. Where the views and the flat
+  netlist disagree is not yet found.
 - The top (run 44) misses the 200 ps slew limit of the partitions' data
-  inputs on 611 pins at SS, 549 of them on the list manager's broadcast
-  branch nets, which are kept from the repair so that it leaves their
-  repeaters in place; port clock skew at the output buffer by 0.7 ps on 7
-  of 273 port registers and clock pin slew there at TT (82.8 ps against
-  60 ps on 37 pins); and static IR drop at 4.2% and 4.4% against 2%.
+  inputs on 611 pins at SS, port clock skew at the output buffer by 0.7 ps
+  on 7 of 273 port registers, clock pin slew there at TT (82.8 ps against
+  60 ps on 37 pins), a buffer at 214 ports, and static IR drop at 4.2% and
+  4.4% against 2%. The fixes for each (broadcast nets repaired, west margin
+  rows, bounded leaf clusters, the new grid) are committed and judged up
+  to the clock tree stage or the power grid stage, and wait for the next
+  routed top on the partitions of runs 47 and 48.
+- Run 45's ECO routed its changes but ended without saving its database,
+  for a reason not found (`runs/eighth_pass.rst` section 1).
 - The list manager's outputs are driven from up to 212 um inside it, a
-  wire that its views show only as pin capacitance. Buffers at its output
-  pins cost its global route 12 more iterations and about 230 ps of setup
-  in a trial (run 44's record), so they need room at the pin edges first.
-- The 230 ports that reach partition pins directly have no top buffer.
-  The list manager's west pins face the die margin, which holds no row,
-  and a trial put their buffers 109 um east of the ports (run 43). Rows
-  in that margin are a floorplan change for the next top run.
-- The list manager is 2.9 times its planned size, so the total is about 37%
-  over the planned 112,000 cells.
+  wire that its views show only as pin capacitance (run 44's record).
+- The hand-off's stand-alone SDCs carry the sign-off command's SDC helper
+  that the mode SDCs source, and `make handoff` stops at the chain and
+  collar map while the partitions are being rebuilt in the same build
+  folder.
+- The partitions' own sign-off, and so the top's `levels` group.
 
 ## Use
 
@@ -141,10 +159,13 @@ It runs the model's self-test, the sign-off command's lock, design, bench,
 coverage and mutant checks, the path slice flow through placement with its
 design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
-level. It ends with a line `N passed, N failed`. In a fresh clone with an
-empty build folder and an empty home it gave 9 passed, 0 failed in about
-27 minutes on 14 cores (commit `f2b79d4`), and in about 33 minutes on 7
-cores while the top's flow shared the machine (commit `22812f9`).
+level. The steps run in three lanes side by side on pinned processors
+(the function checks, the slice flow, the other levels' synthesis and
+early runs), and it ends with a line `N passed, N failed`. In a fresh
+clone with an empty build folder and an empty home it gave 9 passed,
+0 failed in 724 s on 15 cores while two partition runs shared the machine
+(commit `5749a53`); run one after the other, the same steps had taken
+about 27 minutes on 14 cores (commit `f2b79d4`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
@@ -152,8 +173,16 @@ Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 slice takes), `LEVEL-finish`, `LEVEL-gds` and
 `PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
-GDS, runs the sign-off command on each and the project's own checks on the
-routed design, and prints one summary; it takes hours and runs outside CI.
+GDS, the two partitions side by side on their own processors
+(`CPUS_SLICE`, `CPUS_MANAGER`) and then the top alone, whose detailed
+route and ECO take 14 threads, runs the sign-off command on each and the
+project's own checks on the routed design, and prints one summary; it
+takes hours and runs outside CI. It resumes after a stop from the
+content stamps of the stages that finished.
+`make handoff` writes the integration views and files into
+`build/handoff` with a manifest and ends with `make handoff-check`, which
+times the decoder's views against flat timing (`HANDOFF_DEPS=` takes the
+finished databases as they stand).
 `make cases` regenerates the test vectors, and `scripts/checks.mk` holds
 the project's own checks (`check-slvt`, `check-fourstate`,
 `check-scan-shift`, `check-mbist-netlist`, `check-map`, `check-scan-ports`,
