@@ -326,6 +326,18 @@ ci-slice:
 cases:
 	python3 model/gen_cases.py
 
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+# The assembled decoder from its merged GDS: cells (M1) grey, M4 blue, M6
+# orange. runs/polar_decoder_gds.png is made by this target.
+.PHONY: picture
+picture:
+	$(TIME) klayout -zz -rd gds_file=$(BUILD)/polar_decoder/final.gds \
+	  -rd png_file=$(PROJECT_ROOT)/runs/polar_decoder_gds.png \
+	  -rd layers="19 #b8b8b8 40 #8fb4ea 60 #f0a040" -r $(PROJECT_ROOT)/scripts/gds_picture.py
+
 -include scripts/checks.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk

@@ -12,12 +12,16 @@ node sequencer, node list and channel buffer) and the top (`polar_decoder`:
 crossbar, register port, MBIST sequencer and reset synchronizers), with 23
 SRAM macros.
 
-![Routed decoder top](runs/polar_decoder_final.png)
+![Assembled decoder from its merged GDS](runs/polar_decoder_gds.png)
 
-The picture is the routed top (run 44 of `runs/table.rst`): the four
-path slices above and below the spine, the list manager in the spine's
-west half, and the top's own cells and fill in its east half and in the
-channels between the slices. The routed path slice is in
+The picture is the assembled decoder of run 44 (`runs/table.rst`), drawn
+from its merged GDS by `make picture` (`scripts/gds_picture.py`): the
+cells on M1 in grey, M4 in blue and M6 in orange. The four path slices
+stand above and below the spine, the list manager in the spine's west
+half and the top's own cells in its east half. The kit's SRAM macros have
+no layout, so they stand as the white areas with their M4 and M6 pins,
+five along each slice's outer edge and three in the list manager's
+south-west corner. The routed path slice is in
 `runs/path_slice_final.png`.
 
 The design is **not signed off**. Both partitions are routed with no
