@@ -148,7 +148,7 @@ The exact pin positions are in the block's LEF.
 The block has one supply domain with the nets ``VDD`` and ``VSS``, at the
 kit's 0.63, 0.70 and 0.77 V at SS, TT and FF. The top's grid is built by
 ``flow/polar_decoder/pdn.tcl``. The grid below is the committed one, whose
-M7 pitch, M8 and M9 strap count and the partitions' 0.544 um supply pins
+M7 pitch, M8 and M9 strap count and the slices' 0.544 um supply pins
 follow from the IR share (section 4.3). The last routed top, run 44, still
 had M7 every 10.8 um, three M8 and M9 straps of each rail to a bump pitch
 and 0.288 um partition pins.
@@ -168,7 +168,8 @@ M9     vertical    2.0          2.0           8.0           five straps a rail e
 =====  ==========  ===========  ============  ============  ============================
 
 Each partition has a grid on M1, M2, M5 and M6 with supply pins on M6,
-0.544 um wide, one pair every 5.4 um. Over a partition the top has only
+one pair every 5.4 um, 0.544 um wide in the slices and 0.288 um in the
+list manager. Over a partition the top has only
 its M7, M8 and M9 straps, and the M7 straps meet each of the partition's
 pins through a via array. The M8 and M9 straps stand on the bump rows and
 columns, so that each bump site lies on a strap of its net.
@@ -654,6 +655,16 @@ a MANIFEST that lists them. The integrator receives the following.
 - The partitions' abstracts and their budget SDCs.
 - The scan chain and collar map, written again from the delivered netlists
   and compared with the committed Firth-SCL Scan Chain and Collar Map.
+
+In every stand-alone SDC the port delays of a clock count from one register
+clock pin (``-reference_pin``), which is the register nearest the mean clock
+arrival of that level's routed layout at SS. The slow corner is used because
+it sets the setup budgets. The register nearest the mean differs by corner
+and mode, and the header of each SDC lists the kept register's arrival
+beside the mean at SS, TT and FF. The pins exist only in the routed
+netlists, so a session that reads the block's LEF and Liberty in their
+place must remove the ``-reference_pin`` options and count from the clock
+pins.
 
 13.2 Sign-off files
 -------------------

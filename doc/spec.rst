@@ -618,10 +618,14 @@ and M7 every 2.7 um                                          2.24%    2.17%
 and 5 M8/M9 straps of each rail to a bump pitch              1.80%    1.71%
 ===========================================================  =======  =======
 
-The grid is built to the last line: 0.544 um M6 pins in the partitions,
-M7 straps of each rail every 2.7 um, and five 2.0 um M8 and M9 straps of
-each rail to a bump pitch, 8 um apart. The top's own cells add their
-current to this, and the remaining margin of about 0.2% is for them.
+The grid is built to the last line in the slices and at the top: 0.544 um
+M6 pins in the slices, M7 straps of each rail every 2.7 um, and five
+2.0 um M8 and M9 straps of each rail to a bump pitch, 8 um apart. The
+top's own cells add their current to this, and the remaining margin of
+about 0.2% is for them. The drop at the list manager reads 0.62% with
+0.544 um pins and 0.72% with 0.288 um, and with 0.544 um its global route
+ended at 39 overflows and lost 100 ps (run 47), so its pins stay at
+0.288 um.
 
 9. Budgets
 ==========

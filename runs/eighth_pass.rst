@@ -93,12 +93,23 @@ widened in a copy of their abstracts, then the top's grid script.
 The kit's width table for M6 and M7 ends at 0.544 um, so the pins are as
 wide as they can be, and the top's M7 pitch and M8 and M9 strap count are
 what is left. Shared bump rows helped VDD and cost VSS, so the bump sites
-stay as they were. The last line is built: both partitions' M6 straps at
-0.544 um (``m6_strap_width``), the top's M7 straps every 2.7 um, and five
-M8 and M9 straps of each rail to a bump pitch. The derivation stands in the
-specification's floorplan section. The top's own cells, left out of the
-analysis, take the remaining 7 mW. The partitions' runs 47 and 48 carry
-the new pins. The top's grid is not yet built in a routed run.
+stay as they were. Two more lines with the top's last grid separate the
+partitions:
+
+.. code-block:: text
+
+   top grid of the last line, M6 pins         VDD      VSS      list manager (VDD / VSS)
+   0.544 um in every partition                1.80%    1.71%    0.62% / 0.45%
+   0.416 um in every partition                2.00%    1.90%    0.67% / 0.50%
+   0.288 um in every partition                2.29%    2.17%    0.72% / 0.58%
+
+The slices set the worst drop, and the list manager stays under 0.8%
+with any width. The slices' M6 straps are 0.544 um (``m6_strap_width``),
+the list manager's stay at 0.288 um (section 10), the top's M7 straps
+stand every 2.7 um, and M8 and M9 carry five straps of each rail to a
+bump pitch. The derivation stands in the specification's floorplan
+section. The top's own cells, left out of the analysis, take the
+remaining 7 mW. The top's grid is not yet built in a routed run.
 
 4. Trial: slice operand registers at the lane pins (run 46)
 ===========================================================
@@ -262,3 +273,37 @@ route 5,118 s (run 44) and ECO 5,382 s (run 45), all at 8 threads, with
 the levels one after the other. The partitions are now built side by side
 on their own processors, and the top's detailed route and ECO, which run
 alone, take 14 threads.
+
+10. Partition runs 47, 48 and 50
+================================
+
+Both partitions were started again from their floorplans with the new
+pins, the 30% slew margin before routing and, in the list manager, the
+survivor register copies. With 0.544 um pins M6 keeps 17% fewer tracks
+(the list manager's global route resource on M6 141,414 against 171,391
+in run 35), and both global routes took far more iterations than before
+(runs 34 and 35: 9 and 13).
+
+Run 47 (list manager) read -33.47 ps of setup after its clock tree
+(run 35: -47.8 ps). Its global route ended its iterations with 39
+overflows and went on, and its estimate then read -581.3 ps before
+repair and -101.4 ps after it, on 588 endpoints, worst
+``u_chunk_track/chunk_bits[141]``, where the setup repair made no further
+progress:
+
+.. code-block:: text
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum ...
+   Total          1950189        987273           50.62%             3 /  2 / 39
+   worst slack max -581.33
+   ... | -101.364 |    -6886.1 |     -160.3 |    588 | u_chunk_track/chunk_bits\[141\]$_
+
+The run was stopped, and the list manager was started again as run 50
+with 0.288 um pins, since the top's drop at the list manager stays under
+0.8% with either width (section 3).
+
+Run 48 (slice) reached its clock tree at -7.78 ps of setup and -8.71 ps
+of hold, the figures of runs 33 and 34. Its global route passed 160
+extra iterations without clearing the overflow, and was then ended by
+mistake together with run 47 (both had been started from one shell),
+and started again from its clock tree database.

@@ -77,9 +77,10 @@ Run  Level          Change                                   Stage      WNS (ps)
 44   polar_decoder  views with slope tables, 200 ps limit    route      +14.2     0         +2.4       0         0    58.2%
 45   polar_decoder  run 44, broadcast branch nets repaired   drt        +3.7      0         +1.3       0         0    n/a
 46   path_slice     wide M6 pins, operand register region    grt        failed    n/a       n/a        8,570     n/a  n/a
-47   list_manager   survivor copies, M6 pins 0.544 um        cts        -33.5     -917.1    -24.4      n/a       n/a  n/a
+47   list_manager   survivor copies, M6 pins 0.544 um        grt        -101.4    -6,886.1  -21.1      39        n/a  n/a
 48   path_slice     M6 pins 0.544 um, slew margin 30%        cts        -7.8      -7.8      -8.7       n/a       n/a  n/a
 49   polar_decoder  west margin rows, leaf clusters, grid    cts        +6.9      0         -4.2       n/a       n/a  n/a
+50   list_manager   survivor copies, M6 pins 0.288 um        place      n/a       n/a       n/a        n/a       n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -104,6 +105,6 @@ Fourth Routing Pass                        31 to 37
 Fifth Routing Pass                         38 to 41
 Sixth Routing Pass                         42, 43
 Seventh Routing Pass                       44, 45
-Eighth Routing Pass                        45 to 49
+Eighth Routing Pass                        45 to 50
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -37,7 +37,10 @@ set channel_mouth_blockages {}
 set m6_period            5.4
 set m6_band_offset       2.7
 set m6_band_width        1.8
-set m6_strap_width       0.544
+# The top's drop at the list manager reads 0.6 to 0.7% with 0.288 or
+# 0.544 um supply pins, and with 0.544 um its global route of run 47 ended
+# at 39 overflows and -101 ps, so its pins stay at 0.288 um.
+set m6_strap_width       0.288
 
 # ============================================================================
 # Pins

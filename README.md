@@ -58,10 +58,12 @@ only RTL change since the freeze at `ca5356c`; the bench gives the same
 4,205 cycles). The power grid now follows the IR share: 0.544 um supply
 pins in the partitions, M7 straps every 2.7 um and five M8 and M9 straps
 per rail and bump pitch, which read 1.80% and 1.71% on the top's power
-grid stage with the partitions' currents. The top's floorplan holds rows
+grid stage with the partitions' currents (the list manager keeps 0.288 um
+pins, since its drop stays under 0.8% and the wider pins cost its global
+route 100 ps in run 47). The top's floorplan holds rows
 in the west margin for the port buffers, and its clock tree bounds the
 leaf clusters (both judged at the clock tree stage in trial run 49). Both
-partitions are being routed again with these changes (runs 47 and 48),
+partitions are being routed again with these changes (runs 48 and 50),
 and the top follows them, so the layout figures below are still those
 of runs 34, 35 and 44 (`runs/eighth_pass.rst`). `make handoff` builds the
 integration views, and the decoder's views agree with flat timing within
@@ -126,9 +128,10 @@ Open, with their figures in `signoff/pending` and the run records:
   registers under the lane pins (run 46) tripled the global route's
   overflow in the macro channels and was taken back.
 - The routed list manager misses setup by 32.5 ps on 65 endpoints (run
-  35). Run 47 carries the survivor register copies and reads -33.5 ps
-  after its clock tree where run 35 read -47.8 ps; its global route,
-  detailed route and ECO are still to come.
+  35). With the survivor register copies, run 47 read -33.5 ps after its
+  clock tree where run 35 read -47.8 ps, but its 0.544 um supply pins
+  left its global route at -101 ps; run 50 with 0.288 um pins is under
+  way.
 - Flat timing reads -32.52 ps in func at SS on run 44, on the list
   manager's own paths, and every path across a partition edge meets
   setup. Hold misses by up to 9.4 ps at SS on a few top paths (a scan
