@@ -657,14 +657,37 @@ a MANIFEST that lists them. The integrator receives the following.
   and compared with the committed Firth-SCL Scan Chain and Collar Map.
 
 In every stand-alone SDC the port delays of a clock count from one register
-clock pin (``-reference_pin``), which is the register nearest the mean clock
-arrival of that level's routed layout at SS. The slow corner is used because
-it sets the setup budgets. The register nearest the mean differs by corner
-and mode, and the header of each SDC lists the kept register's arrival
-beside the mean at SS, TT and FF. The pins exist only in the routed
-netlists, so a session that reads the block's LEF and Liberty in their
-place must remove the ``-reference_pin`` options and count from the clock
-pins.
+clock pin (``-reference_pin``), which is the register nearest the mean
+clock arrival of that level's routed layout at SS. The slow corner is used
+because it sets the setup budgets. The register nearest the mean differs by
+corner and mode, and the header of each SDC lists the kept register's
+arrival beside the mean at SS, TT and FF. With run 44's top and the
+partitions of runs 34 and 35, the kept register lies within 0.21 ps of the
+mean at SS and within 4.74 ps at the other corners (Hand-off Views, section
+8). The pins exist only in the routed netlists, so a session that reads the
+block's LEF and Liberty in their place must remove the ``-reference_pin``
+options and count from the clock pins.
+
+The decoder's Liberty views state every port time from its ``clk`` and
+``reg_clk`` pins, while the port budgets count from the reference
+register. At SS that register's clock arrives 661.6 ps (late) and 570.7 ps
+(early) after the ``clk`` pin, and at FF 398.5 ps and 346.2 ps; on
+``reg_clk`` the arrivals are 61.5 and 50.2 ps at SS and 35.0 and 29.5 ps at
+FF (run 44). The chip's registers on the decoder's ports must be clocked
+that much later than its clock pins, and the views' clock tree path arcs
+give the chip's clock tree the insertion delay to balance. The views'
+delays and checks are written without on-chip variation, so the chip's
+early and late derates must be applied to the decoder as to any cell.
+
+Timed in this way, the views agree with flat timing of the routed levels
+within 41 ps of setup at SS and 28 ps of hold at FF for the worst port of
+each group (34 ps at a single port), and they are never more optimistic
+than that (Hand-off Views, sections 3 and 4). The chip must keep this
+margin on the decoder's port paths or time them with the netlists and
+SPEF. The inputs ``rst_n``, ``reg_rst_n``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` are bounded to 1,111 ps without clock latency, which the
+views cannot express. The GDS holds both partitions but not the three SRAM
+macros, which have no layout in the kit.
 
 13.2 Sign-off files
 -------------------

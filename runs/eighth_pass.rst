@@ -263,9 +263,19 @@ The top's own ports miss in flat timing too (``dec_ready`` -5.79 ps at FF,
 the port budget: flat timing reads the top's SDC on the flat netlist, so
 the register at the mean clock arrival is taken among every register of
 the decoder (``u_slice1/bank_operand[142]``, 327 ps at FF), where the
-top's sign-off takes it among the top's own registers. The ECO now
-repairs hold with at least 8 ps of margin on the extracted wires. The
-flat reference is not yet changed.
+top's sign-off takes it among the top's own registers
+(``u_crossbar/source_lane[1][507]``). In a flat session of run 44 at FF
+with ``dec_ready``'s input delay set against that register, as the top's
+sign-off sets it, the path meets hold:
+
+.. code-block:: text
+
+   reference register                          dec_ready to u_output_buffer/entry[1][62]
+   u_slice1/bank_operand[142] (flat mean)      -5.79 ps
+   u_crossbar/source_lane[1][507] (top)        +13.04 ps   (setup +260.13 ps)
+
+The ECO now repairs hold with at least 8 ps of margin on the extracted
+wires. The flat check itself still takes the flat mean.
 
 One pass of ``make signoff`` took more than a session: the list manager's
 detailed route 10,405 s and ECO 5,160 s (run 35), the top's detailed

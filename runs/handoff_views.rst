@@ -20,13 +20,21 @@ the top's ``final.odb`` of sha256 2e83fb74acb5 and the partitions' of
 made twice with the same commands. Between the two, the top's finish
 stage ran again on the same routed database and wrote the same
 ``final.odb`` and ``final.v``, and a SPEF that differs only in its date
-line. The figures below are from the second trial, whose views, SDCs and
-slacks equal the first's.
+line. The second trial's views, SDCs and slacks equal the first's. A third
+trial on the same databases wrote the stand-alone SDCs without the sign-off
+command's SDC helper (section 8), and sections 3 and 4 give its figures.
 
 .. code-block:: text
 
    make handoff HANDOFF_DEPS= CPUS=13-14 THREADS=2
    make handoff-check CPUS=13-14 THREADS=2
+
+The third trial ran these commands.
+
+.. code-block:: text
+
+   make handoff-files HANDOFF_DEPS= CPUS=13-14 THREADS=2
+   make handoff-check HANDOFF_DEPS= CPUS=13-14 THREADS=2
 
 2. Hand-off files
 =================
@@ -44,7 +52,8 @@ File                                        Size (MB)     Made from
 ``polar_decoder_flat.v``                    49.0          yosys ``flatten`` of the hierarchical netlist
 ``spef/LEVEL.spef``                         78.4, 54.0,   each level's ``final.spef``, top first
                                             154.9
-``sdc/polar_decoder_MODE.sdc``              0.016 each    top mode SDCs, inlined
+``sdc/polar_decoder_MODE.sdc``              0.010 to      top mode SDCs, inlined, reference pins fixed
+                                            0.011
 ``partitions/``                             13.3 in all   partition views and inlined budget SDCs
 ==========================================  ============  ============================================
 
@@ -68,7 +77,7 @@ partitions as Liberty cells:
 
 .. code-block:: text
 
-   PASS sdc polar_decoder_func.sdc: 0 messages. Clocks: clk reg_clk; Reference pin of clk: u_crossbar/destination[770]$_DFF_P_/CLK; ...
+   PASS sdc polar_decoder_func.sdc: 0 messages. Clocks: clk reg_clk; Reference pin of clk: u_crossbar/source_lane[1][509]$_DFF_P_/CLK; ...
 
 The step times of the second trial were these, on two shared cores.
 
@@ -87,8 +96,10 @@ Flat timing, one corner                     540 to 710
 ==========================================  ==========
 
 The chain and collar map failed, so the manifest was not written. The map
-script was being changed while the trials ran, and the two failed on
-different partitions:
+script was being changed while the trials ran, and the first two failed on
+different partitions. The third failed as the second did, because the list
+manager's ``scan_chains.txt`` is already from its new run while its
+``final.v`` is still run 35's:
 
 .. code-block:: text
 
@@ -106,22 +117,23 @@ through, and reads the
 stand-alone func SDC with the clocks propagated. The flat session reads
 every level's routed netlist, the top's SPEF and each partition copy's SPEF
 by path, the same SDC and the partitions' SRAM derates. Setup is compared
-at SS and hold at FF. The worst slack of each port group is listed below,
-the view's both as read and moved to the flat reference (section 4).
+at SS and hold at FF. The worst slack of each port group in the third
+trial is listed below, the view's both as read and moved to the flat
+reference (section 4).
 
 =====  =====  =====  ============  ============  ==========  ==========  ==========
 Group  Check  Ports  View as read  View moved    Flat        Difference  Tolerance
 =====  =====  =====  ============  ============  ==========  ==========  ==========
-dec    setup  69     -334.9        +144.5        +103.7      +40.8       68.7
-desc   setup  67     -49.4         +204.9        +194.9      +9.9        68.7
-llr    setup  131    -58.7         +205.9        +195.7      +10.2       68.7
+dec    setup  69     -334.9        +70.2         +29.4       +40.8       76.2
+desc   setup  67     -49.4         +130.6        +120.6      +10.0       76.2
+llr    setup  131    -58.7         +131.6        +121.4      +10.2       76.2
 reg    setup  34     +5,651.9      +5,713.4      +5,705.4    +7.9        16.1
 scan   setup  120    no path       no path       no path
-dec    hold   69     -304.5        +22.6         -5.8        +28.3       47.6
-desc   hold   67     -286.6        +40.5         +12.1       +28.4       47.6
-llr    hold   131    -289.6        +37.5         +8.5        +29.0       47.6
-reg    hold   34     +21.1         +44.7         +42.5       +2.2        13.5
-scan   hold   120    -285.2        +41.9         +12.8       +29.0       47.6
+dec    hold   69     -304.5        +41.6         +13.3       +28.3       49.9
+desc   hold   67     -286.6        +35.1         +27.8       +7.3        49.9
+llr    hold   131    -289.6        +39.2         +27.6       +11.6       49.9
+reg    hold   34     +21.1         +44.5         +42.4       +2.2        13.5
+scan   hold   120    -285.2        +47.3         +31.9       +15.3       49.9
 =====  =====  =====  ============  ============  ==========  ==========  ==========
 
 All slacks are in ps, and every group passed. The flat sessions read the
@@ -132,10 +144,12 @@ same worst slacks as the flat-timing check of these databases in func
 ==============================
 
 The view states every time from the decoder's ``clk`` and ``reg_clk``
-pins, while the SDC counts the port budgets from the register that
-``at_mean_arrival`` picks, which in the black box is the clock edge itself.
-As read, the view therefore shows the inputs about 590 ps better for setup
-and 510 ps worse for hold than flat timing, and the outputs the reverse.
+pins, while the SDC counts the port budgets from the reference register
+that it names. The black box has no registers, so the view session reads a
+copy of the SDC without its ``-reference_pin`` options and counts from the
+clock pins. As read, the view therefore shows the inputs about 660 ps
+better for setup and 570 ps worse for hold than flat timing, and the
+outputs the reverse.
 OpenSTA takes the reference register's late arrival for setup and its
 early arrival for hold, so the check moves each view slack by those
 arrivals from the flat session. They are listed below.
@@ -143,14 +157,14 @@ arrivals from the flat session. They are listed below.
 ======  =======  ===========  ============
 Corner  Clock    Late (ps)    Early (ps)
 ======  =======  ===========  ============
-SS      clk      587.24       507.73
+SS      clk      661.55       570.67
 SS      reg_clk  61.45        50.22
-FF      clk      375.56       327.08
-FF      reg_clk  34.82        29.38
+FF      clk      398.50       346.16
+FF      reg_clk  35.00        29.51
 ======  =======  ===========  ============
 
-What remains is optimistic in the view, by up to 41 ps at SS and 29 ps at
-FF for a group's worst port (34 ps at a single port).
+What remains is optimistic in the view, by up to 41 ps at SS and 28 ps at
+FF for a group's worst port (34 ps at a single port at FF).
 ``write_timing_model`` writes its delays and checks without the early and
 late derates, which flat timing applies to the data path inside the decoder
 and, in the other direction, to the clock path to the capturing register.
@@ -165,7 +179,7 @@ The tolerance on each group is 10% of the late reference arrival of its
 clock plus 10 ps. The 10% is the spread between the 0.95 and 1.05 derates
 over the clock path inside the decoder, which bounds the effect above
 because the data path between a port and its register is shorter than
-that clock path (at most 45% of the period, 500 ps, against 588 ps of
+that clock path (at most 45% of the period, 500 ps, against 662 ps of
 latency at SS).
 The 10 ps covers the slope and load tables and the port drivers, which
 see the Liberty pin capacitance in the view and the routed net in flat
@@ -202,17 +216,23 @@ all eight files were byte-identical to ``build/LEVEL/views``:
 Each check of the hand-off was run once on a bad input and failed, as
 listed below.
 
-=====================  ============================================  ===================================================
-Check                  Bad input                                     Result
-=====================  ============================================  ===================================================
-``check_gds.py``       four slices expected as three                 ``FAIL gds: path_slice stands 4 times ... not 3``
-``check_abstract.py``  supply layers given as M7 and M9              ``FAIL abstract: VDD has shapes on ['M8', 'M9']``
-``sdc_messages.py``    func SDC naming ``llr_datum*``                ``[WARNING STA-0366] port 'llr_datum*' not found``
-``inline_sdc.py``      ``source $somewhere/file.sdc``                ``cannot resolve``, exit 1
-``write_manifest.py``  an entry never written, a file not listed     ``b.txt was not written``, ``c.txt ... not listed``
-``write_manifest.py``  an input newer than the file made from it     ``input ... is newer than the file``
-``compare_slacks.py``  flat setup of ``llr_data[5]`` set to -300 ps  ``llr setup: ... difference +505.9 ps over 68.7``
-=====================  ============================================  ===================================================
+======================  ============================================  ===================================================
+Check                   Bad input                                     Result
+======================  ============================================  ===================================================
+``check_gds.py``        four slices expected as three                 ``FAIL gds: path_slice stands 4 times ... not 3``
+``check_abstract.py``   supply layers given as M7 and M9              ``FAIL abstract: VDD has shapes on ['M8', 'M9']``
+``sdc_messages.py``     func SDC naming ``llr_datum*``                ``[WARNING STA-0366] port 'llr_datum*' not found``
+``inline_sdc.py``       ``source $somewhere/file.sdc``                ``cannot resolve``, exit 1
+``write_manifest.py``   an entry never written, a file not listed     ``b.txt was not written``, ``c.txt ... not listed``
+``write_manifest.py``   an input newer than the file made from it     ``input ... is newer than the file``
+``compare_slacks.py``   flat setup of ``llr_data[5]`` set to -300 ps  ``llr setup: ... difference +505.9 ps over 68.7``
+``inline_sdc.py``       ``[mean_clock_arrival clk]`` added to the     ``sign-off helper text left at output line 134``
+                        list manager's port SDC
+``inline_sdc.py``       ``/opt/signoff/sdc.tcl`` named in a comment   ``sign-off helper text left at output line 94``
+``load_sdc.tcl``        a reference pin on a register's D pin, in a   ``reference pin ... is not one register clock pin``
+                        test netlist
+``sdc_references.tcl``  a committed mode SDC, which names no pin      ``path_slice_func.sdc names no reference register``
+======================  ============================================  ===================================================
 
 7. Not checked
 ==============
@@ -234,3 +254,111 @@ Check                  Bad input                                     Result
   wrapper layout, routed or checked for DRC.
 - Any later database. The top's ``final.*`` were still to be replaced by a
   newer run, which needs the hand-off and its check made again.
+- The stand-alone SDCs in the sign-off command, and in any session of the
+  block's LEF and Liberty other than the view check.
+- The reference registers of the flow's own stages, which read the SDC
+  before any parasitics. The second trial's load of the top's func SDC,
+  also without parasitics, chose ``u_crossbar/destination[770]$_DFF_P_/CLK``.
+
+8. Stand-alone SDCs without the sign-off helper
+===============================================
+
+The second trial's stand-alone SDCs held ``/opt/signoff/sdc.tcl`` written
+in, so every session that read them ran the sign-off command's own code to
+find the reference registers. The hand-off must not deliver that code. In
+the third trial ``scripts/handoff/reference_pins.tcl`` reads each mode SDC
+as the flow reads it, in one OpenROAD session for each level, mode and
+corner, with the level's ``final.odb`` and ``final.spef`` loaded,
+``clock_tree_built`` set and the clocks propagated. The SPEF is read before
+the SDC, because the mean arrival is taken while the SDC is read.
+``inline_sdc.py`` then drops the line that sources the helper and replaces
+each ``[at_mean_arrival CLOCK]`` by the option list found at the slow
+corner, under a comment line:
+
+.. code-block:: text
+
+   # Reference: the register at the mean clock arrival of the routed layout, read at the slow corner
+   set clk_outside [list -clock clk -reference_pin [get_pins {u_crossbar/source_lane[1][509]$_DFF_P_/CLK}]]
+
+The pin is named through ``get_pins``. A bare name in the option list
+(``{-clock clk -reference_pin {PIN}}``) stopped OpenROAD with STA-0130 on a
+test netlist, because its ``-reference_pin`` lookup does not find an
+instance whose name holds a flattened ``/``. ``inline_sdc.py`` fails if
+``at_mean_arrival``, ``mean_clock_arrival`` or ``/opt/signoff`` is left
+anywhere in its output, comments included, and none of the twelve SDCs
+contains them. ``load_sdc.tcl`` checks that each reference pin is one
+register clock pin of the level's netlist.
+
+The register nearest the mean differs by corner at every level, and in the
+shift mode also from the other modes. The slow corner's register is kept
+because that corner sets the setup budgets, and there it lies within
+0.21 ps of the mean. Its distance from the mean at the other corners is
+listed below, as the header of each SDC gives it.
+
+=============  ====================  =======  ================================================================  =======  =======
+Level          Modes                 Clock    Kept register                                                     TT (ps)  FF (ps)
+=============  ====================  =======  ================================================================  =======  =======
+polar_decoder  func, capture, mbist  clk      ``u_crossbar/source_lane[1][509]$_DFF_P_/CLK``                    +0.15    +0.28
+polar_decoder  shift                 clk      ``u_output_buffer/entry[3][40]$_DFFE_PP_/CLK``                    -0.96    -1.39
+polar_decoder  all                   reg_clk  ``u_register_port/reg_rdata[18]$_DFFE_PP_/CLK``                   +0.08    +0.14
+path_slice     func, capture, mbist  clk      ``g_path[1].u_special_node/u_sort/later_first_q[1]$_DFF_P_/CLK``  -2.97    -4.74
+path_slice     shift                 clk      ``g_path[0].u_fg_array/image[31]$_DFFE_PP_/CLK``                  -0.53    -0.82
+list_manager   func, capture, mbist  clk      ``u_core/u_sorter/ahead[73]$_DFF_P_/CLK``                         +1.22    +1.51
+list_manager   shift                 clk      ``u_core/u_path_state/position[0][265]$_DFF_P_/CLK``              -0.21    -0.38
+=============  ====================  =======  ================================================================  =======  =======
+
+Sign-off reads each corner in a session of its own and counts from that
+corner's nearest register, so at TT and FF the stand-alone SDCs count from
+a point up to 4.74 ps away from the sign-off's (path slice at FF).
+
+The flat session's reference moved. In the second trial the helper ran in
+sta, which has no OpenROAD database in which to find the partitions as
+block masters, so it took the mean over the partitions' registers as well
+and chose registers in ``u_slice1``. The flow and the sign-off read the top
+with the partitions as macros, and the SDCs now carry the register that
+they choose. The late arrival of the clk reference at SS moved from
+587.24 ps to 661.55 ps, and the flat slacks of the ports moved with it,
+while the view as read is unchanged. Both trials are compared below.
+
+=====  =====  ==========  ==========  ================  ================  ===============  ===============
+Group  Check  Flat (2nd)  Flat (3rd)  Difference (2nd)  Difference (3rd)  Tolerance (2nd)  Tolerance (3rd)
+=====  =====  ==========  ==========  ================  ================  ===============  ===============
+dec    setup  +103.7      +29.4       +40.8             +40.8             68.7             76.2
+desc   setup  +194.9      +120.6      +9.9              +10.0             68.7             76.2
+llr    setup  +195.7      +121.4      +10.2             +10.2             68.7             76.2
+reg    setup  +5,705.4    +5,705.4    +7.9              +7.9              16.1             16.1
+dec    hold   -5.8        +13.3       +28.3             +28.3             47.6             49.9
+desc   hold   +12.1       +27.8       +28.4             +7.3              47.6             49.9
+llr    hold   +8.5        +27.6       +29.0             +11.6             47.6             49.9
+reg    hold   +42.5       +42.4       +2.2              +2.2              13.5             13.5
+scan   hold   +12.8       +31.9       +29.0             +15.3             47.6             49.9
+=====  =====  ==========  ==========  ================  ================  ===============  ===============
+
+All slacks are in ps.
+
+The first check of the third trial showed two faults that the helper had
+hidden, because it updated the timing while the SDC was read. The view
+session crashed (signal 11 in ``sta::Graph::pinVertices``) on the first
+arrival property asked before any timing update. In the flat session the
+partitions' parasitics, read again after the SDC with no update since the
+first read, came out with larger loads (6.27 fF became 10.29 fF at
+``u_list_manager/delaybuf_12_clk/Y``), and the worst setup read
+-392.98 ps instead of -32.52 ps. ``port_slacks.tcl`` now updates the timing
+(``worst_slack -max``) before the second read and before the arrivals are
+asked. The second check read -32.52 ps setup at SS and -5.58 ps hold at FF
+in the flat sessions, as the second trial did, and its figures are the
+ones above. The flat-timing check reads the committed mode SDCs, which
+still source the helper, so it was not affected.
+
+The reference steps took 3,034 s of the 3,334 s of ``make handoff-files``
+(130 to 448 s a step of three sessions, the list manager's the longest).
+The SDC loads took 14 to 23 s each instead of 19 to 52 s, because no
+register is searched while reading. Leaving out the typical corner
+(``HANDOFF_REFERENCE_CORNERS="slow fast"``) would save about a third of the
+reference time, which was not tried.
+
+After the trial the SDC parse that ``load_sdc.tcl`` and ``port_slacks.tcl``
+share was moved into ``scripts/handoff/sdc_references.tcl``. The loads of
+the top's func SDC and the path slice's shift SDC and the view session at
+SS were run again with it, and gave the same lines and a byte-identical
+slack file. The flat sessions were not run again.

@@ -53,6 +53,13 @@ HANDOFF_INPUTS  := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(leve
 # their views
 handoff_sdc      = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF)/sdc,$(HANDOFF)/partitions)/$(1)_$(2).sdc
 
+# Reference registers of the port budgets, from one session for each level,
+# mode and corner. The first corner's register is written into the SDCs, and
+# the other corners time it beside their own mean.
+HANDOFF_REFERENCE_CORNERS := slow typical fast
+HANDOFF_REFERENCE_KEPT    := $(firstword $(HANDOFF_REFERENCE_CORNERS))
+handoff_reference = $(HANDOFF_WORK)/references/$(1)_$(2)_$(3).txt
+
 # A partition's own session copies its macros' fast views under its
 # build folder's parent, here the work folder.
 handoff_load_dir = $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(1),$(HANDOFF_WORK)/$(1))
@@ -73,7 +80,8 @@ HANDOFF_FLATTEN := $(foreach lib,$(HANDOFF_CELL_LIBS),read_liberty -lib $(lib);)
 # quoted for the shell, so make never splits them.
 HANDOFF_TOP_BUILD   := $(BUILD)/$(HANDOFF_TOP)
 HANDOFF_TIMING_FROM := $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.spef $(call handoff_mode_sdc,$(HANDOFF_TOP),func)
-HANDOFF_STEPS   := gds abstract $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner)) netlists flatten spef sdc \
+HANDOFF_STEPS   := gds abstract $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner)) netlists flatten spef \
+                   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),references_$(level)_$(mode))) sdc \
                    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),load_$(level)_$(mode))) \
                    partitions test_map
 HANDOFF_ENTRIES := \
@@ -87,7 +95,7 @@ HANDOFF_ENTRIES := \
   $(foreach level,$(HANDOFF_LEVELS),\
     --entry "spef/$(level).spef|parasitics of $(level) from the finish stage, the only RC corner|$(BUILD)/$(level)/final.spef") \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-    --entry "$(patsubst $(HANDOFF)/%,%,$(call handoff_sdc,$(level),$(mode)))|stand-alone SDC by scripts/handoff/inline_sdc.py|$(call handoff_mode_sdc,$(level),$(mode))")) \
+    --entry "$(patsubst $(HANDOFF)/%,%,$(call handoff_sdc,$(level),$(mode)))|stand-alone SDC by scripts/handoff/inline_sdc.py, reference registers by scripts/handoff/reference_pins.tcl at $(HANDOFF_REFERENCE_KEPT)|$(call handoff_mode_sdc,$(level),$(mode)) $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef")) \
   $(foreach level,$(HANDOFF_BLOCKS),$(foreach view,$(call handoff_views,$(level)),\
     --entry "partitions/$(notdir $(view))|copy of the partition's view|$(view)")) \
   --entry "test_map.rst|chain and collar map by scripts/write_test_map.py|$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/scan_chains.txt)" \
@@ -100,8 +108,9 @@ HANDOFF_NOTES := \
   --note "ASAP7 has one RC rule set, which the finish stage and the sign-off timing use at every corner," \
   --note "so each level has exactly one SPEF." \
   --note "" \
-  --note "Each stand-alone SDC holds /opt/signoff/sdc.tcl written in, which counts the port budgets from the mean" \
-  --note "clock arrival at the registers once the tree is built (set clock_tree_built 1 before reading)." \
+  --note "Each stand-alone SDC counts the port budgets of a clock from one register clock pin (-reference_pin)," \
+  --note "the register nearest the mean clock arrival of the routed layout at the $(HANDOFF_REFERENCE_KEPT) corner. Its header lists" \
+  --note "that register's arrival and the mean at every corner read." \
   --note "" \
   --note "The view check (make handoff-check) writes check/ after this manifest, which does not list it."
 
@@ -141,10 +150,22 @@ handoff-files: $(HANDOFF_DEPS)
 	@$(call handoff_step,spef,\
 	  $(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final.spef $(HANDOFF)/spef/$(level).spef && ) true)
 
+	@mkdir -p $(HANDOFF_WORK)/references
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_step,references_$(level)_$(mode),\
+	  $(foreach corner,$(HANDOFF_REFERENCE_CORNERS),\
+	    env $(call handoff_env,$(level)) BUILD_DIR=$(call handoff_load_dir,$(level)) \
+	      SDC_FILE=$(call handoff_mode_sdc,$(level),$(mode)) REFERENCE_DIR=$(BUILD)/$(level) REFERENCE_CORNER=$(corner) \
+	      REFERENCE_OUT=$(call handoff_reference,$(level),$(mode),$(corner)) \
+	      $(if $(filter-out $(HANDOFF_REFERENCE_KEPT),$(corner)),\
+	        REFERENCE_RESOLVED=$(call handoff_reference,$(level),$(mode),$(HANDOFF_REFERENCE_KEPT))) \
+	      $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/reference_pins.tcl && ) true) && )) true
+
 	@$(call handoff_step,sdc,\
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	    $(PYTHON) $(HANDOFF_SCRIPTS)/inline_sdc.py --sdc $(call handoff_mode_sdc,$(level),$(mode)) \
-	      --constraints $(PROJECT_ROOT)/constraints --output $(call handoff_sdc,$(level),$(mode)) && )) true)
+	      --constraints $(PROJECT_ROOT)/constraints --level $(level) --corner $(HANDOFF_REFERENCE_KEPT) \
+	      --references $(foreach corner,$(HANDOFF_REFERENCE_CORNERS),$(call handoff_reference,$(level),$(mode),$(corner))) \
+	      --output $(call handoff_sdc,$(level),$(mode)) && )) true)
 
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_step,load_$(level)_$(mode),\
 	  env $(call handoff_env,$(level)) BUILD_DIR=$(call handoff_load_dir,$(level)) \

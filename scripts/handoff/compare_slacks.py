@@ -95,7 +95,7 @@ def main():
             excluded.append((name, "maximum delay without clock latency"))
 
     # The view counts every port delay from the decoder's clk pin, while the
-    # SDC counts it from the register that at_mean_arrival chose. Each view
+    # SDC counts it from the reference register that it names. Each view
     # slack is moved by that register's clock arrival in the flat session,
     # late for setup and early for hold: later launch for inputs, later
     # capture for outputs.

@@ -10,17 +10,17 @@ read_libs
 read_verilog $::env(LOAD_NETLIST)
 link_design $level
 
-# The reference pins of the port budgets are looked up as after the tree.
-# Every message between the two markers is counted by the caller.
-set clock_tree_built 1
 puts "SDC read begins: $::env(LOAD_SDC)"
 read_sdc $::env(LOAD_SDC)
 puts "SDC read ends"
 
-if {[info exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    puts "Reference pin of $clock: $pin"
+# Reference registers, each of which must be one clock pin of this netlist
+source $::env(PROJECT_ROOT)/scripts/handoff/sdc_references.tcl
+dict for {clock name} [sdc_references $::env(LOAD_SDC)] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || ![get_property $pin is_register_clock]} {
+    error "reference pin $name of $clock is not one register clock pin"
   }
+  puts "Reference pin of $clock: $name"
 }
 puts "Clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"

@@ -91,10 +91,21 @@ puts "Linked in [expr {[clock seconds] - $start}] s"
 # Constraints
 # ============================================================================
 
-# The port budgets count from the mean arrival of the built tree. The
-# partitions' macro derates are read beside the top's SDC, as inside the
-# partitions' views.
-set clock_tree_built 1
+# The port budgets count from the reference registers that the SDC names.
+# The view has no registers, so its session reads a copy without them and
+# counts from the decoder's clock pins. The partitions' macro derates are
+# read beside the top's SDC, as inside the partitions' views.
+source $::env(PROJECT_ROOT)/scripts/handoff/sdc_references.tcl
+set references [sdc_references $sdc_file]
+if {$session eq "view"} {
+  set handle [open $sdc_file]
+  set text [read $handle]
+  close $handle
+  set sdc_file $output.sdc
+  set handle [open $sdc_file w]
+  puts -nonewline $handle [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $text ""]
+  close $handle
+}
 read_sdc $sdc_file
 if {$session eq "flat"} {
   foreach hard_block $hard_blocks {
@@ -106,6 +117,10 @@ set_propagated_clock [all_clocks]
 # A driver partly without parasitics stops the session. Drivers without
 # any are counted, since a net without loads has none.
 if {$session eq "flat"} {
+  # The timing must be updated between the two reads. Without it the
+  # partitions' nets came out with larger loads, and the list manager's
+  # worst setup read -392.98 ps instead of -32.52 ps.
+  worst_slack -max
   read_parasitics
   report_parasitic_annotation > $output.annotation
   set handle [open $output.annotation]
@@ -120,10 +135,8 @@ if {$session eq "flat"} {
   }
   puts "Drivers without parasitics: $unannotated, partly without: $partial"
 }
-if {[info exists ::clock_arrival::chosen]} {
-  foreach {key pin} [array get ::clock_arrival::chosen] {
-    puts "Reference pin of [lindex [split $key ,] 0]: [lindex [split $key ,] 1]"
-  }
+dict for {clock pin} $references {
+  puts "Reference pin of $clock: $pin"
 }
 
 # ============================================================================
@@ -138,24 +151,17 @@ proc slack_text {value} {
   return [format %.2f $value]
 }
 
-# Clock arrival at the pin that the port delays count from: the register
-# that at_mean_arrival chose in the flat session, the decoder's clk pin in
-# the view's.
+# Clock arrival at the pin that the port delays count from: the SDC's
+# register in the flat session, the decoder's clock pin in the view's.
+# OpenROAD crashes on an arrival property asked before the first timing
+# update, so the worst slack is found first.
+worst_slack -max
 set handle [open $output.tmp w]
-if {$session eq "view"} {
-  foreach clock {clk reg_clk} {
-    set references($clock) u_decoder/$clock
-  }
-} else {
-  foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock pin
-    set references($clock) $pin
-  }
-}
-foreach clock [lsort [array names references]] {
-  set pin [get_pins $references($clock)]
+foreach clock [lsort [dict keys $references]] {
+  set name [expr {$session eq "view" ? "u_decoder/$clock" : [dict get $references $clock]}]
+  set pin [get_pins $name]
   puts $handle [format "clock %-8s %10.2f %10.2f %s" $clock [get_property $pin arrival_max_rise] \
-                  [get_property $pin arrival_min_rise] $references($clock)]
+                  [get_property $pin arrival_min_rise] $name]
 }
 
 set ports [dict create]

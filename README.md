@@ -56,7 +56,7 @@ Since run 44 the list manager's sorter keeps three copies of its
 survivor register, one for each group of loads (review finding A13, the
 only RTL change since the freeze at `ca5356c`; the bench gives the same
 4,205 cycles). The power grid now follows the IR share: 0.544 um supply
-pins in the partitions, M7 straps every 2.7 um and five M8 and M9 straps
+pins in the slices, M7 straps every 2.7 um and five M8 and M9 straps
 per rail and bump pitch, which read 1.80% and 1.71% on the top's power
 grid stage with the partitions' currents (the list manager keeps 0.288 um
 pins, since its drop stays under 0.8% and the wider pins cost its global
