@@ -174,13 +174,19 @@ any instance lacks a Liberty cell. The top's ``final.spef`` is read as it
 stands and each partition's once for each copy, with ``-path u_slice0`` to
 ``u_slice3`` and ``-path u_list_manager``.
 
-The constraints are ``constraints/polar_decoder_MODE.sdc`` as committed
-(``SDC_TEST_FREE`` is cleared), then ``path_slice_sram.sdc`` and
-``list_manager_sram.sdc`` for the macro derates. ``clock_tree_built`` is set
-first, so that the port budgets count from the mean arrival of the
-propagated clocks, and every clock is propagated. The parasitics are read
-once more after the SDC, because a ``set_load`` read after them is timed
-wrongly until they are read again.
+The constraints are the top's mode SDC (``SDC_TEST_FREE`` is cleared),
+then ``path_slice_sram.sdc`` and ``list_manager_sram.sdc`` for the macro
+derates. The top's port budgets count from the register at the mean clock
+arrival of the top's own registers, which the top's sign-off resolves with
+the partitions as blocks. Read on the flat netlist, the mode SDC would take
+the mean over every register of the decoder, a partition's register in
+run 44. So ``flat-references`` first resolves each mode's registers on the
+top's routed layout at the slow corner (``scripts/handoff/reference_pins.tcl``)
+and writes the SDC with them in place (``scripts/handoff/inline_sdc.py``)
+into ``build/checks/flat_timing_sdc/``, and the sessions read that SDC.
+``clock_tree_built`` is set first and every clock is propagated. Timing is
+then updated and the parasitics are read once more, because a ``set_load``
+read after them is timed wrongly until they are read again.
 
 The reports of a session are written to
 ``build/checks/flat_timing/MODE_CORNER/``. They are listed below.

@@ -274,8 +274,27 @@ sign-off sets it, the path meets hold:
    u_slice1/bank_operand[142] (flat mean)      -5.79 ps
    u_crossbar/source_lane[1][507] (top)        +13.04 ps   (setup +260.13 ps)
 
-The ECO now repairs hold with at least 8 ps of margin on the extracted
-wires. The flat check itself still takes the flat mean.
+Flat timing now reads the top's mode SDC with the reference registers
+that the top's routed layout resolves at SS (``flat-references``, with the
+hand-off's scripts), and updates timing before it reads the parasitics a
+second time. Run again on the routed netlists of runs 44, 34 and 35
+(``make -f scripts/checks.mk flat-timing FLAT_JOBS=3``):
+
+.. code-block:: text
+
+   mode/corner     setup (ps)   hold (ps), flat mean   hold (ps), top's register
+   func/slow       -32.52       -9.37                  -7.13   u_slice0/forward_data[124] to u_crossbar/source_lane
+   func/fast       +259.82      -5.79                  -5.58   inside u_slice2
+   shift/slow      +368.53      -5.86                  +12.93
+   shift/fast      +675.39      -4.86                  +3.19
+   capture, mbist  as func      as func                as func
+
+The shift mode now passes. Setup at FF reads +259.82 ps where the flat
+mean gave +282.77 ps. What remains is the list manager's own setup
+(-32.52 ps, run 35's layout), the lane path from ``u_slice0`` to the
+crossbar (-7.13 ps) and hold inside ``u_slice2`` (-5.58 ps), which the
+ECO now repairs with at least 8 ps of margin on the extracted wires.
+Without ``FLAT_SDC_DIR`` a session stops with a FAIL line.
 
 One pass of ``make signoff`` took more than a session: the list manager's
 detailed route 10,405 s and ECO 5,160 s (run 35), the top's detailed
@@ -311,6 +330,14 @@ progress:
 The run was stopped, and the list manager was started again as run 50
 with 0.288 um pins, since the top's drop at the list manager stays under
 0.8% with either width (section 3).
+
+Run 50 (list manager, 0.288 um pins) reached its clock tree with the
+figures of run 47, and its global route also passed 100 extra
+iterations, where run 35 needed 13 with the same M6. The wider pins are
+therefore not the only cause of the list manager's congestion; the
+survivor copies change its netlist and placement, and the global route
+now goes on past its iterations (``-allow_congestion``). The cause was
+not found in this pass.
 
 Run 48 (slice) reached its clock tree at -7.78 ps of setup and -8.71 ps
 of hold, the figures of runs 33 and 34. Its global route passed 160

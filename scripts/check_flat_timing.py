@@ -26,7 +26,8 @@ def session(args, mode, corner):
 
     env = dict(os.environ)
     env.update(PROJECT_ROOT=args.project_root, FLOW_HOME=args.flow_home, FLAT_MODE=mode,
-               FLAT_CORNER=corner, FLAT_OUT=out, FLAT_FILES=args.files, FLAT_FAULT="1" if args.fault else "0")
+               FLAT_CORNER=corner, FLAT_OUT=out, FLAT_FILES=args.files, FLAT_FAULT="1" if args.fault else "0",
+               FLAT_SDC_DIR=args.sdc_dir)
     # The mode's SDC must be read as committed
     for name in ("SDC_TEST_FREE", "SDC_FOR_VIEWS"):
         env.pop(name, None)
@@ -126,6 +127,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--sdc-dir", required=True, help="folder of the resolved top SDCs")
     parser.add_argument("--project-root", default=os.getcwd())
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--cpus", default="", help="processor list for taskset")
@@ -137,6 +139,7 @@ def main():
     args.project_root = os.path.abspath(args.project_root)
     args.script = os.path.abspath(args.script)
     args.work = os.path.abspath(args.work)
+    args.sdc_dir = os.path.abspath(args.sdc_dir)
 
     summary = os.path.join(args.work, "summary.txt")
     if os.path.exists(summary):

@@ -42,7 +42,7 @@ SCAN_LEVELS     ?= $(CHECK_LEVELS)
 MACRO_MODELS    := $(CHECK_TB)/macros/fakeregfile_64x64.sv $(CHECK_TB)/macros/fakeregfile_128x64.sv \
                    $(CHECK_TB)/macros/fakeram7_256x32.sv
 
-.PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map check-floorplan \
+.PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map check-floorplan flat-references \
         check-scan-ports flat-timing
 
 checks: check-slvt check-map check-scan-ports check-floorplan check-fourstate check-scan-shift check-mbist-netlist
@@ -217,9 +217,27 @@ FLAT_CORNERS    ?= slow fast
 FLAT_JOBS       ?= 1
 CPUS            ?= 0-3
 
-flat-timing: $(CHECK_SCRIPTS)/flat_timing.tcl
+# The top's mode SDCs with their port budgets' reference registers as the
+# top's routed layout resolves them at SS, written by the hand-off's scripts
+FLAT_SDC_DIR    := $(CHECK_DIR)/flat_timing_sdc
+FLAT_TOP_DIR     = $(patsubst %/,%,$(dir $(subst LEVEL,polar_decoder,$(FLAT_FILES))))
+
+flat-references:
+	@mkdir -p $(FLAT_SDC_DIR)
+	@$(foreach mode,$(FLAT_MODES), \
+	  env PROJECT_ROOT=$(PROJECT_ROOT) LEVEL=polar_decoder BUILD_DIR=$(FLAT_TOP_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    THREADS=$(THREADS) SDC_FILE=$(PROJECT_ROOT)/constraints/polar_decoder_$(mode).sdc SDC_TEST_FREE=0 \
+	    REFERENCE_DIR=$(FLAT_TOP_DIR) REFERENCE_CORNER=slow REFERENCE_OUT=$(FLAT_SDC_DIR)/references_$(mode).txt \
+	    taskset -c $(CPUS) $(CHECK_OPENROAD) $(PROJECT_ROOT)/scripts/handoff/reference_pins.tcl > $(FLAT_SDC_DIR)/references_$(mode).log 2>&1 \
+	    || { tail -5 $(FLAT_SDC_DIR)/references_$(mode).log; echo "FAIL flat_timing: no reference registers for $(mode)"; exit 1; }; \
+	  $(PYTHON) $(PROJECT_ROOT)/scripts/handoff/inline_sdc.py --sdc $(PROJECT_ROOT)/constraints/polar_decoder_$(mode).sdc \
+	    --constraints $(PROJECT_ROOT)/constraints --level polar_decoder --corner slow \
+	    --references $(FLAT_SDC_DIR)/references_$(mode).txt --output $(FLAT_SDC_DIR)/polar_decoder_$(mode).sdc \
+	    || { echo "FAIL flat_timing: no resolved SDC for $(mode)"; exit 1; };)
+
+flat-timing: $(CHECK_SCRIPTS)/flat_timing.tcl flat-references
 	@$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py $(FAULT_FLAG) --script $< \
 	  --project-root $(PROJECT_ROOT) --flow-home $(FLOW_HOME) --files '$(FLAT_FILES)' \
 	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --cpus $(CPUS) --threads $(THREADS) --jobs $(FLAT_JOBS) \
-	  --work $(CHECK_DIR)/flat_timing$(FAULT_SUFFIX)
+	  --work $(CHECK_DIR)/flat_timing$(FAULT_SUFFIX) --sdc-dir $(FLAT_SDC_DIR)

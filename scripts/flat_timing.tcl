@@ -81,7 +81,15 @@ if {![info exists process($corner)]} {
   stop "corner $corner is not slow or fast"
 }
 
-set sdc_files [list $project_root/constraints/${top}_$mode.sdc]
+# The top's port budgets count from the register at the mean arrival of
+# the top's own registers, as its sign-off takes them. Read on the flat
+# netlist, the mode SDC would take the mean over every register of the
+# decoder (u_slice1/bank_operand[142] at FF in run 44), so the SDC read
+# here names the register that the top's routed layout resolves.
+if {![info exists ::env(FLAT_SDC_DIR)]} {
+  stop "FLAT_SDC_DIR, the folder of the resolved top SDCs, is not set"
+}
+set sdc_files [list $::env(FLAT_SDC_DIR)/${top}_$mode.sdc]
 foreach level $partitions {
   lappend sdc_files $project_root/constraints/${level}_sram.sdc
 }
@@ -205,7 +213,10 @@ set_propagated_clock [all_clocks]
 step "Constraints read"
 
 # set_load in the SDC is timed wrongly on parasitics read before it, so the
-# parasitics are read again.
+# parasitics are read again. Timing is updated first: read twice with no
+# update between, the partitions' loads came out larger and setup read
+# -392.98 ps in place of -32.52 ps.
+worst_slack -max
 read_parasitics
 step "Parasitics read again"
 

@@ -43,7 +43,9 @@ partitions of runs 34 and 35) reads
 -32.52 ps in func at SS, on the list manager's own paths (run 43:
 -86.95 ps), and every path across a partition edge meets setup, the sort
 and prune loop's two spine crossings with 199.6 ps and 159.4 ps to spare;
-hold misses by up to 9.4 ps on a few paths (`runs/seventh_pass.rst`).
+hold misses by up to 7.1 ps on a few paths once the top's port budgets
+count from the top's own reference registers (`runs/seventh_pass.rst`,
+`runs/eighth_pass.rst`).
 Its full sign-off run passes 24 groups, LVS, DRC, routing,
 crossings and gate-level simulation among them, with every timing item
 met, and misses the new slew limit on 611 partition input pins (most on
@@ -105,7 +107,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
-| Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -9.37 ps, every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps; func at FF: setup met, hold -5.79 ps; shift: setup met, hold -5.86 ps; capture and mbist as func; run 43 read -86.95 ps | `make flat-timing` on the routed netlists, run 44 |
+| Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 34): 25 groups pass; setup -18.1 ps on 5 endpoints and one pin 3.2 ps over the slew limit stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/seventh_pass.rst` section 6, `runs/fifth_pass.rst` section 5, `runs/fourth_pass.rst` section 6 |
 
@@ -134,10 +136,11 @@ Open, with their figures in `signoff/pending` and the run records:
   way.
 - Flat timing reads -32.52 ps in func at SS on run 44, on the list
   manager's own paths, and every path across a partition edge meets
-  setup. Hold misses by up to 9.4 ps at SS on a few top paths (a scan
-  input, a slice lane, `dec_ready`) and by 5.8 ps at FF; the shift mode
-  misses hold by 5.9 ps on `dec_ready`. Where the views and the flat
-  netlist disagree is not yet found.
+  setup. Hold misses by 7.1 ps at SS on a slice lane to the crossbar and
+  by 5.6 ps at FF inside `u_slice2`; the shift mode passes. The top-port
+  hold misses of earlier readings came from the reference register of the
+  port budgets, which flat timing now takes as the top's sign-off does;
+  the ECO's 8 ps hold margin is for the partition-internal misses.
 - The top (run 44) misses the 200 ps slew limit of the partitions' data
   inputs on 611 pins at SS, port clock skew at the output buffer by 0.7 ps
   on 7 of 273 port registers, clock pin slew there at TT (82.8 ps against
