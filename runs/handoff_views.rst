@@ -15,8 +15,9 @@ Hand-off Views
 ends with ``make handoff-check``, which times the decoder's LEF and Liberty
 as a black box and compares its port slacks with flat timing of the routed
 netlists. The trial recorded here read the databases as they stood, with
-the top's ``final.odb`` of sha256 2e83fb74acb5 and the partitions' of
-8fd3014ad6ad (``path_slice``) and bcb8e6e8fa97 (``list_manager``). It was
+the top's ``final.odb`` of sha256 2e83fb74acb5 (run 44) and the
+partitions' of 8fd3014ad6ad (``path_slice``, run 34) and bcb8e6e8fa97
+(``list_manager``, run 35). It was
 made twice with the same commands. Between the two, the top's finish
 stage ran again on the same routed database and wrote the same
 ``final.odb`` and ``final.v``, and a SPEF that differs only in its date
