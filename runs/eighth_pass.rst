@@ -344,3 +344,12 @@ of hold, the figures of runs 33 and 34. Its global route passed 160
 extra iterations without clearing the overflow, and was then ended by
 mistake together with run 47 (both had been started from one shell),
 and started again from its clock tree database.
+
+Both global routes were stopped after 100 and 270 extra iterations. A trial
+route with no congestion iterations on the slice's tree read 2,773
+overflows with 0.10 of M6 held back, against 3,542 at 0.25, and M6 then
+offers the slice's global route the 82,448 tracks it had in run 34
+(82,397). The partitions' global route now holds back 0.10 of M6, and
+runs 48 and 50 went on from their clock trees with it. They were still
+in their global routes at landing, and their figures are for the next
+record.

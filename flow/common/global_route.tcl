@@ -16,7 +16,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 # The same derating as the placer's trial route, which overflowed nowhere.
+# A partition's M6 holds its supply straps, which take 0.544 um pairs in
+# the slice, and only 0.10 of the rest is held back, as the top does on
+# every layer. At 0.25 a trial route on the slice's tree overflowed
+# 3,542 times and its route passed 270 extra iterations; at 0.10, 2,773.
 set_layer_adjustments $route_adjustment
+if {$max_routing_layer eq "M6"} {
+  set_global_routing_layer_adjustment M6 0.10
+}
 
 # ============================================================================
 # Route
