@@ -104,7 +104,7 @@ listed in `runs/table.rst` and their records.
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 44 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
-| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53` and `d2fc982`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.51%, VSS 0.88% | run 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
@@ -173,9 +173,10 @@ level. The steps run in three lanes side by side on pinned processors
 (the function checks, the slice flow, the other levels' synthesis and
 early runs), and it ends with a line `N passed, N failed`. In a fresh
 clone with an empty build folder and an empty home it gave 9 passed,
-0 failed in 724 s on 15 cores while two partition runs shared the machine
-(commit `5749a53`); run one after the other, the same steps had taken
-about 27 minutes on 14 cores (commit `f2b79d4`).
+0 failed in 724 s (commit `5749a53`) and in 680 s (commit `d2fc982`) on
+15 cores while two partition runs shared the machine; run one after the
+other, the same steps had taken about 27 minutes on 14 cores (commit
+`f2b79d4`).
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
