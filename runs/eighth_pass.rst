@@ -350,6 +350,17 @@ route with no congestion iterations on the slice's tree read 2,773
 overflows with 0.10 of M6 held back, against 3,542 at 0.25, and M6 then
 offers the slice's global route the 82,448 tracks it had in run 34
 (82,397). The partitions' global route now holds back 0.10 of M6, and
-runs 48 and 50 went on from their clock trees with it. They were still
-in their global routes at landing, and their figures are for the next
-record.
+runs 48 and 50 went on from their clock trees with it. Both routes then cleared their overflow, the list manager's after 30
+extra iterations and the slice's after 59, and both stages ended before
+landing:
+
+.. code-block:: text
+
+   global route, after repair       setup      TNS        hold      overflow
+   slice, run 48                    -3.34 ps   -3.3 ps    -17.80 ps  0
+   slice, run 34                    +1.9 ps               -13.1 ps   0
+   list manager, run 50             -14.53 ps  -71.1 ps   -4.67 ps   0
+   list manager, run 35             -6.4 ps               -7.5 ps    0
+
+Their detailed routes had started at landing; the ECO passes, finish and
+views follow, and the top is built on their views after them.

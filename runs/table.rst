@@ -78,9 +78,9 @@ Run  Level          Change                                   Stage      WNS (ps)
 45   polar_decoder  run 44, broadcast branch nets repaired   drt        +3.7      0         +1.3       0         0    n/a
 46   path_slice     wide M6 pins, operand register region    grt        failed    n/a       n/a        8,570     n/a  n/a
 47   list_manager   survivor copies, M6 pins 0.544 um        grt        -101.4    -6,886.1  -21.1      39        n/a  n/a
-48   path_slice     M6 pins 0.544 um, slew margin 30%        cts        -7.8      -7.8      -8.7       n/a       n/a  n/a
+48   path_slice     M6 pins 0.544 um, slew margin 30%        grt        -3.3      -3.3      -17.8      0         n/a  n/a
 49   polar_decoder  west margin rows, leaf clusters, grid    cts        +6.9      0         -4.2       n/a       n/a  n/a
-50   list_manager   survivor copies, M6 pins 0.288 um        place      n/a       n/a       n/a        n/a       n/a  n/a
+50   list_manager   survivor copies, M6 pins 0.288 um        grt        -14.5     -71.1     -4.7       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records

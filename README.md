@@ -132,8 +132,10 @@ Open, with their figures in `signoff/pending` and the run records:
 - The routed list manager misses setup by 32.5 ps on 65 endpoints (run
   35). With the survivor register copies, run 47 read -33.5 ps after its
   clock tree where run 35 read -47.8 ps, but its 0.544 um supply pins
-  left its global route at -101 ps; run 50 with 0.288 um pins is under
-  way.
+  left its global route at -101 ps. Run 50, with 0.288 um pins and 0.10
+  of M6 held back in the global route, reads -14.5 ps after its global
+  route (run 35: -6.4 ps), and its detailed route has started; the
+  slice's run 48 reads -3.3 ps there (run 34: +1.9 ps).
 - Flat timing reads -32.52 ps in func at SS on run 44, on the list
   manager's own paths, and every path across a partition edge meets
   setup. Hold misses by 7.1 ps at SS on a slice lane to the crossbar and
