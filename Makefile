@@ -118,6 +118,8 @@ $(1)-$(2): $(5)
 	  --outputs $(6) \
 	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) $(STAGE_ENV_$(2)) \
     $(if $(filter finish,$(2)),ROUTE_STAGE=$(call eco_last,$(1))) \
+    $(if $(filter $(2),$(call eco_last_stage,$(1))),ECO_MEND=1) \
+    $(if $(filter eco eco2,$(2)),$(COMMON)/eco_stage.sh) \
     $(call openroad_at,$(1),$(2)) $(3)
 endef
 
@@ -131,11 +133,13 @@ COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
 # The finish stage reads the last pass, or the detailed route with none.
 #
 ECO_PASSES_path_slice    := 2
-ECO_PASSES_list_manager  := 1
+ECO_PASSES_list_manager  := 2
 ECO_PASSES_polar_decoder := 1
 eco_last       = $(if $(filter 0,$(ECO_PASSES_$(1))),5_2_route,$(if $(filter 2,$(ECO_PASSES_$(1))),5_4_eco,5_3_eco))
 eco_target     = $(if $(filter 0,$(ECO_PASSES_$(1))),$(1)-detail_route,$(if $(filter 2,$(ECO_PASSES_$(1))),$(1)-eco2,$(1)-eco))
 STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco
+# The last pass also mends what the repair leaves (eco.tcl).
+eco_last_stage = $(if $(filter 2,$(ECO_PASSES_$(1))),eco2,eco)
 THREADS_list_manager_eco2  := 8
 THREADS_path_slice_eco2    := 8
 THREADS_polar_decoder_eco2 := 14
@@ -209,8 +213,8 @@ $(call stage_rule,$(1),report,$(COMMON)/report.tcl,$(BUILD)/$(1)/3_place.odb $(B
 $(call stage_rule,$(1),cts,$(COMMON)/cts.tcl,$(BUILD)/$(1)/3_place.odb $(COMMON)/repair.tcl,$(1)-place,$(BUILD)/$(1)/4_cts.odb)
 $(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_cts.odb $(COMMON)/repair.tcl,$(1)-cts,$(BUILD)/$(1)/5_1_global_route.odb)
 $(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
-$(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
-$(call stage_rule,$(1),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl,$(1)-eco,$(BUILD)/$(1)/5_4_eco.odb)
+$(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
+$(call stage_rule,$(1),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh,$(1)-eco,$(BUILD)/$(1)/5_4_eco.odb)
 $(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/$(call eco_last,$(1)).odb,$(call eco_target,$(1)),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
 $(call gds_rule,$(1))
@@ -247,8 +251,8 @@ $(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tc
 $(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
 $(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
-$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
-$(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
 $(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/$(call eco_last,$(TOP)).odb $(TOP_VIEWS),$(call eco_target,$(TOP)),$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 

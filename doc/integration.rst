@@ -90,8 +90,8 @@ must route no wire across the outline and place no cell inside it. No pin
 stands on the south edge.
 
 The decoder's rows stop 1.08 um inside its edge. Inside, the top keeps a
-halo of 1.0 um round each partition, and the top's cells stay out of the
-channels along the spine and the die margins, which carry only wires. The
+halo of 1.0 um round each partition, the die margins carry only wires,
+and the channels along the spine hold only repair buffers. The
 chip must leave room along the west, east and north edges to reach the pins,
 which stand in dense groups (section 3).
 

@@ -562,12 +562,16 @@ cross the top's own area, which routes on every layer, rather than the
 channels. The LLR and descriptor inputs stand on its west edge, beside the
 channel buffer macros.
 
-Channels between blocks and to the die edge are 11.88 um. The top's own
-cells are kept out of the channels along the spine and the die margins,
-which carry only wires. The channels between the two slices of a row take
-buffers for the test and clock nets that run north. Each open stretch of
-a row in those channels holds a well tap, since the taps spaced along the
-full rows fall under the blockages beside them.
+Channels between blocks and to the die edge are 11.88 um. The die margins
+carry only wires, under hard placement blockages. The channels along the
+spine carry the broadcast branch nets beside the slices' port edges, and
+take soft blockages, which keep the global placer's cells out and leave
+room for the buffers that the slew repair puts on those nets. Under hard
+blockages the repair's buffers there were legalized up to 69 um away, and
+the top's global route after the repair did not end. The channels between
+the two slices of a row take buffers for the test and clock nets that run
+north. Each open stretch of a row beside a hard blockage holds a well
+tap, since the taps spaced along the full rows fall under it.
 
 The command and channel buses leave the list manager's east edge and reach
 all four slices, about 340 um of wire for each bit. Each of these nets is

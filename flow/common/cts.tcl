@@ -65,6 +65,12 @@ clock_tree_synthesis \
   {*}$cluster_options \
   -repair_clock_nets
 
+# A level may bound the length of every clock wire (cts_max_wire_length,
+# in um).
+if {[info exists cts_max_wire_length]} {
+  repair_clock_nets -max_wire_length $cts_max_wire_length
+}
+
 # Each SRAM takes a buffer of its own, driven from the net that feeds the
 # leaf buffer nearest to it, so that it is clocked with the flops. Its two
 # clock pins load 50 fF, as much as a hundred flops: hung on a leaf with

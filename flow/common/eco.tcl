@@ -221,6 +221,39 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   -skip_buffer_removal -skip_pin_swap {*}$eco_setup_options -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# The repair can leave a few endpoints short of hold for good (RSZ-0064):
+# in the slice's run 51 chan_operand[81] stayed 18 ps short through both
+# passes, behind a port buffer that drives two loads. The last pass puts
+# delay cells in front of each such pin, one at a time, while its setup
+# slack stays above the margin.
+set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
+set mended 0
+if {$mend} {
+  set delay_master [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+  foreach pin [get_pins -hierarchical */D] {
+    for {set count 0} {$count < 3} {incr count} {
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack eq "" || $hold_slack >= 0.0} {
+        break
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      set name [regsub -all {[^A-Za-z0-9_]} $inst _]
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set units [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_master -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+        -buffer_name eco_hold_${name}_$count -net_name eco_hold_net_${name}_$count
+      incr mended
+      puts [format "Delay cell before %s: hold %.2f ps, now %.2f ps, setup %.2f ps" \
+        [get_full_name $pin] $hold_slack [get_property $pin slack_min] [get_property $pin slack_max]]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        break
+      }
+    }
+  }
+  puts "Delay cells added before hold endpoints: $mended"
+}
 set_dont_use $delay_cells
 upsize_slew_drivers
 
@@ -276,7 +309,32 @@ if {$violations > 0} {
 # some overflow, as the first global route of this stage may, and the
 # detailed route settles it (run 43 stopped here on GRT-0116).
 global_route -end_incremental -allow_congestion
-if {[llength $changed] == 0} {
+
+# The last pass also routes again the nets that the previous route left
+# with violations. The slice's detailed route of run 51 ended with two
+# shorts and a spacing violation on the same four nets in every pass.
+set drc_nets {}
+if {$mend && [file exists $build_dir/${eco_from}_drc.rpt]} {
+  set channel [open $build_dir/${eco_from}_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        # The report escapes brackets as the database names do.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [regsub -all {\\} $name {}]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $drc_nets} {
+          lappend drc_nets $net
+        }
+      }
+    }
+  }
+  close $channel
+  puts "Nets with violations in the previous route: [llength $drc_nets]"
+}
+
+if {[llength $changed] == 0 && [llength $drc_nets] == 0} {
   file copy -force $build_dir/${eco_from}_drc.rpt $build_dir/${eco_to}_drc.rpt
   if {[llength $swapped] == 0} {
     file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
@@ -296,6 +354,9 @@ foreach name $changed {
     }
   }
 }
+foreach net $drc_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -312,39 +373,14 @@ write_db $build_dir/${eco_to}_unrouted.odb
 # u_list_manager/bits_data[54] in run 41, a crossbar flop's SE pin in run
 # 43. The stopped router's wires stay in the session, so a retry in the same
 # session began at the stopped route's 1,644 violations and kept them for
-# all 64 passes (run 43). Each retry therefore routes in a new session from
-# the snapshot, with the nets of every such pin unrouted as well.
+# all 64 passes (run 43). The pin's net is therefore listed, and the stage
+# (eco_stage.sh) routes again from the snapshot in a new session, with the
+# nets of every such pin unrouted as well.
 utl::teeStringBegin
 set failed [catch {route_block} result]
 set route_log [utl::teeStringEnd]
 if {$failed} {
-  set unrouted_nets {}
-  set retry_script $::env(PROJECT_ROOT)/flow/common/eco_retry.tcl
-  set no_access    $build_dir/${eco_to}_no_access.txt
-  while {$failed} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
-        || [llength $unrouted_nets] >= 8} {
-      error $result
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $result
-    }
-    lappend unrouted_nets [[$iterm getNet] getName]
-    puts "No access point on $pin_name: routing again from the snapshot without the wires of $unrouted_nets"
-    file delete -force $no_access
-    set failed [catch {
-      exec env ECO_UNROUTED_NETS=$unrouted_nets openroad -no_init -no_splash \
-        -threads $::env(THREADS) -exit $retry_script >@ stdout 2>@ stderr
-    } result]
-    set route_log {}
-    if {$failed && [file exists $no_access]} {
-      set channel [open $no_access]
-      set route_log [read $channel]
-      close $channel
-    }
-  }
-  exit
+  request_retry $route_log $result
 }
 finish_route $result
 

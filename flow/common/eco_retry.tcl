@@ -13,9 +13,12 @@ if {![grt::have_routes]} {
   error "The snapshot holds no global route"
 }
 
-# Nets of the pins that had no access point
+# Nets of the pins that had no access point, one name a line
 set block [ord::get_db_block]
-foreach name $::env(ECO_UNROUTED_NETS) {
+set channel [open $build_dir/${eco_to}_unrouted_nets.txt]
+set net_names [split [string trim [read $channel]] "\n"]
+close $channel
+foreach name $net_names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "No net $name in the snapshot"
@@ -26,17 +29,11 @@ foreach name $::env(ECO_UNROUTED_NETS) {
   }
 }
 
-# A pin still without access is handed back to the ECO, which adds its net
-# and starts another session.
+# A pin still without access is handed back for another session.
 utl::teeStringBegin
 set failed [catch {route_block} result]
 set route_log [utl::teeStringEnd]
 if {$failed} {
-  if {[regexp {DRT-1231\] Pin \S+ does not have access point} $route_log line]} {
-    set channel [open $build_dir/${eco_to}_no_access.txt w]
-    puts $channel $line
-    close $channel
-  }
-  error $result
+  request_retry $route_log $result
 }
 finish_route $result

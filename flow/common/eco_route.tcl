@@ -45,3 +45,23 @@ proc finish_route {violations} {
 
   save_stage $eco_to
 }
+
+# A pin without an access point ends the session with status 75, its net
+# added to the list that eco_stage.sh hands to the next session. Any other
+# error, or a ninth such pin, stops the stage.
+proc request_retry {route_log result} {
+  global build_dir eco_to
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $result
+  }
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error $result
+  }
+  set net_name [[$iterm getNet] getName]
+  puts "No access point on $pin_name: its net $net_name is routed again from the snapshot"
+  set channel [open $build_dir/${eco_to}_unrouted_nets.txt a]
+  puts $channel $net_name
+  close $channel
+  exit 75
+}

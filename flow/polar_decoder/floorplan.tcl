@@ -94,34 +94,48 @@ tapcell \
 # ============================================================================
 
 # The top's own cells stand in the spine east of the list manager, where the
-# lanes of all four slices and the list manager's east edge meet. The
-# channels along the spine and the die margins are kept for wires, and
-# only the channels between the slices of a row take buffers. The west
-# margin beside the list manager stays open too, for the buffers of the
-# LLR and descriptor ports, whose list manager pins face it. Closed, it
-# left 214 ports with no buffer before a partition pin (run 44). No cell
-# stands under a blockage, so the taps and end caps that reach under one
-# are removed.
+# lanes of all four slices and the list manager's east edge meet. The die
+# margins are kept for wires, and the channels between the slices of a row
+# take buffers. The west margin beside the list manager stays open too, for
+# the buffers of the LLR and descriptor ports, whose list manager pins face
+# it. Closed, it left 214 ports with no buffer before a partition pin (run
+# 44). No cell stands under a hard blockage, so the taps and end caps that
+# reach under one are removed.
+#
+# The channels between the spine and the slices carry the broadcast branch
+# nets along the slices' port edges. Under a hard blockage the slew repair
+# of trial run 53 put 1,071 buffers there that the legalizer then moved up
+# to 69 um away, and the global route after it did not end in 35 minutes.
+# These channels take soft blockages instead, which keep the global placer
+# out and let repair buffers stand beside their wires.
 set spine_top  [expr {$y_spine + $spine_height}]
-set keep_clear [list \
-  [list 0 0 $die_width $y_spine] \
-  [list 0 $spine_top $die_width $die_height] \
-  [list [expr {$die_width - $die_margin}] $y_spine $die_width $spine_top]]
+set lower_edge [expr {$y_lower + $slice_height}]
+set upper_edge $y_upper
 set central_low  [expr {$x_west + $slice_width}]
 set central_high [expr {$x_east}]
+set keep_clear [list \
+  [list 0 0 $die_width $lower_edge hard] \
+  [list 0 $lower_edge $die_width $y_spine soft] \
+  [list 0 $spine_top $die_width $upper_edge soft] \
+  [list 0 $upper_edge $die_width $die_height hard] \
+  [list [expr {$die_width - $die_margin}] $y_spine $die_width $spine_top hard]]
 foreach region $keep_clear {
-  lassign $region x_low y_low x_high y_high
+  lassign $region x_low y_low x_high y_high kind
+  set soft [expr {$kind eq "soft" ? "-soft" : ""}]
   # The central channels between the slices of a row stay open.
   if {$y_high <= $y_spine + 1e-6 || $y_low >= $spine_top - 1e-6} {
-    create_blockage -region [list $x_low $y_low $central_low $y_high]
-    create_blockage -region [list $central_high $y_low $x_high $y_high]
+    create_blockage -region [list $x_low $y_low $central_low $y_high] {*}$soft
+    create_blockage -region [list $central_high $y_low $x_high $y_high] {*}$soft
   } else {
-    create_blockage -region $region
+    create_blockage -region [list $x_low $y_low $x_high $y_high] {*}$soft
   }
 }
 
 set removed 0
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} {
@@ -144,6 +158,9 @@ puts "Taps and end caps removed under blockages: $removed"
 set keepout [expr {round($block_keepout * $dbu)}]
 set closed {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   lappend closed [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
 }

@@ -80,6 +80,12 @@ set pin_layers_vertical_edge   {M4}
 set cts_cluster_diameter 20
 set cts_cluster_size     12
 
+# The tree builder drove the lower slices' clock pins from one buffer in the
+# spine over 197 um of wire, and the upper ones from delay buffers 127 to
+# 137 um away, so those pins read 120 to 276 ps of slew at SS on the global
+# route of run 54. Clock wires are cut into lengths of at most 50 um.
+set cts_max_wire_length  30
+
 # ============================================================================
 # Scan
 # ============================================================================

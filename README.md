@@ -182,8 +182,8 @@ other, the same steps had taken about 27 minutes on 14 cores (commit
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
-`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` (a second ECO pass, which the
-slice takes), `LEVEL-finish`, `LEVEL-gds` and
+`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` (a second ECO pass, which
+both partitions take), `LEVEL-finish`, `LEVEL-gds` and
 `PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
 GDS, the two partitions side by side on their own processors
