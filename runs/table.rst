@@ -81,6 +81,12 @@ Run  Level          Change                                   Stage      WNS (ps)
 48   path_slice     M6 pins 0.544 um, slew margin 30%        grt        -3.3      -3.3      -17.8      0         n/a  n/a
 49   polar_decoder  west margin rows, leaf clusters, grid    cts        +6.9      0         -4.2       n/a       n/a  n/a
 50   list_manager   survivor copies, M6 pins 0.288 um        grt        -14.5     -71.1     -4.7       0         n/a  n/a
+51   path_slice     rebuild of 48, last ECO pass mends       route      -0.9      -0.9      +8.0       0         7    57.4%
+52   list_manager   rebuild of 50, two ECO passes            drt        -14.5     -71.1     -4.7       0         0    n/a
+53   polar_decoder  views of 51 and 52 before routing        grt        stopped   n/a       n/a        n/a       n/a  n/a
+54   polar_decoder  spine channels under soft blockages      grt        -29.1     -83.1     +3.3       0         n/a  n/a
+55   polar_decoder  run 54, clock wires cut at 50 um         grt        -21.8     -65.3     +3.0       0         n/a  n/a
+56   polar_decoder  run 55, clock wires cut at 30 um         grt        -26.5     -75.9     +3.3       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -106,5 +112,6 @@ Fifth Routing Pass                         38 to 41
 Sixth Routing Pass                         42, 43
 Seventh Routing Pass                       44, 45
 Eighth Routing Pass                        45 to 50
+Ninth Routing Pass                         51 to 56
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -83,7 +83,8 @@ set cts_cluster_size     12
 # The tree builder drove the lower slices' clock pins from one buffer in the
 # spine over 197 um of wire, and the upper ones from delay buffers 127 to
 # 137 um away, so those pins read 120 to 276 ps of slew at SS on the global
-# route of run 54. Clock wires are cut into lengths of at most 50 um.
+# route of run 54. Clock wires are cut into lengths of at most 30 um, which
+# left those pins at 56 to 97 ps (run 56; 64 to 149 ps at 50 um in run 55).
 set cts_max_wire_length  30
 
 # ============================================================================
