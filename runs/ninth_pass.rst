@@ -222,7 +222,13 @@ ended at 7 (after 64 iterations), all on M6 in the same 7 x 5 um corner
 beside the pins of ``g_bank[1]``'s two macros near the die's south edge,
 where the 0.544 um M6 supply pins and the macros' pin edges meet. The
 detailed route of run 51 already ended there with 4, and run 34, with
-0.288 um pins, routed clean. The cause was not settled in this pass.
+0.288 um pins, routed clean. Read on the final database, the window lies
+over ``g_bank[1].u_bank/u_hi/u_macro`` (x 70.20 to 78.56 um, its pin edge
+at the west), across the lowest M6 supply pair but one (VSS at y 6.721
+to 7.265 um, VDD at 7.361 to 7.905 um), and the macro has no M6 shape of
+its own. That the wider pair leaves too few M6 tracks there for the nets
+that cross the macro near its pins is a likely cause, not a shown one;
+the cause was not settled in this pass.
 
 The list manager's first ECO pass of run 52 stopped its route on a pin
 without an access point (DRT-1231) and started a retry, which failed on
