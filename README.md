@@ -28,13 +28,14 @@ The design is **not signed off**. Every level is built at full size from
 the committed files. In this pass both partitions were rebuilt from an
 empty build folder on a new machine (runs 51 and 52), and with pinned
 thread counts every figure to the detailed route repeated runs 48 and 50.
-The path slice's sign-off run on its run-51 layout meets setup in every
-mode at every corner (run 34 missed it by 18.1 ps on its lane inputs) and
-passes the electrical group, with hold met after its last ECO pass put
-delay cells before the endpoints that the repair left. It misses setup by
-0.9 ps on one lane input, and eight M6 violations beside one bank's macro
-pins, which the detailed route left and the ECO did not clear, fail its
-routing and LVS groups. The list manager's run 52 is
+The path slice's sign-off run on its run-51 layout misses setup by
+0.9 ps on one lane input at SS (run 34 missed it by 18.1 ps on five) and
+meets hold at every corner, after its last ECO pass put delay cells
+before the endpoints that the repair had left. Eight M6 violations beside
+one bank's macro pins, which the detailed route left and the ECO did not
+clear, fail its routing and LVS groups, and its electrical group fails
+only on the pending row of a slew miss that no longer occurs (the row is
+now removed). The list manager's run 52 is
 in its ECO passes (its run-35 layout missed setup by 32.5 ps at sign-off).
 The top's last routed layout is run 44, which met setup (+14.2 ps) and
 hold (+2.4 ps) at sign-off and missed the partition input slew limit, a
@@ -99,7 +100,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 51): SIGNOFF FAIL with 24 groups passing, electrical, clocks, IR, DRC and gate-level simulation among them; setup -0.9 ps on one endpoint, and 8 M6 violations (4 shorts, which LVS reads as 2) beside one bank's macro pins stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/ninth_pass.rst` section 2, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 51): SIGNOFF FAIL with 24 groups passing, clocks, IR, DRC and gate-level simulation among them, and electrical failing only on a pending row that no longer held a miss (removed); setup -0.9 ps on one endpoint, and 8 M6 violations (4 shorts, which LVS reads as 2) beside one bank's macro pins stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/ninth_pass.rst` section 2, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
