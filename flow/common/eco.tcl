@@ -254,6 +254,71 @@ if {$mend} {
   }
   puts "Delay cells added before hold endpoints: $mended"
 }
+
+# Hold repair before routing sizes its delay cells on estimates, and in the
+# slice's run 51 one lane input missed setup at sign-off by 0.9 ps through
+# an HB4xp67 whose endpoint had 27 ps of hold to spare. The last pass gives
+# each delay cell on a path under the setup margin the next faster delay
+# cell, first the LVT twin of the same size, while the hold slack through
+# it stays over the ECO's hold margin.
+proc faster_delay_cells {master} {
+  if {![regexp {^HB(\d)xp67_ASAP7_75t_([LR])$} $master -> size flavour]} {
+    return {}
+  }
+  set names {}
+  if {$flavour eq "R"} {
+    lappend names HB${size}xp67_ASAP7_75t_L
+  }
+  for {set next [expr {$size - 1}]} {$next >= 1} {incr next -1} {
+    lappend names HB${next}xp67_ASAP7_75t_R HB${next}xp67_ASAP7_75t_L
+  }
+  return $names
+}
+set faster 0
+if {$mend} {
+  # The paths are read in full before the first change, since a change
+  # leaves the found paths invalid.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[faster_delay_cells [get_property [get_cells -of_objects $pin] ref_name]] ne {}} {
+        lappend candidates [list $endpoint [get_full_name $pin]]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate endpoint_name pin_name
+    set endpoint [get_pins $endpoint_name]
+    set pin  [get_pins $pin_name]
+    set cell [get_cells -of_objects $pin]
+    set start_master [get_property $cell ref_name]
+    set master $start_master
+    foreach name [faster_delay_cells $start_master] {
+      if {[get_property $endpoint slack_max] >= $setup_margin} {
+        break
+      }
+      replace_cell $cell [lindex [get_lib_cells */$name] 0]
+      if {[get_property $pin slack_min] < $eco_hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      set master $name
+    }
+    if {$master ne $start_master} {
+      incr faster
+      puts [format "Delay cell %s: %s to %s, setup at %s now %.2f ps, hold through it %.2f ps" \
+        [get_full_name $cell] $start_master $master $endpoint_name \
+        [get_property $endpoint slack_max] [get_property $pin slack_min]]
+    }
+  }
+  puts "Delay cells made faster on setup paths: $faster"
+}
 set_dont_use $delay_cells
 upsize_slew_drivers
 

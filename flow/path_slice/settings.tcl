@@ -83,8 +83,5 @@ set sync_first_stages    {}
 # Routing
 # ============================================================================
 
-# The first detailed route stalled at 65 violations in one 10 um square
-# from its tenth iteration to its sixteenth. That square now has a partial
-# blockage, and run 26 was still falling at its tenth iteration (477, then
-# 374), so the router stops after twenty.
-set route_end_iteration  20
+# The router takes its full 64 iterations. Stopped after twenty, runs 48
+# and 51 kept four violations on M6 beside g_bank[1]'s macro pins.
