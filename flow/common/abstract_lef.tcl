@@ -50,7 +50,7 @@ foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [[$box getTechLayer] getName]
   if {[dict exists $bands $layer]} {
-    dict lappend bands $layer [list [$box yMin] [$box yMax]]
+    dict lappend bands $layer [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
   }
 }
 
@@ -175,18 +175,36 @@ foreach layer {M1 M2 M3 M4 M5} {
 set band_count 0
 dict for {layer layer_bands} $bands {
   append obs "    LAYER $layer ;\n"
+  # A band may stop short of a macro row (m6_bands_over_macros), so each
+  # band's height is obstructed outside its own pieces.
+  set pieces [dict create]
+  foreach band $layer_bands {
+    lassign $band band_low band_high piece_low piece_high
+    dict lappend pieces [list $band_low $band_high] [list $piece_low $piece_high]
+  }
   set y $y_low
-  foreach band [lsort -index 0 -integer $layer_bands] {
-    lassign $band band_low band_high
+  foreach key [lsort -index 0 -integer [dict keys $pieces]] {
+    lassign $key band_low band_high
     if {$band_low > $y} {
       append obs [rect $x_low $y $x_high $band_low]
+    }
+    set x $x_low
+    foreach piece [lsort -index 0 -integer [dict get $pieces $key]] {
+      lassign $piece piece_low piece_high
+      if {$piece_low > $x} {
+        append obs [rect $x $band_low $piece_low $band_high]
+      }
+      set x [expr {max($x, $piece_high)}]
+    }
+    if {$x < $x_high} {
+      append obs [rect $x $band_low $x_high $band_high]
     }
     set y $band_high
   }
   if {$y < $y_high} {
     append obs [rect $x_low $y $x_high $y_high]
   }
-  incr band_count [llength $layer_bands]
+  incr band_count [dict size $pieces]
 }
 append obs "  END\n"
 

@@ -60,13 +60,69 @@ pdngen
 set m6 [$tech findLayer M6]
 set x_low  [$die xMin]
 set x_high [$die xMax]
+
+# A level may keep the bands off its macro row (m6_bands_over_macros 0).
+# The macros block M1 to M4, so wires between their pins and the cells
+# beyond them cross the row on M6, where the bands and the 0.544 um supply
+# pairs leave 2.4 um of each 5.4 um period. Over the slice's g_bank[1]
+# upper macro the router left four M6 violations in runs 48 and 51.
+if {![info exists m6_bands_over_macros]} {
+  set m6_bands_over_macros 1
+}
+set row_box {}
+if {!$m6_bands_over_macros} {
+  set keepout [expr {round($macro_keepout * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    if {$row_box eq {}} {
+      set row_box $corners
+    } else {
+      lassign $row_box a b c d
+      lassign $corners e f g h
+      set row_box [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
+    }
+  }
+  # A row that reaches the core's edge takes the margin beyond it too.
+  lassign $row_box a b c d
+  if {$a <= [$core xMin]} {
+    set a $x_low
+  }
+  if {$c >= [$core xMax]} {
+    set c $x_high
+  }
+  set row_box [list $a $b $c $d]
+}
+
 set band_count 0
+set band_pieces 0
 for {set y [expr {[$core yMin] + round($m6_band_offset * $dbu)}]} \
     {$y + round($m6_band_width * $dbu) <= [$core yMax]} \
     {incr y [expr {round($m6_period * $dbu)}]} {
-  odb::dbObstruction_create $block $m6 $x_low $y $x_high [expr {$y + round($m6_band_width * $dbu)}]
+  set y_top [expr {$y + round($m6_band_width * $dbu)}]
+  set pieces [list [list $x_low $x_high]]
+  if {$row_box ne {}} {
+    lassign $row_box row_x_low row_y_low row_x_high row_y_high
+    if {$row_y_high > $y && $row_y_low < $y_top} {
+      set pieces {}
+      if {$row_x_low > $x_low} {
+        lappend pieces [list $x_low $row_x_low]
+      }
+      if {$row_x_high < $x_high} {
+        lappend pieces [list $row_x_high $x_high]
+      }
+    }
+  }
+  foreach piece $pieces {
+    odb::dbObstruction_create $block $m6 [lindex $piece 0] $y [lindex $piece 1] $y_top
+    incr band_pieces
+  }
   incr band_count
 }
-puts "$band_count M6 bands of $m6_band_width um every $m6_period um"
+puts "$band_count M6 bands of $m6_band_width um every $m6_period um, in $band_pieces pieces"
 
 save_stage 2_4_pdn

@@ -45,6 +45,10 @@ set m6_band_offset       2.7
 set m6_band_width        1.8
 set m6_strap_width       0.544
 
+# Over the macro row the bands are left out, since the macros' data wires
+# cross it on M6 (pdn stage).
+set m6_bands_over_macros 0
+
 # ============================================================================
 # Pins
 # ============================================================================
