@@ -44,7 +44,7 @@ help:
 	@echo "Levels:   $(LEVELS)"
 	@echo "Stages:   LEVEL-synth LEVEL-floorplan LEVEL-macros LEVEL-pins LEVEL-pdn LEVEL-scan_swap"
 	@echo "          LEVEL-global_place LEVEL-scan_stitch LEVEL-place LEVEL-report LEVEL-check"
-	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-eco LEVEL-eco2 LEVEL-finish LEVEL-gds LEVEL-final"
+	@echo "          LEVEL-cts LEVEL-global_route LEVEL-detail_route LEVEL-eco LEVEL-eco2 LEVEL-eco3 LEVEL-finish LEVEL-gds LEVEL-final"
 	@echo "          PARTITION-gates PARTITION-views (the top has no macros stage and no gates)"
 	@echo "Sign-off: signoff (every level to GDS, the sign-off command and the own checks)"
 	@echo "CI:       ci-slice"
@@ -118,8 +118,8 @@ $(1)-$(2): $(5)
 	  --outputs $(6) \
 	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) $(STAGE_ENV_$(2)) \
     $(if $(filter finish,$(2)),ROUTE_STAGE=$(call eco_last,$(1))) \
-    $(if $(filter $(2),$(call eco_last_stage,$(1))),ECO_MEND=1) \
-    $(if $(filter eco eco2,$(2)),$(COMMON)/eco_stage.sh) \
+    $(if $(filter $(2),$(call eco_mend_stages,$(1))),ECO_MEND=1) \
+    $(if $(filter eco eco2 eco3,$(2)),$(COMMON)/eco_stage.sh) \
     $(call openroad_at,$(1),$(2)) $(3)
 endef
 
@@ -128,21 +128,27 @@ COMMON        := $(PROJECT_ROOT)/flow/common
 # among its inputs, so that a change to one reruns what reads it.
 COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
 
-# A level may take a second ECO pass on the first pass's routed database,
-# whose own extraction then times the nets that the first pass rerouted.
-# The finish stage reads the last pass, or the detailed route with none.
-#
-ECO_PASSES_path_slice    := 2
+# A level takes one to three ECO passes, each on the previous pass's routed
+# database, whose own extraction then times the nets that it rerouted. The
+# finish stage reads the last pass. The slice takes a third: its second
+# pass of run 59 ended at +10.5 ps on its own estimate and at -20.0 ps once
+# routed and extracted, on a hold cell 21.6 um from its flop.
+ECO_PASSES_path_slice    := 3
 ECO_PASSES_list_manager  := 2
 ECO_PASSES_polar_decoder := 1
-eco_last       = $(if $(filter 0,$(ECO_PASSES_$(1))),5_2_route,$(if $(filter 2,$(ECO_PASSES_$(1))),5_4_eco,5_3_eco))
-eco_target     = $(if $(filter 0,$(ECO_PASSES_$(1))),$(1)-detail_route,$(if $(filter 2,$(ECO_PASSES_$(1))),$(1)-eco2,$(1)-eco))
+eco_last       = $(word $(ECO_PASSES_$(1)),5_3_eco 5_4_eco 5_5_eco)
+eco_target     = $(1)-$(word $(ECO_PASSES_$(1)),eco eco2 eco3)
 STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco
-# The last pass also mends what the repair leaves (eco.tcl).
-eco_last_stage = $(if $(filter 2,$(ECO_PASSES_$(1))),eco2,eco)
+STAGE_ENV_eco3 := ECO_FROM=5_4_eco ECO_TO=5_5_eco
+# Every pass after the first, or the only one, also mends what the repair
+# leaves (eco.tcl).
+eco_mend_stages = $(if $(filter 1,$(ECO_PASSES_$(1))),eco,$(wordlist 2,$(ECO_PASSES_$(1)),eco eco2 eco3))
 THREADS_list_manager_eco2  := 8
 THREADS_path_slice_eco2    := 8
 THREADS_polar_decoder_eco2 := 14
+THREADS_list_manager_eco3  := 8
+THREADS_path_slice_eco3    := 8
+THREADS_polar_decoder_eco3 := 14
 
 # Views: the abstract, then one timing view a corner, each in its own
 # session, from the finished database (VIEW_STAGE=3_place gives early views
@@ -215,6 +221,7 @@ $(call stage_rule,$(1),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(1)/4_c
 $(call stage_rule,$(1),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(1)-global_route,$(BUILD)/$(1)/5_2_route.odb)
 $(call stage_rule,$(1),eco,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh,$(1)-detail_route,$(BUILD)/$(1)/5_3_eco.odb)
 $(call stage_rule,$(1),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh,$(1)-eco,$(BUILD)/$(1)/5_4_eco.odb)
+$(call stage_rule,$(1),eco3,$(COMMON)/eco.tcl,$(BUILD)/$(1)/5_4_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh,$(1)-eco2,$(BUILD)/$(1)/5_5_eco.odb)
 $(call stage_rule,$(1),finish,$(COMMON)/finish.tcl,$(BUILD)/$(1)/$(call eco_last,$(1)).odb,$(call eco_target,$(1)),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_report.txt)
 $(call views_rule,$(1))
 $(call gds_rule,$(1))
@@ -253,6 +260,7 @@ $(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
 $(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
 $(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco3,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_4_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-eco2,$(BUILD)/$(TOP)/5_5_eco.odb))
 $(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/$(call eco_last,$(TOP)).odb $(TOP_VIEWS),$(call eco_target,$(TOP)),$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 

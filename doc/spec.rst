@@ -585,9 +585,17 @@ so that the top reaches each pin from outside the outline and never runs
 along the partition's own wires at its edge.
 
 Partitions route on M1 to M6 and keep a third of the M6 tracks free over
-the block for the top. Their grid has M1 and M2 rails and M5 and M6
-straps, with supply pins on M6. The top routes on M1 to M7 and adds an M7,
-M8 and M9 mesh, fed at bump sites on M9 on a 40 um grid per rail.
+the block for the top, in bands of 1.8 um every 5.4 um. The slice keeps no
+band over its macro row and the row's 1 um keep-out (x up to 79.56 um,
+y up to 30.10 um in the slice's own frame). The macros block M1 to M4, so
+the wires between their pins and the cells beyond them cross the row on
+M6, and with the bands there the slice's router left four M6 violations
+over ``g_bank[1]``'s upper macro (runs 48 and 51). The slice's abstract
+obstructs M6 over the row, so the top's wires keep off it.
+
+The partitions' grid has M1 and M2 rails and M5 and M6 straps, with
+supply pins on M6. The top routes on M1 to M7 and adds an M7, M8 and M9
+mesh, fed at bump sites on M9 on a 40 um grid per rail.
 
 The static drop is at most 3% of the 0.7 V supply on each rail, and the
 drops of the two levels add, so 1% (7 mV) is allotted to each partition
