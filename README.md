@@ -21,46 +21,49 @@ stand above and below the spine, the list manager in the spine's west
 half and the top's own cells in its east half. The kit's SRAM macros have
 no layout, so they stand as the white areas with their M4 and M6 pins,
 five along each slice's outer edge and three in the list manager's
-south-west corner. The routed path slice is in
-`runs/path_slice_final.png`.
+south-west corner. The routed path slice of run 59 is in
+`runs/path_slice_gds.png`, drawn from its GDS by the same script, with its
+M6 wires over the macro row along its south edge.
 
 The design is **not signed off**. Every level is built at full size from
 the committed files. In this pass both partitions were rebuilt from an
-empty build folder on a new machine (runs 51 and 52), and with pinned
-thread counts every figure to the detailed route repeated runs 48 and 50.
-The path slice's sign-off run on its run-51 layout misses setup by
-0.9 ps on one lane input at SS (run 34 missed it by 18.1 ps on five) and
-meets hold at every corner, after its last ECO pass put delay cells
-before the endpoints that the repair had left. Eight M6 violations beside
-one bank's macro pins, which the detailed route left and the ECO did not
-clear, fail its routing and LVS groups, and its electrical group fails
-only on the pending row of a slew miss that no longer occurs (the row is
-now removed). The list manager's run 52 is
-in its ECO passes (its run-35 layout missed setup by 32.5 ps at sign-off).
-The top's last routed layout is run 44, which met setup (+14.2 ps) and
-hold (+2.4 ps) at sign-off and missed the partition input slew limit, a
-buffer at 214 ports, port clock skew and clock pin slew at the output
-buffer, and static IR drop (4.2% and 4.4% against 2%). Since then the top
-has a new grid, open rows in the west margin, leaf clusters of at most
-20 um, spine channels under soft blockages and clock wires cut after the
-tree; its trial global routes on views of runs 51 and 52 (runs 53 to 56)
-buffer every port, keep every partition data input under 200 ps and
-every output buffer clock pin under 28 ps, and read -21.8 to -29.1 ps of
-setup and +3.0 to +3.3 ps of hold after repair
-(`runs/ninth_pass.rst`). The top is routed again once the list manager's
-views are written. Flat timing (runs 44, 34 and 35) reads -32.52 ps in
-func at SS on the list manager's own paths, every path across a partition
-edge meets setup, and hold misses by up to 7.1 ps (`runs/eighth_pass.rst`).
-The list manager's sorter keeps three copies of its survivor register
-since run 44 (review finding A13, the only RTL change since the freeze at
+empty build folder on a new machine. The path slice (run 59) is signed
+off: its sign-off run gives SIGNOFF PASS with setup +6.8 ps at SS, hold
++8.0 ps at FF, no routing or LVS violation and 0.88% of static drop. Two
+changes brought it there. Its M6 bands for the top now stop at the macro
+row, which the macros' data wires cross on M6, and the router then ended
+clean at its 21st iteration where runs 48, 51 and 58 kept four M6
+violations over one bank macro. A third ECO pass times on its own
+extraction the wires that the second pass rerouted (-20.0 ps after the
+second pass, +10.3 ps after the third). The list manager (run 57)
+repeated run 52 through its detailed route and was still in its first
+ECO pass at the end of this pass, whose routing stops again and again on
+SI pins without an access point (DRT-1231), so it has no sign-off since
+run 35, which missed setup by 32.5 ps. The top's last routed layout is
+run 44, which met setup (+14.2 ps) and hold (+2.4 ps) at sign-off and
+missed the partition input slew limit, a buffer at 214 ports, port clock
+skew and clock pin slew at the output buffer, and static IR drop (4.2%
+and 4.4% against 2%). Since then the top has a new grid, open rows in
+the west margin, leaf clusters of at most 20 um, spine channels under
+soft blockages and clock wires cut after the tree. Its trial global
+route on the slice's views of run 59 and the list manager's of run 57's
+global route (run 60) reads +22.0 ps of setup and +3.1 ps of hold after
+repair, with no partition input over 200 ps, every port buffered and
+every output buffer clock pin under 31 ps (`runs/tenth_pass.rst`). The
+top is routed again once the list manager's views are written. Flat
+timing (runs 44, 34 and 35) reads -32.52 ps in func at SS on the list
+manager's own paths, every path across a partition edge meets setup, and
+hold misses by up to 7.1 ps (`runs/eighth_pass.rst`). The list
+manager's sorter keeps three copies of its survivor register since run
+44 (review finding A13, the only RTL change since the freeze at
 `ca5356c`; the bench gives the same 4,205 cycles), and the grid follows
-the IR share (0.544 um supply pins in the slices, M7 straps every 2.7 um,
-five M8 and M9 straps per rail and bump pitch: 1.80% and 1.71% on the
-top's power grid stage with the partitions' currents, not yet on a routed
-top). `make handoff` builds the integration views, and the decoder's views agree
-with flat timing within 41 ps of setup and 34 ps of hold at its ports
-(`runs/handoff_views.rst`). The items still open stand in
-`signoff/pending`.
+the IR share (0.544 um supply pins in the slices, M7 straps every
+2.7 um, five M8 and M9 straps per rail and bump pitch: 1.80% and 1.71%
+on the top's power grid stage with the partitions' currents, not yet on
+a routed top). `make handoff` builds the integration views, and the
+decoder's views agree with flat timing within 41 ps of setup and 34 ps
+of hold at its ports (`runs/handoff_views.rst`). The items still open
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -78,14 +81,14 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 (statement's estimate); planned 153,549 (spec section 10) | 153,549 (20,345 per slice, 58,280 list manager, 13,889 top) | synthesis at `32d2b65` |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice -3.3 ps, list manager -14.5 ps (runs 51 and 52); top +0.2 ps (run 44), -26.5 ps on the trial route of run 56 | runs 51, 52, 44, 56 |
-| Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup -0.9 ps on 1 of 5,810 endpoints (a lane input), hold +8.0 ps at FF, 24,359 cells, 57.4%; run 34 read -18.1 ps and +3.4 ps | run 51 (two ECO passes), sign-off |
-| Hold slack after global route (FF) | 0 at sign-off | slice -17.8 ps, list manager -4.7 ps (runs 51 and 52, as runs 48 and 50), top +3.1 ps (run 44) | runs 51, 52, 44 |
+| Setup slack after global route | 0 at sign-off | slice +3.0 ps (run 59; run 51: -3.3 ps), list manager -14.5 ps (run 57, as run 52); top +0.2 ps (run 44), +22.0 ps on the trial route of run 60 | runs 59, 57, 44, 60 |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +6.8 ps at SS, hold +8.0 ps at FF, 24,248 cells, 57.2%; finish stage +10.3 ps and +2.2 ps; run 51 read -0.9 ps | run 59 (three ECO passes), sign-off |
+| Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -4.7 ps (run 57, as run 52), top +3.1 ps (run 44 and the trial route of run 60) | runs 59, 57, 44, 60 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | setup -32.5 ps (TNS -914.3 ps), hold +2.6 ps, 0 router violations, 64,167 cells, 59.55%; run 29 without port buffers read -12.0 ps | run 35 (ECO), `final_report.txt` |
 | Routed top, extracted (SS / FF) | 0 at sign-off | setup +14.2 ps, hold +2.4 ps, 0 router violations, 18,105 cells, 58.2%; sign-off meets setup and hold in every mode and corner; run 43 read -7.1 ps and -9.6 ps | run 44 (ECO), `final_report.txt` and sign-off |
-| Top global route | no overflow | trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
-| Detailed route | no violation | slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 34, 35, 44, 43 |
-| Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed | run 34, floorplan check |
+| Top global route | no overflow | trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
+| Detailed route | no violation | slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 59, 57, 34, 35, 44, 43 |
+| Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
 | List manager utilization | 54% on the scan-stitched placement | 100.6 x 169.6 um, 53.03% placed, 59.55% routed | run 35, floorplan check |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
@@ -96,11 +99,11 @@ listed in `runs/table.rst` and their records.
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53` and `d2fc982`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
-| Static IR drop, slice | 1% per rail in a partition | worst rail 0.88% with 0.544 um M6 pins (run 51); VDD 0.51%, VSS 0.88% (run 34) | runs 51 and 34, slice sign-off |
+| Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 59, 51 and 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 51): SIGNOFF FAIL with 24 groups passing, clocks, IR, DRC and gate-level simulation among them, and electrical failing only on a pending row that no longer held a miss (removed); setup -0.9 ps on one endpoint, and 8 M6 violations (4 shorts, which LVS reads as 2) beside one bank's macro pins stay open. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/ninth_pass.rst` section 2, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -115,22 +118,18 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The routed slice (run 51) misses setup by 0.9 ps on one lane input.
-  The lane's port registers are clocked 73 ps after the reference
-  register of the port budgets, so their hold needs a delay cell on each
-  input path, which leaves setup with no margin. Eight M6 violations
-  stand beside the pins of `g_bank[1]`'s macros near the south edge,
-  where the detailed route left four and the ECO's reroute of those nets
-  did not clear them; run 34, with 0.288 um M6 supply pins, routed clean.
-- The list manager (run 52) is in its ECO passes; its last sign-off
+- The list manager (run 57) was in its first ECO pass at the end of
+  this pass. Its route stopped four times on the SI pin of a
+  `u_mask_store` flop without an access point (DRT-1231), and each retry
+  took about 27 minutes; the cause was not found. Its last sign-off
   (run 35) missed setup by 32.5 ps on 65 endpoints and the slew limit on
-  two pins. Its global route reads -14.5 ps with the survivor register
-  copies (run 35: -6.4 ps).
+  two pins. Its worst paths on the global route are `cand_data` inputs
+  through two hold delay cells each (264 ps at SS).
 - The top is not routed on the new grid, floorplan and clock tree. Its
-  trial global routes (runs 54 to 56) on views of runs 51 and 52 clear
-  the overflow, buffer every port, and leave the partition inputs and the
-  output buffer's clock pins within their limits but for two `test_mode`
-  pins at 208.6 ps; run 44's layout keeps the misses listed in
+  trial global route of run 60 on the slice's views of run 59 and the
+  list manager's of run 57's global route clears the overflow after 11
+  extra iterations, buffers every port, and keeps every partition input
+  under 200 ps and the output buffer's clock pins under 31 ps; run 44's layout keeps the misses listed in
   `signoff/pending` (slew at 611 partition inputs, 214 unbuffered ports,
   port clock skew and clock pin slew at the output buffer, IR drop 4.2%
   and 4.4%).
@@ -145,9 +144,11 @@ Open, with their figures in `signoff/pending` and the run records:
   are being rebuilt in the same build folder, and no release has been
   built.
 - No full `make signoff` pass has run. The partitions' detailed routes
-  take 70 to 77 minutes at eight threads and their ECO passes 30 to 45
-  minutes each, so one pass takes longer than a working session.
-- The partitions' own sign-off, and so the top's `levels` group.
+  take 42 to 60 minutes at eight threads (runs 59 and 57), the slice's
+  three ECO passes 61 minutes in all, and the list manager's first ECO
+  pass with its retries more than two hours, so one pass takes longer
+  than a working session.
+- The list manager's own sign-off, and so the top's `levels` group.
 
 ## Use
 
@@ -171,8 +172,9 @@ other, the same steps had taken about 27 minutes on 14 cores (commit
 
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
-`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` (a second ECO pass, which
-both partitions take), `LEVEL-finish`, `LEVEL-gds` and
+`LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` and `LEVEL-eco3` (further
+ECO passes: the slice takes three, the list manager two and the top one),
+`LEVEL-finish`, `LEVEL-gds` and
 `PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
 GDS, the two partitions side by side on their own processors
