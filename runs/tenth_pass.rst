@@ -151,8 +151,13 @@ pass's snapshot. Beside two of them a repair's delay cell stands one or
 two sites away in the same row (``hold12486``, ``hold9528``), and the
 third has a synthesized inverter one site to its west. Why the router
 finds no access point on these pins only after the ECO was not found. The
-pass was still in its fourth retry when this record was written, so run 57
-has no sign-off.
+pass changed 1,122 cells, and whether so many new cells near the pins take
+their access points was not tested. The
+fourth retry routed clean, and the pass ended after 8,831 s. On the second
+pass's extraction the list manager read -8.60 ps of setup (TNS -25.07 ps)
+and -2.16 ps of hold, against -24.33 ps, -576.84 ps and -5.87 ps at the
+first. The second pass was still running when this record was written, so
+run 57 has no sign-off.
 
 7. Top trial at the global route (run 60)
 =========================================

@@ -36,9 +36,10 @@ clean at its 21st iteration where runs 48, 51 and 58 kept four M6
 violations over one bank macro. A third ECO pass times on its own
 extraction the wires that the second pass rerouted (-20.0 ps after the
 second pass, +10.3 ps after the third). The list manager (run 57)
-repeated run 52 through its detailed route and was still in its first
-ECO pass at the end of this pass, whose routing stops again and again on
-SI pins without an access point (DRT-1231), so it has no sign-off since
+repeated run 52 through its detailed route. Its first ECO pass took
+8,831 s, since its route stopped four times on SI pins without an access
+point (DRT-1231) and each retry took about 27 minutes, and its second
+pass was running at the end of this pass, so it has no sign-off since
 run 35, which missed setup by 32.5 ps. The top's last routed layout is
 run 44, which met setup (+14.2 ps) and hold (+2.4 ps) at sign-off and
 missed the partition input slew limit, a buffer at 214 ports, port clock
@@ -118,10 +119,10 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The list manager (run 57) was in its first ECO pass at the end of
-  this pass. Its route stopped four times on the SI pin of a
-  `u_mask_store` flop without an access point (DRT-1231), and each retry
-  took about 27 minutes; the cause was not found. Its last sign-off
+- The list manager (run 57) was in its second ECO pass at the end of
+  this pass. The first pass's route stopped four times on the SI pin of
+  a `u_mask_store` flop without an access point (DRT-1231), and each
+  retry took about 27 minutes; the cause was not found. Its last sign-off
   (run 35) missed setup by 32.5 ps on 65 endpoints and the slew limit on
   two pins. Its worst paths on the global route are `cand_data` inputs
   through two hold delay cells each (264 ps at SS).
@@ -146,7 +147,7 @@ Open, with their figures in `signoff/pending` and the run records:
 - No full `make signoff` pass has run. The partitions' detailed routes
   take 42 to 60 minutes at eight threads (runs 59 and 57), the slice's
   three ECO passes 61 minutes in all, and the list manager's first ECO
-  pass with its retries more than two hours, so one pass takes longer
+  pass with its retries 8,831 s, so one pass takes longer
   than a working session.
 - The list manager's own sign-off, and so the top's `levels` group.
 
