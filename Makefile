@@ -132,9 +132,12 @@ COMMON_SOURCED := $(COMMON)/repair.tcl $(COMMON)/tracks.tcl
 # database, whose own extraction then times the nets that it rerouted. The
 # finish stage reads the last pass. The slice takes a third: its second
 # pass of run 59 ended at +10.5 ps on its own estimate and at -20.0 ps once
-# routed and extracted, on a hold cell 21.6 um from its flop.
+# routed and extracted, on a hold cell 21.6 um from its flop. The list
+# manager takes a third as well: after its second pass of run 57 sign-off
+# read hold 0.6 ps short at FF on two inputs that the pass had read at
+# +5.7 ps, under its 8 ps margin.
 ECO_PASSES_path_slice    := 3
-ECO_PASSES_list_manager  := 2
+ECO_PASSES_list_manager  := 3
 ECO_PASSES_polar_decoder := 1
 eco_last       = $(word $(ECO_PASSES_$(1)),5_3_eco 5_4_eco 5_5_eco)
 eco_target     = $(1)-$(word $(ECO_PASSES_$(1)),eco eco2 eco3)

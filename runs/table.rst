@@ -91,6 +91,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 58   path_slice     rebuild of 51, 64 router iterations      drt        -3.3      -3.3      -17.8      0         12   n/a
 59   path_slice     no M6 bands over the macro row, 3 ECOs   route      +6.8      0         +8.0       0         0    57.2%
 60   polar_decoder  views of 59 (second ECO) and 57 (grt)    grt        +22.0     0         +3.1       0         n/a  n/a
+61   polar_decoder  final views of 59 and 57                 grt        -45.7     -230.1    +3.2       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -117,6 +118,6 @@ Sixth Routing Pass                         42, 43
 Seventh Routing Pass                       44, 45
 Eighth Routing Pass                        45 to 50
 Ninth Routing Pass                         51 to 56
-Tenth Routing Pass                         57 to 60
+Tenth Routing Pass                         57 to 61
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -152,12 +152,16 @@ two sites away in the same row (``hold12486``, ``hold9528``), and the
 third has a synthesized inverter one site to its west. Why the router
 finds no access point on these pins only after the ECO was not found. The
 pass changed 1,122 cells, and whether so many new cells near the pins take
-their access points was not tested. The
-fourth retry routed clean, and the pass ended after 8,831 s. On the second
-pass's extraction the list manager read -8.60 ps of setup (TNS -25.07 ps)
-and -2.16 ps of hold, against -24.33 ps, -576.84 ps and -5.87 ps at the
-first. The second pass was still running when this record was written, so
-run 57 has no sign-off.
+their access points was not tested. The fourth retry routed clean, and the
+pass ended after 8,831 s. On the second pass's extraction the list manager
+read -8.60 ps of setup (TNS -25.07 ps) and -2.16 ps of hold, against
+-24.33 ps, -576.84 ps and -5.87 ps at the first. The second pass took
+2,390 s with no retry. Its repair resized 21 cells (+10.03 ps on its
+estimate), hold repair inserted 25 buffers and left one endpoint at -2.16
+ps, which a mended delay cell took to +30.56 ps, and the pass changed 47
+cells and routed 94 nets again. The finish stage then read +10.2 ps of
+setup and +5.7 ps of hold with no router violation, 63,988 cells and
+58.84% utilization.
 
 7. Top trial at the global route (run 60)
 =========================================
@@ -186,6 +190,34 @@ not from a routed layout, so the trial's timing is an estimate. The top
 was not routed in this pass: its detailed route took 20.3 GB at eight
 threads (run 41), which beside the list manager's ECO retries (24 GB)
 would have exceeded the machine's memory.
+
+Once the list manager's finish stage and views were written, the top was
+built again in the main build folder on the final views of both
+partitions (run 61; the slice's of run 59's third pass, the list
+manager's of run 57's second pass) and taken to its global route:
+
+.. code-block:: text
+
+   global route, top                   run 60 (early views)   run 61 (final views)
+   extra iterations                    11                     19
+   setup before repair                 -35.15 ps              -536.64 ps
+   setup / TNS / hold after repair     +22.03 / 0 / +3.07 ps  -45.67 / -230.06 / +3.18 ps
+   stage                               685 s                  806 s
+   partition inputs over 200 ps        0                      55 (worst u_slice2/surv_data[111], 264.5 ps)
+   partition clk pins at SS            50.6 to 93.4 ps        52.0 to 63.1 ps
+   output buffer clock pins at SS      30.9 ps                26.2 ps
+
+The worst path starts at the list manager's ``chan_data[75]``, whose
+final view gives 519.4 ps from the clock pin with 183.5 ps of slope at
+the pin, and runs through seven buffers of the broadcast net to
+``u_slice0/chan_data[75]``; its last buffer (``wire14295``, BUFx12)
+takes 237.7 ps. The trial of run 60, on the view written from the list
+manager's global route, read +22.03 ps at the same stage; how much of
+the difference lies on these outputs was not read. The list manager's
+outputs are driven from up to 212 um inside it (run 44's record), which
+its view shows only as its clock-to-output and pin slope. The top's detailed route was stopped as it began, to
+give the machine's memory to the list manager's third ECO pass
+(section 6).
 
 8. Not run
 ==========
