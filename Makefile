@@ -119,6 +119,7 @@ $(1)-$(2): $(5)
 	  -- env $(call stage_env,$(1)) $(if $(THREADS_$(1)_$(2)),THREADS=$(THREADS_$(1)_$(2))) $(STAGE_ENV_$(2)) \
     $(if $(filter finish,$(2)),ROUTE_STAGE=$(call eco_last,$(1))) \
     $(if $(filter $(2),$(call eco_mend_stages,$(1))),ECO_MEND=1) \
+    $(if $(and $(filter $(2),$(call eco_last_stage,$(1))),$(ECO_MEND_TARGET_$(1))),ECO_MEND_TARGET=$(ECO_MEND_TARGET_$(1))) \
     $(if $(filter eco eco2 eco3,$(2)),$(COMMON)/eco_stage.sh) \
     $(call openroad_at,$(1),$(2)) $(3)
 endef
@@ -144,8 +145,12 @@ eco_target     = $(1)-$(word $(ECO_PASSES_$(1)),eco eco2 eco3)
 STAGE_ENV_eco2 := ECO_FROM=5_3_eco ECO_TO=5_4_eco
 STAGE_ENV_eco3 := ECO_FROM=5_4_eco ECO_TO=5_5_eco
 # Every pass after the first, or the only one, also mends what the repair
-# leaves (eco.tcl).
+# leaves (eco.tcl). The list manager's last pass mends hold up to its 8 ps
+# ECO margin, since sign-off read two inputs 6.3 ps worse than its second
+# pass did.
 eco_mend_stages = $(if $(filter 1,$(ECO_PASSES_$(1))),eco,$(wordlist 2,$(ECO_PASSES_$(1)),eco eco2 eco3))
+eco_last_stage  = $(word $(ECO_PASSES_$(1)),eco eco2 eco3)
+ECO_MEND_TARGET_list_manager := 8
 THREADS_list_manager_eco2  := 8
 THREADS_path_slice_eco2    := 8
 THREADS_polar_decoder_eco2 := 14

@@ -227,14 +227,24 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 # passes, behind a port buffer that drives two loads. The last pass puts
 # delay cells in front of each such pin, one at a time, while its setup
 # slack stays above the margin.
+#
+# A level may mend up to a hold target above zero (ECO_MEND_TARGET, in ps)
+# on its last pass, each delay cell then the smallest that reaches it. The
+# list manager's second pass of run 57 read +5.7 ps on two inputs under its
+# 8 ps margin that the repair left, and sign-off read them at -0.6 ps.
 set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
+set mend_target [expr {[info exists ::env(ECO_MEND_TARGET)] ? $::env(ECO_MEND_TARGET) : 0.0}]
+set mend_masters {HB4xp67_ASAP7_75t_R}
+if {$mend_target > 0.0} {
+  set mend_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
 set mended 0
 if {$mend} {
-  set delay_master [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+  set delay_master [lindex [get_lib_cells */[lindex $mend_masters 0]] 0]
   foreach pin [get_pins -hierarchical */D] {
     for {set count 0} {$count < 3} {incr count} {
       set hold_slack [get_property $pin slack_min]
-      if {$hold_slack eq "" || $hold_slack >= 0.0} {
+      if {$hold_slack eq "" || $hold_slack >= $mend_target} {
         break
       }
       set inst [get_full_name [get_cells -of_objects $pin]]
@@ -244,6 +254,12 @@ if {$mend} {
       insert_buffer -buffer_cell $delay_master -load_pins $pin \
         -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
         -buffer_name eco_hold_${name}_$count -net_name eco_hold_net_${name}_$count
+      foreach master [lrange $mend_masters 1 end] {
+        if {[get_property $pin slack_min] >= $mend_target} {
+          break
+        }
+        replace_cell [get_cells eco_hold_${name}_$count] [lindex [get_lib_cells */$master] 0]
+      }
       incr mended
       puts [format "Delay cell before %s: hold %.2f ps, now %.2f ps, setup %.2f ps" \
         [get_full_name $pin] $hold_slack [get_property $pin slack_min] [get_property $pin slack_max]]
