@@ -163,6 +163,33 @@ cells and routed 94 nets again. The finish stage then read +10.2 ps of
 setup and +5.7 ps of hold with no router violation, 63,988 cells and
 58.84% utilization.
 
+The sign-off run on this layout met setup at every corner (+11.5 ps
+worst) and passed 26 groups, electrical, clocks, routing, LVS, IR and
+DRC among them. It failed on two:
+
+.. code-block:: text
+
+   FAIL  slack   hold/func/FF -0.000586 ns (also shift, capture, mbist), bits_data[33] to
+                 u_chunk_track/chunk_bits[33]$_DFF_P_/D; 2 of 16233 endpoints miss
+   FAIL  goals   die_area_um2: 17204 (at most 17059)
+
+The second pass had read that endpoint at +5.7 ps, under its 8 ps margin,
+and its hold repair had left it there. Its capture flop is clocked behind
+``u_chunk_track``'s clock gate at 207.9 ps at FF, 34.8 ps after the
+reference register's early arrival, and the path holds one ``HB4xp67``
+(52 ps). The list manager now takes a third ECO pass, whose mending goes
+up to the 8 ps margin with the smallest delay cell that reaches it. In
+run 57's third pass it put delay cells before 12 such endpoints
+(``chunk_bits[33]`` from +5.69 ps to +20.62 ps, every one keeping at least
+47 ps of setup) and changed 22 cells in all.
+
+The die goal fails because the list manager's floorplan sizes its core
+from the 54% utilization target on the synthesized area (core 98.82 x
+168.21 um, die 100.98 x 170.37 um in run 57), where the outline fixed
+with the RTL is 17,059 um2. Why the derived core grew past the outline
+was not traced. The fix is a fixed core in the floorplan settings, and
+with it a full run of the list manager, which did not fit in this pass.
+
 7. Top trial at the global route (run 60)
 =========================================
 

@@ -40,9 +40,11 @@ repeated run 52 through its detailed route. Its first ECO pass took
 8,831 s, since its route stopped four times on SI pins without an access
 point (DRT-1231) and each retry took about 27 minutes. After its second
 pass its sign-off run met setup at every corner (run 35 had missed it by
-32.5 ps) and every group but slack, which missed hold by 0.6 ps at FF on
-two inputs that the pass had read at +5.7 ps. A third ECO pass was
-running at the end of this pass. The top's last routed layout is
+32.5 ps), passed 26 groups, and failed on hold, 0.6 ps short at FF on two
+inputs that the pass had read at +5.7 ps, and on its die goal: the die
+is 17,204 um2 against the outline's 17,059 um2, since the floorplan sizes
+the core from its utilization target. A third ECO pass was running at the
+end of this pass. The top's last routed layout is
 run 44, which met setup (+14.2 ps) and hold (+2.4 ps) at sign-off and
 missed the partition input slew limit, a buffer at 214 ports, port clock
 skew and clock pin slew at the output buffer, and static IR drop (4.2%
@@ -92,7 +94,7 @@ listed in `runs/table.rst` and their records.
 | Top global route | no overflow | trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 59, 57, 34, 35, 44, 43 |
 | Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
-| List manager utilization | 54% on the scan-stitched placement | 100.6 x 169.6 um, 53.03% placed, 59.55% routed | run 35, floorplan check |
+| List manager utilization | 54% on the scan-stitched placement | 100.6 x 169.6 um, 53.03% placed, 59.55% routed | run 35, floorplan check; die of run 57 100.98 x 170.37 um, 58.84% routed (finish stage) |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
@@ -106,7 +108,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 57, two ECO passes): SIGNOFF FAIL on slack alone, hold -0.6 ps at FF on two inputs; setup and every other group met. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 57, two ECO passes): SIGNOFF FAIL with 26 groups passing, on slack (hold -0.6 ps at FF on two inputs; setup met) and on its die goal (17,204 um2 against 17,059 um2). List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -122,8 +124,11 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 Open, with their figures in `signoff/pending` and the run records:
 
 - The list manager (run 57) misses hold by 0.6 ps at FF on two inputs
-  after two ECO passes, and meets setup and every other group; a third
-  pass was running at the end of this pass. The first pass's route
+  after two ECO passes and meets setup; a third pass was running at the
+  end of this pass. Its die is 17,204 um2 against the outline's
+  17,059 um2, because its floorplan sizes the core from the 54% target
+  rather than from the fixed outline; it needs a new floorplan and a full
+  run. The first pass's route
   stopped four times on the SI pin of a `u_mask_store` flop without an
   access point (DRT-1231), and each retry took about 27 minutes; the
   cause was not found.
