@@ -175,8 +175,8 @@ level. The steps run in three lanes side by side on pinned processors
 early runs), and it ends with a line `N passed, N failed`. In a fresh
 clone with an empty build folder and an empty home it gave 9 passed,
 0 failed in 724 s (commit `5749a53`), in 680 s (commit `d2fc982`) and
-in 783 s (commit `c83b40e`), 652 s (commit `c3b50d4`) and 506 s
-(commit `9b31f96`) on 15 cores while partition runs shared the machine; run one after the
+in 783 s (commit `c83b40e`), 652 s (commit `c3b50d4`), 506 s
+(commit `9b31f96`) and 428 s (commit `c3d18fd`) on 15 cores while partition runs shared the machine; run one after the
 other, the same steps had taken about 27 minutes on 14 cores (commit
 `f2b79d4`).
 
