@@ -87,7 +87,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 54   polar_decoder  spine channels under soft blockages      grt        -29.1     -83.1     +3.3       0         n/a  n/a
 55   polar_decoder  run 54, clock wires cut at 50 um         grt        -21.8     -65.3     +3.0       0         n/a  n/a
 56   polar_decoder  run 55, clock wires cut at 30 um         grt        -26.5     -75.9     +3.3       0         n/a  n/a
-57   list_manager   rebuild of 52                            drt        -14.5     -71.1     -4.7       0         0    n/a
+57   list_manager   rebuild of 52, three ECO passes          route      +11.5     0         +1.5       0         0    58.9%
 58   path_slice     rebuild of 51, 64 router iterations      drt        -3.3      -3.3      -17.8      0         12   n/a
 59   path_slice     no M6 bands over the macro row, 3 ECOs   route      +6.8      0         +8.0       0         0    57.2%
 60   polar_decoder  views of 59 (second ECO) and 57 (grt)    grt        +22.0     0         +3.1       0         n/a  n/a

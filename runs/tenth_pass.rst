@@ -183,6 +183,18 @@ run 57's third pass it put delay cells before 12 such endpoints
 (``chunk_bits[33]`` from +5.69 ps to +20.62 ps, every one keeping at least
 47 ps of setup) and changed 22 cells in all.
 
+After the third pass the finish stage read +9.5 ps of setup and +6.6 ps
+of hold with no router violation (64,010 cells, 58.85%), and sign-off
+met every timing item in every mode and corner, failing its slack group
+only on the pending row that no longer held a miss:
+
+.. code-block:: text
+
+   list manager, sign-off     after the second pass     after the third pass
+   setup at SS                +11.5 ps                  +11.5 ps (u_core/u_candidates/key_metric[206])
+   hold at FF                 -0.6 ps (2 endpoints)     +1.5 ps (cand_data_q[694])
+   die goal                   17,204 against 17,059     17,204 against 17,059
+
 The die goal fails because the list manager's floorplan sizes its core
 from the 54% utilization target on the synthesized area (core 98.82 x
 168.21 um, die 100.98 x 170.37 um in run 57), where the outline fixed

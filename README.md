@@ -40,11 +40,12 @@ repeated run 52 through its detailed route. Its first ECO pass took
 8,831 s, since its route stopped four times on SI pins without an access
 point (DRT-1231) and each retry took about 27 minutes. After its second
 pass its sign-off run met setup at every corner (run 35 had missed it by
-32.5 ps), passed 26 groups, and failed on hold, 0.6 ps short at FF on two
-inputs that the pass had read at +5.7 ps, and on its die goal: the die
-is 17,204 um2 against the outline's 17,059 um2, since the floorplan sizes
-the core from its utilization target. A third ECO pass was running at the
-end of this pass. The top's last routed layout is
+32.5 ps) and missed hold by 0.6 ps at FF on two inputs that the pass had
+read at +5.7 ps. A third ECO pass, which mends hold up to the ECO's 8 ps
+margin, closed both: after it, sign-off meets setup (+11.5 ps at SS) and
+hold (+1.5 ps at FF) in every mode. The list manager still fails its die
+goal, 17,204 um2 against the outline's 17,059 um2, because its floorplan
+sizes the core from its utilization target. The top's last routed layout is
 run 44, which met setup (+14.2 ps) and hold (+2.4 ps) at sign-off and
 missed the partition input slew limit, a buffer at 214 ports, port clock
 skew and clock pin slew at the output buffer, and static IR drop (4.2%
@@ -89,7 +90,7 @@ listed in `runs/table.rst` and their records.
 | Setup slack after global route | 0 at sign-off | slice +3.0 ps (run 59; run 51: -3.3 ps), list manager -14.5 ps (run 57, as run 52); top +0.2 ps (run 44), +22.0 ps on the trial route of run 60 | runs 59, 57, 44, 60 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +6.8 ps at SS, hold +8.0 ps at FF, 24,248 cells, 57.2%; finish stage +10.3 ps and +2.2 ps; run 51 read -0.9 ps | run 59 (three ECO passes), sign-off |
 | Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -4.7 ps (run 57, as run 52), top +3.1 ps (run 44 and the trial route of run 60) | runs 59, 57, 44, 60 |
-| Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off after two ECO passes: setup met at every corner, hold -0.6 ps at FF on 2 of 16,233 endpoints; finish stage +10.2 ps and +5.7 ps, 0 router violations, 63,988 cells, 58.84%; run 35 read -32.5 ps | run 57 (two ECO passes), sign-off |
+| Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off after three ECO passes: setup +11.5 ps at SS, hold +1.5 ps at FF; finish stage +9.5 ps and +6.6 ps, 0 router violations, 64,010 cells, 58.85%; after two passes sign-off read hold -0.6 ps on two inputs; run 35 read -32.5 ps | run 57 (three ECO passes), sign-off |
 | Routed top, extracted (SS / FF) | 0 at sign-off | setup +14.2 ps, hold +2.4 ps, 0 router violations, 18,105 cells, 58.2%; sign-off meets setup and hold in every mode and corner; run 43 read -7.1 ps and -9.6 ps | run 44 (ECO), `final_report.txt` and sign-off |
 | Top global route | no overflow | trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 59, 57, 34, 35, 44, 43 |
@@ -108,7 +109,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 57, two ECO passes): SIGNOFF FAIL with 26 groups passing, on slack (hold -0.6 ps at FF on two inputs; setup met) and on its die goal (17,204 um2 against 17,059 um2). List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 57, three ECO passes): SIGNOFF FAIL, setup and hold met in every mode and corner, on its die goal (17,204 um2 against 17,059 um2). List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -123,9 +124,8 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The list manager (run 57) misses hold by 0.6 ps at FF on two inputs
-  after two ECO passes and meets setup; a third pass was running at the
-  end of this pass. Its die is 17,204 um2 against the outline's
+- The list manager (run 57) meets setup and hold at sign-off after three
+  ECO passes. Its die is 17,204 um2 against the outline's
   17,059 um2, because its floorplan sizes the core from the 54% target
   rather than from the fixed outline; it needs a new floorplan and a full
   run. The first pass's route
@@ -183,7 +183,7 @@ other, the same steps had taken about 27 minutes on 14 cores (commit
 Other targets: `make help` lists the flow stages (`LEVEL-synth` to
 `LEVEL-place`, then `LEVEL-cts`, `LEVEL-global_route`,
 `LEVEL-detail_route`, `LEVEL-eco`, `LEVEL-eco2` and `LEVEL-eco3` (further
-ECO passes: the slice takes three, the list manager two and the top one),
+ECO passes: the slice and the list manager take three, the top one),
 `LEVEL-finish`, `LEVEL-gds` and
 `PARTITION-views`;
 `LEVEL-final` builds all of them). `make signoff` rebuilds every level to
