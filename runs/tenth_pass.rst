@@ -195,6 +195,9 @@ only on the pending row that no longer held a miss:
    hold at FF                 -0.6 ps (2 endpoints)     +1.5 ps (cand_data_q[694])
    die goal                   17,204 against 17,059     17,204 against 17,059
 
+The run ended SIGNOFF FAIL with 26 groups passing, slack failed on the
+pending row alone (now removed) and goals open on the die.
+
 The die goal fails because the list manager's floorplan sizes its core
 from the 54% utilization target on the synthesized area (core 98.82 x
 168.21 um, die 100.98 x 170.37 um in run 57), where the outline fixed
