@@ -47,21 +47,33 @@ proc finish_route {violations} {
 }
 
 # A pin without an access point ends the session with status 75, its net
-# added to the list that eco_stage.sh hands to the next session. Any other
-# error, or a ninth such pin, stops the stage.
+# added to the list that eco_stage.sh hands to the next session. Every such
+# pin in the route's log is taken, since the router may name several before
+# it stops: the list manager's first ECO pass of run 57 named two, and
+# freeing only the first cost a retry of about 27 minutes. Any other error,
+# or a pin that names no net, stops the stage.
 proc request_retry {route_log result} {
   global build_dir eco_to
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  set pin_names {}
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    if {$pin_name ni $pin_names} {
+      lappend pin_names $pin_name
+    }
+  }
+  if {$pin_names eq {}} {
     error $result
   }
-  set iterm [[ord::get_db_block] findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error $result
-  }
-  set net_name [[$iterm getNet] getName]
-  puts "No access point on $pin_name: its net $net_name is routed again from the snapshot"
   set channel [open $build_dir/${eco_to}_unrouted_nets.txt a]
-  puts $channel $net_name
+  foreach pin_name $pin_names {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $channel
+      error $result
+    }
+    set net_name [[$iterm getNet] getName]
+    puts "No access point on $pin_name: its net $net_name is routed again from the snapshot"
+    puts $channel $net_name
+  }
   close $channel
   exit 75
 }

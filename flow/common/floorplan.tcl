@@ -57,6 +57,24 @@ set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Cells %.1f um2, macros %.1f um2, taps %.1f um2" $cell_area $macro_area $tap_total]
+puts [format "Sized from the area: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+# The outlines were fixed with the RTL (specification, Floorplan). A level
+# that names its outline takes it as given; the figures above then show only
+# how far the synthesized area has moved from it. The core must hold whole
+# sites and rows.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width  [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set sites [expr {$core_width / $site_width}]
+  set rows  [expr {$core_height / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "Fixed outline %.3f x %.3f um holds %.4f sites and %.4f rows" $die_width $die_height $sites $rows]
+  }
+  puts [format "Fixed outline: utilization %.1f%% at the sized area" \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+}
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \

@@ -13,6 +13,9 @@ set hard_blocks          {}
 set target_utilization   0.54
 set core_aspect          1.70
 set core_margin          1.08
+# Outline fixed at RTL freeze (specification, Floorplan); target_utilization
+# and core_aspect size it only for comparison.
+set die_size             {100.602 169.560}
 set max_routing_layer    M6
 set placement_density    0.62
 

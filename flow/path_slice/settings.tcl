@@ -13,6 +13,9 @@ set hard_blocks          {}
 set target_utilization   0.52
 set core_aspect          0.5
 set core_margin          1.08
+# Outline fixed at RTL freeze (specification, Floorplan); target_utilization
+# and core_aspect size it only for comparison.
+set die_size             {124.524 63.450}
 set max_routing_layer    M6
 set placement_density    0.56
 
