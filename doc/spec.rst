@@ -575,8 +575,14 @@ tap, since the taps spaced along the full rows fall under it.
 
 The command and channel buses leave the list manager's east edge and reach
 all four slices, about 340 um of wire for each bit. Each of these nets is
-split in the top's own area by two repeaters, one for the upper slices and
-one for the lower, which start at the centre of the pins that they join.
+split by one repeater for each slice. A repeater starts under the centre of
+its slice's pins: inside the spine for the east slices, whose branches then
+cross the top's own area and enter a channel only below their pins, and in
+the channel for the west slices, whose pins stand over the list manager.
+With one repeater for each row of slices, the branch to an east slice ran
+about 100 um along the channel beside the west slice's lanes, and the
+top's global route needed 19 extra iterations and sent nets round the die
+margins (run 61); with one for each slice it needed 7 (run 63).
 
 A partition's abstract obstructs M1 to M5 over the whole outline except a
 notch round each signal pin, one minimum spacing wide, and M6 except the

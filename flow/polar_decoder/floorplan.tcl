@@ -241,16 +241,29 @@ puts "Taps added in open channel rows: $added"
 # A list manager output that reaches both rows of slices spans about
 # 340 um of wire. Driven from the partition's port cell alone, run 41 read
 # 145.6 fF and 1,446 ps to a slice's first cell in flat timing, which the
-# views do not show. Each such net is split at the spine: one repeater
-# feeds the upper slices and one the lower, and each starts at the centre
-# of the pins that it joins, inside the spine's open rows. The resizer
-# must not touch the branch nets during global placement: its buffer
-# removal in the timing-driven global placement of run 42 took every
+# views do not show. Each such net is split at the spine by one repeater
+# for each slice that it reaches. With one repeater for each row of slices
+# (runs 42 to 61), the branch to the east slice ran about 100 um along the
+# channel between the spine and that row, where the west slice's lanes
+# turn west above the list manager: the upper channel's global route of
+# run 61 held 526 nets across x = 108 um, 121 of them branches bound for
+# u_slice1, and the route cleared its overflow only after 19 extra
+# iterations, sending nets round the die margins where the repair's
+# buffers had no rows (legalized up to 68.8 um away, setup -151.6 ps).
+# With one repeater for each slice, run 63 needed 7 extra iterations and
+# its repair ended at +21.7 ps.
+# A repeater of its own lets the east slice's branch cross the spine's own
+# area, which routes on every layer, and enter the channel only below its
+# pins. Each repeater starts in the spine, under the centre of its slice's
+# pins, or in the channel where the list manager stands below them. The
+# resizer must not touch the branch nets during global placement: its
+# buffer removal in the timing-driven global placement of run 42 took every
 # repeater out again, and with the repeaters themselves marked,
 # repair_design stopped on the first net that it wanted to buffer before
 # one (RSZ-3006). The placement stage frees the branch nets again.
 set repeater_master [[ord::get_db] findMaster $broadcast_repeater]
-set slice_rows {u_slice0 upper u_slice1 upper u_slice2 lower u_slice3 lower}
+set manager_box [[$block findInst u_list_manager] getBBox]
+set repeater_inset [expr {round(2.0 * $dbu)}]
 set split 0
 foreach driver [[$block findInst u_list_manager] getITerms] {
   set net [$driver getNet]
@@ -260,30 +273,36 @@ foreach driver [[$block findInst u_list_manager] getITerms] {
   set loads [dict create]
   foreach load [$net getITerms] {
     set name [[$load getInst] getName]
-    if {[dict exists $slice_rows $name]} {
-      dict lappend loads [dict get $slice_rows $name] $load
+    if {$name in {u_slice0 u_slice1 u_slice2 u_slice3}} {
+      dict lappend loads $name $load
     }
   }
   if {[dict size $loads] < 2} {
     continue
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach side {upper lower} {
-    set repeater [odb::dbInst_create $block $repeater_master "broadcast_${side}_$split"]
-    set branch [odb::dbNet_create $block "broadcast_${side}_$split"]
+  dict for {slice slice_loads} $loads {
+    set index [string index $slice end]
+    set repeater [odb::dbInst_create $block $repeater_master "broadcast_slice${index}_$split"]
+    set branch [odb::dbNet_create $block "broadcast_slice${index}_$split"]
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $branch
-    set x_sum $driver_x
-    set y_sum $driver_y
-    foreach load [dict get $loads $side] {
+    set x_sum 0
+    foreach load $slice_loads {
       $load disconnect
       $load connect $branch
       lassign [$load getAvgXY] found x y
       set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
     }
-    set pins [expr {[llength [dict get $loads $side]] + 1}]
-    $repeater setLocation [expr {$x_sum / $pins}] [expr {$y_sum / $pins}]
+    set x [expr {$x_sum / [llength $slice_loads]}]
+    # Upper slices stand above the spine, lower ones below it.
+    set upper [expr {[[[$block findInst $slice] getBBox] yMin] > [$manager_box yMax]}]
+    set over_manager [expr {$x > [$manager_box xMin] && $x < [$manager_box xMax]}]
+    if {$over_manager} {
+      set y [expr {$upper ? [$manager_box yMax] + $repeater_inset : [$manager_box yMin] - $repeater_inset}]
+    } else {
+      set y [expr {$upper ? [$manager_box yMax] - $repeater_inset : [$manager_box yMin] + $repeater_inset}]
+    }
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
     $repeater setPlacementStatus PLACED
     $branch setDoNotTouch 1
   }
