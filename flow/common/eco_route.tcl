@@ -52,6 +52,37 @@ proc finish_route {violations} {
 # it stops: the list manager's first ECO pass of run 57 named two, and
 # freeing only the first cost a retry of about 27 minutes. Any other error,
 # or a pin that names no net, stops the stage.
+#
+# The router found access to every pin when it began (no pin without an
+# access point in its pin access summary) and lost it on one in its second
+# pass, after the first pass had ripped up wires round it. A net routed
+# afresh from the snapshot never lost it again. In runs 52 and 57 all six
+# such pins were scan inputs of u_mask_store's flops, found one retry at a
+# time, so a pin inside a module also frees the nets on the same pin of
+# every flop of that module. A pin of the level's own flat logic frees its
+# own net alone.
+proc sibling_nets {iterm} {
+  set inst_name [[$iterm getInst] getName]
+  set slash [string first / $inst_name]
+  if {$slash < 0} {
+    return [list [[$iterm getNet] getName]]
+  }
+  set prefix [string range $inst_name 0 $slash]
+  set pin [[$iterm getMTerm] getName]
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    set other [$inst findITerm $pin]
+    if {$other eq "NULL" || [$other getNet] eq "NULL" || [[$other getNet] isSpecial]} {
+      continue
+    }
+    lappend names [[$other getNet] getName]
+  }
+  return [lsort -unique $names]
+}
+
 proc request_retry {route_log result} {
   global build_dir eco_to
   set pin_names {}
@@ -63,15 +94,18 @@ proc request_retry {route_log result} {
   if {$pin_names eq {}} {
     error $result
   }
-  set channel [open $build_dir/${eco_to}_unrouted_nets.txt a]
+  set net_names {}
   foreach pin_name $pin_names {
     set iterm [[ord::get_db_block] findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      close $channel
       error $result
     }
-    set net_name [[$iterm getNet] getName]
-    puts "No access point on $pin_name: its net $net_name is routed again from the snapshot"
+    set nets [sibling_nets $iterm]
+    puts "No access point on $pin_name: its net [[$iterm getNet] getName] and [expr {[llength $nets] - 1}] more on the same pin of its module are routed again from the snapshot"
+    lappend net_names {*}$nets
+  }
+  set channel [open $build_dir/${eco_to}_unrouted_nets.txt a]
+  foreach net_name [lsort -unique $net_names] {
     puts $channel $net_name
   }
   close $channel

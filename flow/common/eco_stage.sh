@@ -24,7 +24,7 @@ retry_script=$(dirname "${@: -1}")/eco_retry.tcl
 retries=0
 while [ $status -eq 75 ] && [ $retries -lt 8 ]; do
   retries=$((retries + 1))
-  echo "Retry $retries from the snapshot without the wires of: $(tr '\n' ' ' < "$net_list")"
+  echo "Retry $retries from the snapshot without the wires of $(wc -l < "$net_list") nets: $(head -n 8 "$net_list" | tr '\n' ' ')"
   "${@:1:$#-1}" "$retry_script"
   status=$?
 done
