@@ -69,6 +69,17 @@ global_route -start_incremental
 detailed_placement {*}$legalizer_options
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_again.rpt
 
+# A level with partitions buffers their inputs whose slope another
+# partition sets (repair.tcl). The limit leaves a margin below the views'
+# 200 ps, since the slopes are read on the global route's estimate.
+if {[info exists block_input_slew]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  buffer_block_inputs $block_input_slew $block_input_buffer
+  detailed_placement {*}$legalizer_options
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_inputs.rpt
+}
+
 repair_antennas -iterations 5 -ratio_margin 30
 set violations [check_placement -verbose]
 if {$violations > 0} {

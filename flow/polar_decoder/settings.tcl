@@ -123,6 +123,12 @@ set legalizer_options    {-max_displacement {1500 300}}
 # -6.5 ps and hold -71.8 ps before repair on the same tree (run 40's).
 set route_adjustment     0.10
 
+# Partition inputs whose slope a list manager pin sets get a buffer of
+# their own when they read over 170 ps on the global route (run 63: 142
+# over 170 ps, 55 over the 200 ps limit; with the buffers 1 and 0).
+set block_input_slew     170
+set block_input_buffer   BUFx4f_ASAP7_75t_R
+
 # The ECO's rebuffering stops on nets whose global route reaches only some
 # of their pins (RSZ-0074, u_output_buffer/_1252_ in run 41), as in the list
 # manager, so its setup repair sizes and swaps cells without buffering.
