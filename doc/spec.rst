@@ -516,8 +516,9 @@ decoded bits leave on the east edge, and the register port, test pins,
 clocks and resets sit on the north edge over the channel between the upper
 slices.
 
-The outlines are listed below. They follow the synthesized area at the
-planned utilization.
+The outlines are listed below. They followed the synthesized area at the
+planned utilization when the RTL was frozen, and each partition's settings
+now name its outline, which the floorplan stage takes as fixed (run 62 on).
 
 =================  =================  ===========  =======================================
 Block              Outline (um)       Utilization  Macros

@@ -92,6 +92,11 @@ Run  Level          Change                                   Stage      WNS (ps)
 59   path_slice     no M6 bands over the macro row, 3 ECOs   route      +6.8      0         +8.0       0         0    57.2%
 60   polar_decoder  views of 59 (second ECO) and 57 (grt)    grt        +22.0     0         +3.1       0         n/a  n/a
 61   polar_decoder  final views of 59 and 57                 grt        -45.7     -230.1    +3.2       0         n/a  n/a
+62   list_manager   fixed outline 100.602 x 169.560 um       route      +11.4     0         +3.1       0         0    59.2%
+63   polar_decoder  one broadcast repeater for each slice    grt        +21.7     0         +3.0       0         n/a  n/a
+64   polar_decoder  63, slice rows moved 0.24 um             grt        -45.0     -160.8    +3.1       0         n/a  n/a
+65   list_manager   62, wires buffered every 60 um           grt        stopped   n/a       n/a        84        n/a  n/a
+66   polar_decoder  63 and input buffers, views of 59, 62    route      +38.3     0         +2.8       0         0    58.4%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -119,5 +124,6 @@ Seventh Routing Pass                       44, 45
 Eighth Routing Pass                        45 to 50
 Ninth Routing Pass                         51 to 56
 Tenth Routing Pass                         57 to 61
+Eleventh Routing Pass                      62 to 66
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -14,7 +14,8 @@ SRAM macros.
 
 ![Assembled decoder from its merged GDS](runs/polar_decoder_gds.png)
 
-The picture is the assembled decoder of run 44 (`runs/table.rst`), drawn
+The picture is the assembled decoder of run 66 (`runs/table.rst`; slice of
+run 59, list manager of run 62), drawn
 from its merged GDS by `make picture` (`scripts/gds_picture.py`): the
 cells on M1 in grey, M4 in blue and M6 in orange. The four path slices
 stand above and below the spine, the list manager in the spine's west
@@ -26,50 +27,53 @@ south-west corner. The routed path slice of run 59 is in
 M6 wires over the macro row along its south edge.
 
 The design is **not signed off**. Every level is built at full size from
-the committed files. In this pass both partitions were rebuilt from an
-empty build folder on a new machine. The path slice (run 59) is signed
-off: its sign-off run gives SIGNOFF PASS with setup +6.8 ps at SS, hold
-+8.0 ps at FF, no routing or LVS violation and 0.88% of static drop. Two
-changes brought it there. Its M6 bands for the top now stop at the macro
-row, which the macros' data wires cross on M6, and the router then ended
-clean at its 21st iteration where runs 48, 51 and 58 kept four M6
-violations over one bank macro. A third ECO pass times on its own
-extraction the wires that the second pass rerouted (-20.0 ps after the
-second pass, +10.3 ps after the third). The list manager (run 57)
-repeated run 52 through its detailed route. Its first ECO pass took
-8,831 s, since its route stopped four times on SI pins without an access
-point (DRT-1231) and each retry took about 27 minutes. After its second
-pass its sign-off run met setup at every corner (run 35 had missed it by
-32.5 ps) and missed hold by 0.6 ps at FF on two inputs that the pass had
-read at +5.7 ps. A third ECO pass, which mends hold up to the ECO's 8 ps
-margin, closed both: after it, sign-off meets setup (+11.5 ps at SS) and
-hold (+1.5 ps at FF) in every mode. The list manager still fails its die
-goal, 17,204 um2 against the outline's 17,059 um2, because its floorplan
-sizes the core from its utilization target. The top's last routed layout is
-run 44, which met setup (+14.2 ps) and hold (+2.4 ps) at sign-off and
-missed the partition input slew limit, a buffer at 214 ports, port clock
-skew and clock pin slew at the output buffer, and static IR drop (4.2%
-and 4.4% against 2%). Since then the top has a new grid, open rows in
-the west margin, leaf clusters of at most 20 um, spine channels under
-soft blockages and clock wires cut after the tree. Its trial global
-route on the slice's views of run 59 and the list manager's of run 57's
-global route (run 60) reads +22.0 ps of setup and +3.1 ps of hold after
-repair, with no partition input over 200 ps, every port buffered and
-every output buffer clock pin under 31 ps (`runs/tenth_pass.rst`). The
-top is routed again once the list manager's views are written. Flat
-timing (runs 44, 34 and 35) reads -32.52 ps in func at SS on the list
-manager's own paths, every path across a partition edge meets setup, and
-hold misses by up to 7.1 ps (`runs/eighth_pass.rst`). The list
-manager's sorter keeps three copies of its survivor register since run
-44 (review finding A13, the only RTL change since the freeze at
-`ca5356c`; the bench gives the same 4,205 cycles), and the grid follows
-the IR share (0.544 um supply pins in the slices, M7 straps every
-2.7 um, five M8 and M9 straps per rail and bump pitch: 1.80% and 1.71%
-on the top's power grid stage with the partitions' currents, not yet on
-a routed top). `make handoff` builds the integration views, and the
-decoder's views agree with flat timing within 41 ps of setup and 34 ps
-of hold at its ports (`runs/handoff_views.rst`). The items still open
-stand in `signoff/pending`.
+the committed files. The path slice (run 59) gives SIGNOFF PASS with
+setup +6.8 ps at SS, hold +8.0 ps at FF, IR 0.50% and 0.88%, and 0
+routing and LVS violations. The list manager now takes the outline fixed
+with the RTL (100.602 x 169.560 um, 17,058 um2 against its 17,059 um2
+goal) instead of sizing its core from its utilization target, and was
+built again from its synthesis (run 62): 0 router violations at the 6th
+iteration, three ECO passes with no router retry (8,831 s for the first
+pass of run 57, 2,177 s now), and a finish stage at +9.9 ps of setup and
++7.6 ps of hold. Its sign-off run passed 27 groups, setup +11.4 ps and
+hold +3.1 ps among them, and failed only on the pending row of its die
+goal, which then held no miss and was removed; run again, it gives
+SIGNOFF PASS with 28 groups passing (setup +11.4 ps at SS, hold +3.1 ps
+at FF, IR 0.63% and 0.52%, port skew 16.9 ps).
+On the top, the legalizer had moved the global route's repair buffers up
+to 68.8 um (run 61, -45.7 ps), because the route sent nets round the
+slices through the die margins, where no row stands. The east slices'
+broadcast branches had run along the channel above the list manager's
+north-east corner, where the west slices' lanes turn west; with one
+broadcast repeater for each slice (run 63) the route needed 7 extra
+iterations instead of 19 and its repair ended at +21.7 ps. The 55 slice
+inputs still over 200 ps were all fed straight from list manager pins,
+whose outputs are driven from up to 212 um inside it; the top now gives
+each such input a buffer of its own in the channel. On the final views
+of runs 59 and 62 (run 66) the top's global route reads +24.6 ps of setup
+and +3.1 ps of hold after 11 extra iterations, with no partition input
+over 200 ps (worst 175.0 ps) and the output buffer's clock pins at most
+25.9 ps (`runs/eleventh_pass.rst`). Its detailed route ended clean at
+the 8th iteration in 1,813 s, and after its ECO pass the finish stage
+reads +38.3 ps of setup and +2.8 ps of hold, 19,565 cells, 58.43%. Flat
+timing on runs 66, 59 and 62 meets setup in every mode (+11.10 ps at SS)
+and misses hold by 35.6 ps at SS and 28.7 ps at FF on the crossbar's
+source lanes, which the slice's views hide from the top, since each
+output pin has one clock-to-output arc that the top's hold checks read
+too (698.5 ps at the worst pin against 354.8 ps flat). The top's sign-off
+was not run on it; its last sign-off run, on run 44's layout, met setup
+(+14.2 ps) and hold (+2.4 ps) and missed the partition input slew limit, a buffer at 214
+ports, port clock skew and clock pin slew at the output buffer, and
+static IR drop (4.2% and 4.4% against 2%). The list manager's sorter keeps three
+copies of its survivor register since run 44 (review finding A13, the
+only RTL change since the freeze at `ca5356c`; the bench gives the same
+4,205 cycles), and the grid follows the IR share (0.544 um supply pins in
+the slices, M7 straps every 2.7 um, five M8 and M9 straps per rail and
+bump pitch: 1.80% and 1.71% on the top's power grid stage with the
+partitions' currents, not yet on a routed top). `make handoff` builds the
+integration views, and the decoder's views agree with flat timing within
+41 ps of setup and 34 ps of hold at its ports (`runs/handoff_views.rst`).
+The items still open stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -87,15 +91,15 @@ listed in `runs/table.rst` and their records.
 | FG_PER_SLICE | 8 to 16, nearest 112,000 cells | 8 | first synthesis, spec section 10 |
 | Cells, synthesized | about 112,000 (statement's estimate); planned 153,549 (spec section 10) | 153,549 (20,345 per slice, 58,280 list manager, 13,889 top) | synthesis at `32d2b65` |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
-| Setup slack after global route | 0 at sign-off | slice +3.0 ps (run 59; run 51: -3.3 ps), list manager -14.5 ps (run 57, as run 52); top +0.2 ps (run 44), +22.0 ps on the trial route of run 60 | runs 59, 57, 44, 60 |
+| Setup slack after global route | 0 at sign-off | slice +3.0 ps (run 59; run 51: -3.3 ps), list manager -50.8 ps (run 62, fixed outline; run 57: -14.5 ps); top +24.6 ps on the final views of runs 59 and 62 (run 66), +21.7 ps on the trial route of run 63, +0.2 ps (run 44) | runs 59, 62, 66, 63, 44 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +6.8 ps at SS, hold +8.0 ps at FF, 24,248 cells, 57.2%; finish stage +10.3 ps and +2.2 ps; run 51 read -0.9 ps | run 59 (three ECO passes), sign-off |
-| Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -4.7 ps (run 57, as run 52), top +3.1 ps (run 44 and the trial route of run 60) | runs 59, 57, 44, 60 |
-| Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off after three ECO passes: setup +11.5 ps at SS, hold +1.5 ps at FF; finish stage +9.5 ps and +6.6 ps, 0 router violations, 64,010 cells, 58.85%; after two passes sign-off read hold -0.6 ps on two inputs; run 35 read -32.5 ps | run 57 (three ECO passes), sign-off |
-| Routed top, extracted (SS / FF) | 0 at sign-off | setup +14.2 ps, hold +2.4 ps, 0 router violations, 18,105 cells, 58.2%; sign-off meets setup and hold in every mode and corner; run 43 read -7.1 ps and -9.6 ps | run 44 (ECO), `final_report.txt` and sign-off |
-| Top global route | no overflow | trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
-| Detailed route | no violation | slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 59, 57, 34, 35, 44, 43 |
+| Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -4.5 ps (run 62), top +3.1 ps (run 66; +3.0 ps on run 63, +3.1 ps on run 44) | runs 59, 62, 66, 63, 44 |
+| Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 62, sign-off |
+| Routed top, extracted (SS / FF) | 0 at sign-off | run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 66 `final_report.txt`; run 44 (ECO) and sign-off |
+| Top global route | no overflow | final views of runs 59 and 62 (run 66): 0 after 11 extra iterations, 390 s with the repair, one broadcast repeater for each slice and a buffer at each partition input that another partition drives over 170 ps (117); trial run 63: 0 after 7 extra iterations, 425 s (run 61 with one repeater for each row of slices: 19, 806 s, its repair buffers legalized up to 68.8 um away); trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
+| Detailed route | no violation | top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 66, 62, 59, 57, 34, 35, 44, 43 |
 | Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
-| List manager utilization | 54% on the scan-stitched placement | 100.6 x 169.6 um, 53.03% placed, 59.55% routed | run 35, floorplan check; die of run 57 100.98 x 170.37 um, 58.84% routed (finish stage) |
+| List manager utilization | 54% on the scan-stitched placement | 100.602 x 169.560 um (fixed since run 62), 53.10% placed, 59.19% routed; run 57 (sized from its area, 100.98 x 170.37 um) 58.84% routed; run 35 53.03% placed | run 62, floorplan check and finish stage |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
@@ -107,9 +111,9 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53` and `d2fc982`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 59, 51 and 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
-| Flat timing | every mode, slow and fast | func at SS: setup -32.52 ps (TNS -899.1 ps, the list manager's own paths), hold -7.13 ps (a slice lane to the crossbar), every net annotated; every path across a partition edge meets setup, the sort and prune loop's crossings with +199.6 ps and +159.4 ps and the bank read's with +340.0 ps and +291.2 ps (run 44's session); func at FF: setup +259.8 ps, hold -5.58 ps inside `u_slice2`; shift passes (hold +12.9 ps at SS, +3.2 ps at FF); capture and mbist as func; the top's port budgets count from the top's own reference registers (with the flat mean, the top ports read -9.37 ps and -5.86 ps of hold) | `make flat-timing` on the routed netlists of runs 44, 34 and 35, `runs/eighth_pass.rst` section 9 |
+| Flat timing | every mode, slow and fast | runs 66, 59 and 62: func at SS setup +11.10 ps, hold -35.61 ps (TNS -433.15 ps) on the crossbar's source lanes from the slices' forward registers; func at FF setup +286.19 ps, hold -28.66 ps; shift passes (hold +23.82 ps at SS, +8.02 ps at FF); capture and mbist as func; every net annotated. Runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 57, three ECO passes): SIGNOFF FAIL with 26 groups passing, setup and hold met in every mode and corner; the slack group failed only on its pending row, which held no miss (removed), and the die goal stays open (17,204 um2 against 17,059 um2). List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -124,41 +128,34 @@ RTL is frozen at `ca5356c`, with the die outline fixed at
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The list manager (run 57) meets setup and hold at sign-off after three
-  ECO passes. Its die is 17,204 um2 against the outline's
-  17,059 um2, because its floorplan sizes the core from the 54% target
-  rather than from the fixed outline; it needs a new floorplan and a full
-  run. The first pass's route
-  stopped four times on the SI pin of a `u_mask_store` flop without an
-  access point (DRT-1231), and each retry took about 27 minutes; the
-  cause was not found.
-- The top's global route on the final views (run 61) reads -45.7 ps of
-  setup on the list manager's broadcast outputs and leaves 55 partition
-  inputs over 200 ps; the trial on early views (run 60) read +22.0 ps.
-- The top is not routed on the new grid, floorplan and clock tree. Its
-  trial global route of run 60 on the slice's views of run 59 and the
-  list manager's of run 57's global route clears the overflow after 11
-  extra iterations, buffers every port, and keeps every partition input
-  under 200 ps and the output buffer's clock pins under 31 ps; run 44's layout keeps the misses listed in
-  `signoff/pending` (slew at 611 partition inputs, 214 unbuffered ports,
-  port clock skew and clock pin slew at the output buffer, IR drop 4.2%
-  and 4.4%).
-- Flat timing reads -32.52 ps in func at SS on run 44, on the list
-  manager's own paths, and every path across a partition edge meets
-  setup. Hold misses by 7.1 ps at SS on a slice lane to the crossbar and
-  by 5.6 ps at FF inside `u_slice2`; the shift mode passes. It was not
-  run on the layouts of this pass.
-- The list manager's outputs are driven from up to 212 um inside it, a
-  wire that its views show only as pin capacitance (run 44's record).
-- `make handoff` stops at the chain and collar map while the partitions
-  are being rebuilt in the same build folder, and no release has been
-  built.
+- The top's hold on the crossbar's source lanes misses by up to 35.6 ps
+  flat (run 66), and the top's own timing cannot see it, since a
+  partition view carries one clock-to-output arc for each output pin.
+  The repair needs flat timing at the top, or views whose minimum is the
+  shortest path.
+- The top on the final views (run 66) routes clean (0 router violations
+  at the 8th iteration in 1,813 s) and reads +38.3 ps and +2.8 ps after
+  its ECO pass. Its sign-off, flat timing
+  and the own checks on its routed netlists were not run in this pass;
+  run 44's layout keeps the misses listed in `signoff/pending` (slew at
+  611 partition inputs, 214 unbuffered ports, port clock skew and clock
+  pin slew at the output buffer, IR drop 4.2% and 4.4%).
+- Flat timing on runs 66, 59 and 62 meets setup in every mode and misses
+  hold in func, capture and mbist (-35.61 ps at SS, -28.66 ps at FF, on
+  the crossbar's source lanes); the shift mode passes.
+- The list manager's outputs are driven from a median 58 um and up to
+  212 um inside it by cells sized for the 4 fF port load (mean slope
+  142 ps at SS, 153 of 960 over 200 ps); the top buffers the slice inputs
+  that they feed, and the partition itself has no output slope budget.
+  Buffering every list manager net every 60 um (run 65) overflowed its
+  global route.
+- `make handoff` has not been run on the layouts of this pass, and no
+  release has been built.
 - No full `make signoff` pass has run. The partitions' detailed routes
-  take 42 to 60 minutes at eight threads (runs 59 and 57), the slice's
-  three ECO passes 61 minutes in all, and the list manager's first ECO
-  pass with its retries 8,831 s, so one pass takes longer
-  than a working session.
-- The list manager's own sign-off, and so the top's `levels` group.
+  take 42 to 63 minutes at eight threads (runs 59 and 62), the slice's
+  three ECO passes 61 minutes in all and the list manager's 100 minutes
+  (run 62), and the top's detailed route 30 minutes at 14 threads
+  (run 66), so one pass takes longer than a working session.
 
 ## Use
 
@@ -176,7 +173,7 @@ early runs), and it ends with a line `N passed, N failed`. In a fresh
 clone with an empty build folder and an empty home it gave 9 passed,
 0 failed in 724 s (commit `5749a53`), in 680 s (commit `d2fc982`) and
 in 783 s (commit `c83b40e`), 652 s (commit `c3b50d4`), 506 s
-(commit `9b31f96`) and 428 s (commit `c3d18fd`) on 15 cores while partition runs shared the machine; run one after the
+(commit `9b31f96`) and 428 s (commit `c3d18fd`) on 15 cores while partition runs shared the machine, and 476 s on 8 cores (commit `26b89a8`); run one after the
 other, the same steps had taken about 27 minutes on 14 cores (commit
 `f2b79d4`).
 
