@@ -175,6 +175,25 @@ extraction, changed 51 cells, and routed them clean in 1,482 s (peak
 ``runs/polar_decoder_gds.png`` is drawn from run 66's merged GDS by
 ``make picture``.
 
+A sign-off run of the top's layout groups alone (``signoff run
+signoff/polar_decoder.toml -j 12 --only slack,electrical,clocks,ir,routing,
+lvs,levels,goals,crossings,grid,placement,parasitics,corners,power``, so
+no sign-off) gave on run 66:
+
+.. code-block:: text
+
+   PASS  placement, grid, crossings, parasitics, corners, power, lvs, routing
+   PASS  slack     72 of 72: setup +48.4 ps, hold +2.8 ps (on the partitions' views)
+   open  electrical  one pin over 320 ps at SS, place13119/A at 322.1 ps;
+                     no partition input over 200 ps (run 44: 611)
+   open  clocks      port skew 96.6 ps at SS, 66.1 ps at TT, against 55.6 ps:
+                     u_output_buffer/entry[0][2] at 0.656 ns, port registers' mean 0.7525 ns
+                     (run 44: 56.3 ps); the clock pin slew items pass
+   open  ir          VDD 2.54% at wire14764 (168.0, 261.1), VSS 1.72%, against 2%
+                     (run 44: 4.21% and 4.45%)
+   levels            passes but for its pending row, which held no miss (removed)
+   goals             die 89,947 um2 (at most 89,948); the bench figures were not run
+
 Flat timing on the routed netlists and parasitics of runs 66, 59 and 62
 (``make -f scripts/checks.mk flat-timing FLAT_JOBS=4 THREADS=1``):
 
@@ -294,7 +313,7 @@ one retry of run 59 did.
 5. Not run
 ==========
 
-The top's sign-off, the own checks on the routed netlists of this pass
+The top's full sign-off, the own checks on the routed netlists of this pass
 (scan shift, MBIST, four-state, SLVT share, the chain and collar map),
 ``make handoff`` and ``make signoff`` were not run. The flat hold misses
 of section 2 were not repaired. The list manager keeps no budget on the

@@ -60,11 +60,11 @@ timing on runs 66, 59 and 62 meets setup in every mode (+11.10 ps at SS)
 and misses hold by 35.6 ps at SS and 28.7 ps at FF on the crossbar's
 source lanes, which the slice's views hide from the top, since each
 output pin has one clock-to-output arc that the top's hold checks read
-too (698.5 ps at the worst pin against 354.8 ps flat). The top's sign-off
-was not run on it; its last sign-off run, on run 44's layout, met setup
-(+14.2 ps) and hold (+2.4 ps) and missed the partition input slew limit, a buffer at 214
-ports, port clock skew and clock pin slew at the output buffer, and
-static IR drop (4.2% and 4.4% against 2%). The list manager's sorter keeps three
+too (698.5 ps at the worst pin against 354.8 ps flat). A sign-off run of its layout groups alone passes slack (setup +48.4 ps,
+hold +2.8 ps on the views), routing, LVS, crossings and grid, and leaves
+open one pin at 322.1 ps against 320 ps, port skew 96.6 ps against
+55.6 ps at the output buffer, and IR drop VDD 2.54% against 2% (VSS
+1.72%); run 44 had read 4.21% and 4.45%. The full sign-off was not run. The list manager's sorter keeps three
 copies of its survivor register since run 44 (review finding A13, the
 only RTL change since the freeze at `ca5356c`; the bench gives the same
 4,205 cycles), and the grid follows the IR share (0.544 um supply pins in
@@ -113,7 +113,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | runs 66, 59 and 62: func at SS setup +11.10 ps, hold -35.61 ps (TNS -433.15 ps) on the crossbar's source lanes from the slices' forward registers; func at FF setup +286.19 ps, hold -28.66 ps; shift passes (hold +23.82 ps at SS, +8.02 ps at FF); capture and mbist as func; every net annotated. Runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -135,11 +135,10 @@ Open, with their figures in `signoff/pending` and the run records:
   shortest path.
 - The top on the final views (run 66) routes clean (0 router violations
   at the 8th iteration in 1,813 s) and reads +38.3 ps and +2.8 ps after
-  its ECO pass. Its sign-off, flat timing
-  and the own checks on its routed netlists were not run in this pass;
-  run 44's layout keeps the misses listed in `signoff/pending` (slew at
-  611 partition inputs, 214 unbuffered ports, port clock skew and clock
-  pin slew at the output buffer, IR drop 4.2% and 4.4%).
+  its ECO pass. Its layout groups leave one pin at 322.1 ps, port skew
+  96.6 ps at the output buffer and IR drop VDD 2.54% open
+  (`signoff/pending`); its full sign-off and the own checks on its
+  routed netlists were not run.
 - Flat timing on runs 66, 59 and 62 meets setup in every mode and misses
   hold in func, capture and mbist (-35.61 ps at SS, -28.66 ps at FF, on
   the crossbar's source lanes); the shift mode passes.
