@@ -84,11 +84,11 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=mixed,refuse_lead",
       "+test=backpressure",
       "+test=regport",
       "+test=mbist_idle",
-      "+test=mbist_busy",
+      "+test=mbist_busy,mbist_hold",
       "+test=mbist_fault",
       "+test=reset_decoder",
       "+test=reset_register",

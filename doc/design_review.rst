@@ -22,8 +22,9 @@ it.
 
 Findings R1 to R7 come from the review of the first plan, S1 to S5 from a
 second review of the plan, A1 to A4 from the detailed design of the
-storage and schedule, and A5 to A13 from the integration, the
-placements and the sign-off runs. The table gives the failing case, its severity, the fix
+storage and schedule, A5 to A13 from the integration, the
+placements and the sign-off runs, and A14 and A15 from tests at the
+decoder's ports after the RTL freeze. The table gives the failing case, its severity, the fix
 and the covering test or run.
 
 .. list-table::
@@ -285,3 +286,32 @@ and the covering test or run.
        list manager grows by 339 cells.
      - Testbench and mutants on the changed RTL; the list manager's
        run 47.
+   * - A14
+     - From idle, MBIST_CTRL = 0x1 starts a clean test. About 100 cycles
+       later a write of 0x403 (start, plant a fault, macro 4) is refused
+       (STATUS 0x28), yet at the end MBIST_PASS reads 0x007FFFEF and
+       STATUS bit 6 is set. The register file loaded the fault fields on
+       every write of MBIST_CTRL and the sequencer passed them to the
+       collars in every cycle, so a write during a test planted or removed
+       a fault.
+     - medium
+     - The sequencer takes the fault fields with the grant of an accepted
+       start and holds them until the next one. MBIST_CTRL still reads
+       back bits 1 and 12:8 as last written, which the Interface
+       Description now states.
+     - Testbench run ``mbist_busy,mbist_hold`` (seven cases, 13 errors on
+       the design before the change, none after); the top's run 69.
+   * - A15
+     - After reset, 300 refused descriptors (n = 5, K = 5) ahead of any
+       LLR codeword, then 300 one-beat codewords and good descriptors.
+       At the 256th refusal the 8-bit count of codewords still to discard
+       wraps, only 44 codewords are discarded, and every later descriptor
+       is decoded from the wrong LLRs until ``rst_n``.
+     - high
+     - ``desc_ready`` stays low for a header while 255 refused descriptors
+       wait for their codewords, so the count never wraps. The LLR slots
+       bound the other lead to two codewords.
+     - Testbench run ``mixed,refuse_lead`` (300, 255 and 254 refusals
+       ahead; the design before the change failed its check of
+       ``desc_ready`` and the intake assertion); the list manager's
+       run 68.

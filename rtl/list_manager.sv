@@ -132,6 +132,8 @@ module list_manager
   logic                            core_start;
   logic                            in_flight;
   logic                            open;
+  logic                            discard_full;
+  logic                            header_open;
   logic                            last_sent;
   logic                            credits_home;
 
@@ -235,7 +237,8 @@ module list_manager
     .loading      (loading),
     .write_en     (write_en),
     .write_slot   (write_slot),
-    .write_beat   (write_beat)
+    .write_beat   (write_beat),
+    .discard_full (discard_full)
   );
 
   lm_channel_buffer u_channel_buffer (
@@ -259,13 +262,16 @@ module list_manager
   // Descriptor, mask and node list
   // ==========================================================================
 
+  // A header also waits while 255 refused descriptors are owed codewords
+  assign header_open = open & ~discard_full;
+
   lm_desc_intake u_desc_intake (
     .clk        (clk),
     .rst        (rst),
     .beat_fire  (desc_fire_q),
     .beat_last  (desc_last_q),
     .beat_data  (desc_data_q),
-    .open       (open),
+    .open       (header_open),
     .desc_open  (desc_open),
     .header     (header),
     .header_ok  (header_ok),

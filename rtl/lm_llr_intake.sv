@@ -23,7 +23,10 @@ module lm_llr_intake (
   output logic       loading,
   output logic       write_en,
   output logic       write_slot,
-  output logic [5:0] write_beat
+  output logic [5:0] write_beat,
+
+  // Header flow control
+  output logic       discard_full
 );
 
   logic       fill_slot;
@@ -80,6 +83,12 @@ module lm_llr_intake (
       end
     end
   end
+
+  // Header flow control
+  // A header is held off while 255 refused descriptors wait for their
+  // codewords, so that the count never wraps and the pairing of later
+  // codewords holds however far the descriptors lead.
+  assign discard_full = &discard_count;
 
   // Buffer write, beats past the 64th dropped
   assign write_en   = beat_fire & ~beat_count[6];

@@ -53,6 +53,11 @@ module mbist_sequencer
   logic              refuse;
   logic [MACROS-1:0] fail;
 
+  // The planted fault is taken with the grant, four cycles after the write
+  // of the start, and held for the whole test. A later write of MBIST_CTRL
+  // is refused or reaches the register file no sooner than one register
+  // port access later, so it never changes the fault of a running test.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mbist_start_req <= 1'b0;
@@ -63,8 +68,10 @@ module mbist_sequencer
       mbist_start_req <= start;
       grant           <= mbist_start_grant;
       refuse          <= mbist_start_refuse;
-      for (int m = 0; m < MACROS; m++) begin
-        mbist_inject[m] <= inject_enable & (inject_macro == 5'(m));
+      if (grant) begin
+        for (int m = 0; m < MACROS; m++) begin
+          mbist_inject[m] <= inject_enable & (inject_macro == 5'(m));
+        end
       end
     end
   end

@@ -25,12 +25,28 @@ module fourstate_tb #(
   localparam int          ACCESS_LIMIT     = 40;
   localparam int          PRINT_LIMIT      = 20;
   localparam int          OUTPUTS          = 7;
+  localparam real         DRIVE_NS         = 0.1;
 
   localparam logic [7:0]  ADDR_ID          = 8'h00;
   localparam logic [7:0]  ADDR_STATUS      = 8'h01;
   localparam logic [7:0]  ADDR_SCRATCH     = 8'h09;
   localparam logic [31:0] ID_VALUE         = 32'h5343_4C38;
   localparam logic [31:0] SCRATCH_VALUE    = 32'hA5C3_0F96;
+
+  // Three codewords of N = 256 and K = 140, short enough for a netlist run
+  localparam int          CODEWORDS        = 3;
+  localparam int          CODE_STAGES      = 8;
+  localparam int          CODE_LENGTH      = 1 << CODE_STAGES;
+  localparam int          INFO_BITS        = 140;
+  localparam int          CRC_BITS         = 11;
+  localparam logic [10:0] CRC_POLY         = 11'h621;
+  localparam int          PAYLOAD_BITS     = INFO_BITS - CRC_BITS;
+  localparam int          LLR_BEATS        = CODE_LENGTH / 16;
+  localparam int          DESC_BEATS       = 1 + CODE_LENGTH / 64;
+  localparam int          OUT_BEATS        = (PAYLOAD_BITS + 63) / 64;
+  localparam int          LLR_MAGNITUDE    = 24;
+  localparam int          TAG_BASE         = 16'h0F00;
+  localparam int          DECODE_LIMIT     = 3000 * CODEWORDS;
 
   // ==========================================================================
   // Design
@@ -40,8 +56,14 @@ module fourstate_tb #(
   logic               reg_clk    = 1'b0;
   logic               rst_n      = 1'b1;
   logic               reg_rst_n  = 1'b1;
+  logic               llr_valid  = 1'b0;
   logic               llr_ready;
+  logic [127:0]       llr_data   = '0;
+  logic               llr_last   = 1'b0;
+  logic               desc_valid = 1'b0;
   logic               desc_ready;
+  logic [63:0]        desc_data  = '0;
+  logic               desc_last  = 1'b0;
   logic               dec_valid;
   logic [63:0]        dec_data;
   logic               dec_last;
@@ -60,14 +82,14 @@ module fourstate_tb #(
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
-    .llr_valid  (1'b0),
+    .llr_valid  (llr_valid),
     .llr_ready  (llr_ready),
-    .llr_data   (128'd0),
-    .llr_last   (1'b0),
-    .desc_valid (1'b0),
+    .llr_data   (llr_data),
+    .llr_last   (llr_last),
+    .desc_valid (desc_valid),
     .desc_ready (desc_ready),
-    .desc_data  (64'd0),
-    .desc_last  (1'b0),
+    .desc_data  (desc_data),
+    .desc_last  (desc_last),
     .dec_valid  (dec_valid),
     .dec_ready  (1'b1),
     .dec_data   (dec_data),
@@ -205,6 +227,199 @@ module fourstate_tb #(
   end
 
   // ==========================================================================
+  // Noiseless codewords
+  // ==========================================================================
+
+  bit           info_mask [CODE_LENGTH];
+  real          weight [CODE_LENGTH];
+  bit           code_bits [CODE_LENGTH];
+  bit           payload [PAYLOAD_BITS];
+  logic [127:0] llr_words [CODEWORDS * LLR_BEATS];
+  logic [63:0]  desc_words [CODEWORDS * DESC_BEATS];
+  logic [63:0]  out_words [CODEWORDS * OUT_BEATS];
+  int unsigned  rng_state = 32'h6A09_E667;
+
+  function automatic int unsigned next_random();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  // The K most reliable positions by polarization weight, as the reference
+  // model builds its masks
+  task automatic build_mask();
+    int rank;
+    for (int i = 0; i < CODE_LENGTH; i++) begin
+      weight[i] = 0.0;
+      for (int b = 0; b < CODE_STAGES; b++) begin
+        if ((i >> b) & 1) begin
+          weight[i] = weight[i] + 2.0 ** (b / 4.0);
+        end
+      end
+    end
+    for (int i = 0; i < CODE_LENGTH; i++) begin
+      rank = 0;
+      for (int j = 0; j < CODE_LENGTH; j++) begin
+        if (weight[j] > weight[i] || (weight[j] == weight[i] && j < i)) begin
+          rank = rank + 1;
+        end
+      end
+      info_mask[i] = rank < INFO_BITS;
+    end
+  endtask
+
+  task automatic build_codeword(input int cw);
+    logic [CRC_BITS-1:0] crc;
+    bit                  feedback;
+    int                  next;
+
+    // Payload and CRC
+    crc = '0;
+    for (int i = 0; i < PAYLOAD_BITS; i++) begin
+      payload[i] = next_random() >> 11;
+      feedback   = crc[CRC_BITS-1] ^ payload[i];
+      crc        = crc << 1;
+      if (feedback) begin
+        crc = crc ^ CRC_POLY;
+      end
+    end
+
+    // u: payload, then the CRC from its top bit
+    next = 0;
+    for (int i = 0; i < CODE_LENGTH; i++) begin
+      code_bits[i] = 1'b0;
+      if (info_mask[i]) begin
+        code_bits[i] = next < PAYLOAD_BITS ? payload[next] : crc[CRC_BITS - 1 - (next - PAYLOAD_BITS)];
+        next = next + 1;
+      end
+    end
+
+    // x = u G_N
+    for (int half = 1; half < CODE_LENGTH; half = 2 * half) begin
+      for (int start = 0; start < CODE_LENGTH; start = start + 2 * half) begin
+        for (int j = 0; j < half; j++) begin
+          code_bits[start + j] = code_bits[start + j] ^ code_bits[start + half + j];
+        end
+      end
+    end
+
+    // LLR beats, bit 0 sent as +1
+    for (int b = 0; b < LLR_BEATS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        llr_words[cw * LLR_BEATS + b][8 * i +: 8] = code_bits[16 * b + i] ? -8'(LLR_MAGNITUDE) : 8'(LLR_MAGNITUDE);
+      end
+    end
+
+    // Header and mask beats
+    desc_words[cw * DESC_BEATS] = {32'd0, 16'(TAG_BASE + cw), 11'(INFO_BITS), 4'(CODE_STAGES)};
+    for (int m = 0; m < DESC_BEATS - 1; m++) begin
+      for (int i = 0; i < 64; i++) begin
+        desc_words[cw * DESC_BEATS + 1 + m][i] = info_mask[64 * m + i];
+      end
+    end
+
+    // Output beats
+    for (int b = 0; b < OUT_BEATS; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        out_words[cw * OUT_BEATS + b][i] = (64 * b + i < PAYLOAD_BITS) ? payload[64 * b + i] : 1'b0;
+      end
+    end
+  endtask
+
+  // Sources
+  // Ready is sampled on the falling edge and the beat changes just after
+  // the rising one, so that zero-delay netlists see no race. A source stops
+  // at an unknown ready, which the monitor has already reported.
+  bit source_stopped = 1'b0;
+
+  task automatic send_llr();
+    bit accepted;
+    int index;
+    int cycles;
+    index  = 0;
+    cycles = 0;
+    while (index < CODEWORDS * LLR_BEATS && cycles < DECODE_LIMIT) begin
+      @(negedge clk);
+      if ($isunknown(llr_ready)) begin
+        break;
+      end
+      accepted = llr_valid && llr_ready;
+      @(posedge clk);
+      #(DRIVE_NS);
+      if (accepted) begin
+        index = index + 1;
+      end
+      llr_valid = index < CODEWORDS * LLR_BEATS;
+      llr_data  = llr_words[index % (CODEWORDS * LLR_BEATS)];
+      llr_last  = index % LLR_BEATS == LLR_BEATS - 1;
+      cycles    = cycles + 1;
+    end
+    llr_valid = 1'b0;
+    llr_last  = 1'b0;
+    if (index < CODEWORDS * LLR_BEATS) begin
+      source_stopped = 1'b1;
+      fail($sformatf("%0d of %0d LLR beats taken in %0d cycles", index, CODEWORDS * LLR_BEATS, cycles));
+    end
+  endtask
+
+  task automatic send_descriptors();
+    bit accepted;
+    int index;
+    int cycles;
+    index  = 0;
+    cycles = 0;
+    while (index < CODEWORDS * DESC_BEATS && cycles < DECODE_LIMIT) begin
+      @(negedge clk);
+      if ($isunknown(desc_ready)) begin
+        break;
+      end
+      accepted = desc_valid && desc_ready;
+      @(posedge clk);
+      #(DRIVE_NS);
+      if (accepted) begin
+        index = index + 1;
+      end
+      desc_valid = index < CODEWORDS * DESC_BEATS;
+      desc_data  = desc_words[index % (CODEWORDS * DESC_BEATS)];
+      desc_last  = index % DESC_BEATS == DESC_BEATS - 1;
+      cycles     = cycles + 1;
+    end
+    desc_valid = 1'b0;
+    desc_last  = 1'b0;
+    if (index < CODEWORDS * DESC_BEATS) begin
+      source_stopped = 1'b1;
+      fail($sformatf("%0d of %0d descriptor beats taken in %0d cycles", index, CODEWORDS * DESC_BEATS, cycles));
+    end
+  endtask
+
+  // Output data
+  // Every beat with dec_valid high after the reset must carry known data,
+  // and dec_ready is always high, so each such sample is one beat.
+  int  out_beats     = 0;
+  int  data_unknowns = 0;
+  int  data_wrong    = 0;
+  real first_data_unknown;
+
+  always @(negedge clk) begin
+    if (clk_judged && !in_reset && dec_valid === 1'b1) begin
+      if ($isunknown(dec_crc_ok) || $isunknown(dec_data)) begin
+        if (data_unknowns == 0) begin
+          first_data_unknown = $realtime;
+        end
+        data_unknowns = data_unknowns + 1;
+        fail($sformatf("output beat %0d: dec_crc_ok %b, dec_data %h", out_beats, dec_crc_ok, dec_data));
+      end else if (out_beats < CODEWORDS * OUT_BEATS &&
+                   (dec_crc_ok !== 1'b1 || dec_data !== out_words[out_beats])) begin
+        data_wrong = data_wrong + 1;
+        fail($sformatf("output beat %0d: dec_crc_ok %b, dec_data %h, expected 1 and %h",
+                       out_beats, dec_crc_ok, dec_data, out_words[out_beats]));
+      end
+      out_beats = out_beats + 1;
+    end
+  end
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
 
@@ -245,6 +460,10 @@ module fourstate_tb #(
   initial begin
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "none";
+    end
+    build_mask();
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      build_codeword(cw);
     end
 
     // Both resets, asserted between clock edges
@@ -289,6 +508,17 @@ module fourstate_tb #(
       fail($sformatf("STATUS reads 0x%08h", value));
     end
 
+    // Codewords, then the output beats
+    fork
+      send_llr();
+      send_descriptors();
+    join
+    waited = 0;
+    while (out_beats < CODEWORDS * OUT_BEATS && waited < DECODE_LIMIT && !source_stopped) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+
     // Idle run
     repeat (RUN_CYCLES) @(posedge clk);
 
@@ -307,6 +537,10 @@ module fourstate_tb #(
     if (samples == 0) begin
       fail("no output was judged");
     end
+    if (out_beats != CODEWORDS * OUT_BEATS) begin
+      fail($sformatf("%0d output beats for %0d codewords, expected %0d", out_beats, CODEWORDS,
+                     CODEWORDS * OUT_BEATS));
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_count[index] == 0) begin
         $display("%s: never X or Z", output_name(index));
@@ -315,11 +549,20 @@ module fourstate_tb #(
                  unknown_count[index], first_unknown[index]);
       end
     end
-    if (errors == 0) begin
-      $display("FOURSTATE PASS %0d samples of 7 control outputs, none X or Z, reset values held",
-               samples);
+    if (out_beats == 0) begin
+      $display("dec_data and dec_crc_ok with dec_valid: no beat judged");
+    end else if (data_unknowns == 0) begin
+      $display("dec_data and dec_crc_ok with dec_valid: never X or Z in %0d beats", out_beats);
     end else begin
-      $display("FOURSTATE FAIL %0d errors, %0d X or Z samples in %0d", errors, unknowns, samples);
+      $display("dec_data and dec_crc_ok with dec_valid: X or Z in %0d of %0d beats, first at %0.1f ns",
+               data_unknowns, out_beats, first_data_unknown);
+    end
+    if (errors == 0) begin
+      $display("FOURSTATE PASS %0d samples of 7 control outputs, none X or Z, reset values held, %0d output beats of %0d codewords known and correct",
+               samples, out_beats, CODEWORDS);
+    end else begin
+      $display("FOURSTATE FAIL %0d errors, %0d X or Z samples in %0d, %0d of %0d output beats X or Z, %0d wrong",
+               errors, unknowns, samples, data_unknowns, out_beats, data_wrong);
     end
     $finish;
   end

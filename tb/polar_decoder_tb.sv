@@ -17,7 +17,7 @@ module polar_decoder_tb;
   localparam int DESC_DEPTH = 1024;
   localparam int OUT_DEPTH  = 1024;
   localparam int CW_DEPTH   = 128;
-  localparam int PLAN_DEPTH = 256;
+  localparam int PLAN_DEPTH = 512;
 
   localparam real REG_PERIOD_NS    = 10.0;
   localparam real REG_DRIVE_NS     = 1.0;
@@ -1514,6 +1514,163 @@ module polar_decoder_tb;
     check_counters("mixed, unstalled");
   endtask
 
+  // Refused descriptors far ahead of their LLR codewords. At most 255 may
+  // wait for a codeword, and a header is held off beyond that, so that the
+  // later descriptors still pair with their own codewords.
+  localparam int DISCARD_MAX   = 255;
+  localparam int LEAD_REFUSALS = 300;
+  localparam int LEAD_QUIET    = 400;
+
+  // Stream settings for a test that may follow another in the same run
+  task automatic stream_defaults();
+    stream_run     = 1'b0;
+    llr_pause      = 1'b0;
+    desc_pause     = 1'b0;
+    llr_stop_entry = -1;
+    llr_gap_pct    = 0;
+    desc_gap_pct   = 0;
+    ready_mode     = READY_ALWAYS;
+    traffic_stop   = 1'b0;
+  endtask
+
+  // Descriptor of n = 5 and K = 5, refused for K < 12, with a one-beat LLR
+  // codeword, appended to the loaded case
+  task automatic add_short_refusal(output int cw);
+    cw = cw_count;
+    if (cw >= CW_DEPTH || desc_lines + 2 >= DESC_DEPTH || llr_lines + 1 >= LLR_DEPTH || out_lines + 1 >= OUT_DEPTH)
+      fatal($sformatf("case %s: no room for another codeword", case_name));
+    desc_mem[desc_lines]     = {4'h0, 32'd0, 16'h0500, 11'd5, 4'd5};
+    desc_mem[desc_lines + 1] = {4'h1, 64'h0000_0000_F800_0000};
+    llr_mem[llr_lines]       = {4'h1, rand32(), rand32(), rand32(), rand32()};
+    out_mem[out_lines]       = {4'b0101, 64'd0};
+    cw_desc_first[cw] = desc_lines;
+    cw_desc_beats[cw] = 2;
+    cw_llr_first[cw]  = llr_lines;
+    cw_llr_beats[cw]  = 1;
+    cw_out_first[cw]  = out_lines;
+    cw_out_beats[cw]  = 1;
+    cw_model[cw]      = 0;
+    cw_n[cw]          = 5;
+    cw_k[cw]          = 5;
+    cw_tag[cw]        = 16'h0500;
+    cw_refused[cw]    = 1'b1;
+    cw_crc_ok[cw]     = 1'b0;
+    desc_lines += 2;
+    llr_lines  += 1;
+    out_lines  += 1;
+    cw_count++;
+  endtask
+
+  // Refused descriptors owed a codeword, as the testbench sees them. The
+  // plan holds the refusals first and codewords arrive in order.
+  function automatic int owed_codewords(input int refusals);
+    int headers;
+    int codewords;
+    headers   = desc_entry + (desc_beat > 0 ? 1 : 0);
+    headers   = headers < refusals ? headers : refusals;
+    codewords = llr_entry < refusals ? llr_entry : refusals;
+    return headers > codewords ? headers - codewords : 0;
+  endfunction
+
+  // The descriptors run with the LLRs held back until the descriptor source
+  // has stalled, then the LLR codewords follow one beat a cycle. desc_ready
+  // is judged against the count owed in the cycle before each edge.
+  task automatic refusals_ahead(input int refusal, input int refusals, input int good [3], input int good_count,
+                                input string what);
+    int     headers;
+    int     expected;
+    int     quiet;
+    int     owed_then;
+    bit     header_then;
+    int     last_entry;
+    int     last_beat;
+    bit     ready_fail;
+    bit     released;
+    longint start;
+    plan_clear();
+    for (int i = 0; i < refusals; i++)
+      plan_add(refusal);
+    for (int i = 0; i < good_count; i++)
+      plan_add(good[i]);
+    llr_pause = 1'b1;
+    stream_start();
+
+    start       = cycle;
+    quiet       = 0;
+    owed_then   = 0;
+    header_then = 1'b1;
+    ready_fail  = 1'b0;
+    released    = 1'b0;
+    last_entry  = desc_entry;
+    last_beat   = desc_beat;
+    while (!stream_done()) begin
+      @(clk_sampled);
+      if (owed_then >= DISCARD_MAX && header_then && sampled_desc_ready && !ready_fail) begin
+        ready_fail = 1'b1;
+        fail($sformatf("%s: desc_ready high for a header with %0d refusals owed codewords", what, owed_then));
+      end
+      owed_then   = owed_codewords(refusals);
+      header_then = desc_beat == 0;
+
+      // Descriptors alone until they stall
+      if (!released) begin
+        quiet      = (desc_entry == last_entry && desc_beat == last_beat) ? quiet + 1 : 0;
+        last_entry = desc_entry;
+        last_beat  = desc_beat;
+        if (quiet == LEAD_QUIET) begin
+          headers  = desc_entry + (desc_beat > 0 ? 1 : 0);
+          expected = refusals < DISCARD_MAX ? refusals + 1 : DISCARD_MAX;
+          if (headers != expected)
+            fail($sformatf("%s: %0d headers taken before the first LLR beat, expected %0d", what, headers, expected));
+          if (out_entry != (refusals < DISCARD_MAX ? refusals : DISCARD_MAX))
+            fail($sformatf("%s: %0d refusals output before the first LLR beat", what, out_entry));
+          note($sformatf("%s: descriptors stalled after %0d headers with %0d refusals owed, %0d cycles from the start",
+                         what, headers, owed_then, int'(cycle - start)));
+          llr_pause = 1'b0;
+          released  = 1'b1;
+          start     = cycle;
+        end
+      end
+
+      if (cycle - start > 20 * CW_CYCLES_MAX * (good_count + 1) + 20 * refusals)
+        fatal($sformatf("%s: stream stuck at entry %0d of %0d (LLR entry %0d, descriptor entry %0d)",
+                        what, out_entry, plan_len, llr_entry, desc_entry));
+    end
+    note($sformatf("%s: %0d refusals and %0d decoded codewords in %0d cycles after the first LLR beat",
+                   what, refusals, good_count, int'(cycle - start)));
+  endtask
+
+  task automatic test_refuse_lead();
+    int refusal;
+    int good [3];
+    int found;
+    stream_defaults();
+    load_case("workload");
+    power_on();
+
+    // Decodable codewords of the case whose CRC passes
+    found = 0;
+    for (int i = 0; i < cw_count; i++) begin
+      if (!cw_refused[i] && cw_crc_ok[i] && found < 3) begin
+        good[found] = i;
+        found++;
+      end
+    end
+    if (found < 3)
+      fatal("workload case needs three codewords that pass their CRC");
+    add_short_refusal(refusal);
+
+    refusals_ahead(refusal, LEAD_REFUSALS, good, 3, $sformatf("%0d refusals ahead", LEAD_REFUSALS));
+    wait_clk(10);
+    check_counters($sformatf("%0d refusals ahead", LEAD_REFUSALS));
+
+    // Exactly at the limit the next header waits, one below it is taken
+    refusals_ahead(refusal, DISCARD_MAX, '{good[1], 0, 0}, 1, $sformatf("%0d refusals ahead", DISCARD_MAX));
+    refusals_ahead(refusal, DISCARD_MAX - 1, '{good[2], 0, 0}, 1, $sformatf("%0d refusals ahead", DISCARD_MAX - 1));
+    wait_clk(10);
+    check_counters("refuse_lead");
+  endtask
+
   task automatic test_backpressure();
     int longest;
     int follow;
@@ -1900,6 +2057,111 @@ module polar_decoder_tb;
     stream_wait(50000, "decode after MBIST");
     wait_clk(10);
     check_counters("mbist_fault");
+  endtask
+
+  // A write of MBIST_CTRL once a test is running must leave that test's
+  // planted fault as its start named it. A start is refused and sets STATUS
+  // bit 5, and a write without bit 0 changes only the fields read back.
+  bit mbist_failed = 1'b0;
+
+  task automatic mbist_hold_case(input logic [31:0] first, input logic [31:0] late,
+                                 input logic [31:0] expected_pass, input string what);
+    logic [31:0] status;
+    logic [31:0] running;
+    logic [31:0] expected;
+    logic [31:0] pass;
+    logic [31:0] data;
+    int          llr_mark;
+    int          desc_mark;
+    int          window;
+    longint      start;
+    running   = (32'd1 << ST_RUNNING) | (32'(mbist_failed) << ST_FAILED);
+    llr_mark  = llr_falls;
+    desc_mark = desc_falls;
+    if (!sampled_llr_ready || !sampled_desc_ready)
+      fail($sformatf("%s: inputs not ready before the start", what));
+    fork
+      watch_inputs();
+      begin
+        reg_write_word(A_MBIST_CTRL, first);
+
+        // A fault planted at the start is checked against a late write that
+        // lands within the first march element, before any compare, so no
+        // STATUS read is made between the two writes.
+        if (!first[1]) begin
+          status_read(status, what);
+          if (status != running)
+            fail($sformatf("%s: STATUS %h after the start, expected %h", what, status, running));
+        end
+        reg_write_word(A_MBIST_CTRL, late);
+        status_read(status, what);
+        expected = running | (32'(late[0]) << ST_REFUSED);
+        if (status != expected)
+          fail($sformatf("%s: STATUS %h after the write of %h, expected %h", what, status, late, expected));
+
+        // Until bit 3 is 0 and bit 4 is 1
+        start = cycle;
+        while (status[ST_RUNNING] || !status[ST_DONE]) begin
+          if (cycle - start > 4 * MBIST_GOAL)
+            fatal($sformatf("%s: MBIST not done after %0d cycles", what, 4 * MBIST_GOAL));
+          status_read(status, what);
+        end
+      end
+    join
+
+    // Results of the test that the first write started
+    expected = (32'd1 << ST_DONE) | (32'(late[0]) << ST_REFUSED) | (32'(expected_pass != PASS_ALL) << ST_FAILED);
+    if (status != expected)
+      fail($sformatf("%s: STATUS %h at the end, expected %h", what, status, expected));
+    mbist_failed = status[ST_FAILED];
+    reg_read(A_MBIST_PASS, pass);
+    if (pass != expected_pass)
+      fail($sformatf("%s: MBIST_PASS %h, expected %h", what, pass, expected_pass));
+    reg_read(A_MBIST_CYCLES, data);
+    window = int'(mbist_desc_rise - mbist_desc_fall);
+    if (int'(data) < MBIST_MIN || int'(data) > MBIST_MAX)
+      fail($sformatf("%s: MBIST_CYCLES %0d outside %0d to %0d", what, data, MBIST_MIN, MBIST_MAX));
+    if (llr_falls != llr_mark + 1 || desc_falls != desc_mark + 1)
+      fail($sformatf("%s: llr_ready fell %0d times and desc_ready %0d times, expected once each",
+                     what, llr_falls - llr_mark, desc_falls - desc_mark));
+    if (mbist_desc_rise == 0 || mbist_llr_rise == 0)
+      fail($sformatf("%s: inputs not open again after the test", what));
+    else if (window > int'(data) + MBIST_WINDOW_TOL || window + MBIST_WINDOW_TOL < int'(data))
+      fail($sformatf("%s: inputs closed for %0d cycles, MBIST_CYCLES %0d", what, window, data));
+    if (late[0])
+      clear_refused(what);
+    note($sformatf("%s: STATUS %h, MBIST_PASS %h, MBIST_CYCLES %0d", what, status, pass, data));
+  endtask
+
+  task automatic test_mbist_hold();
+    stream_defaults();
+    load_case("short");
+    power_on();
+    wait_clk(100);
+    mbist_failed = 1'b0;
+
+    // Refused starts with a fault, during a clean test
+    mbist_hold_case(CTRL_START, 32'h0000_0403, PASS_ALL, "start with a fault in macro 4 during a clean test");
+    mbist_hold_case(CTRL_START, 32'h0000_1603, PASS_ALL, "start with a fault in macro 22 during a clean test");
+
+    // Fault fields written without a start
+    mbist_hold_case(CTRL_START, 32'h0000_0402, PASS_ALL, "fault in macro 4 written during a clean test");
+    mbist_hold_case(CTRL_START, 32'h0000_0D02, PASS_ALL, "fault in macro 13 written during a clean test");
+
+    // Planted faults kept through later writes
+    mbist_hold_case(32'h0000_0403, CTRL_START, PASS_ALL & ~(32'd1 << 4),
+                    "start without a fault during a test with a fault in macro 4");
+    mbist_hold_case(32'h0000_1503, 32'h0000_0000, PASS_ALL & ~(32'd1 << 21),
+                    "write of 0 during a test with a fault in macro 21");
+    mbist_hold_case(32'h0000_0B03, 32'h0000_0703, PASS_ALL & ~(32'd1 << 11),
+                    "start with a fault in macro 7 during a test with a fault in macro 11");
+
+    plan_clear();
+    plan_case();
+    stream_start();
+    stream_wait(50000, "decode after the MBIST writes");
+    wait_clk(10);
+    check_counters("mbist_hold");
   endtask
 
   task automatic test_reset_decoder();
@@ -2531,17 +2793,68 @@ module polar_decoder_tb;
     return hash;
   endfunction
 
+  // A run may chain tests, with commas between their names. Its seed is
+  // that of the first, so that a test keeps its stimulus when others follow.
+  localparam int MAX_TESTS = 4;
+
+  string tests [MAX_TESTS];
+  int    test_count = 0;
+
+  task automatic split_tests();
+    int first;
+    first      = 0;
+    test_count = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (test_count == MAX_TESTS)
+          fatal($sformatf("more than %0d tests in '%s'", MAX_TESTS, test_name));
+        tests[test_count] = test_name.substr(first, i - 1);
+        test_count++;
+        first = i + 1;
+      end
+    end
+  endtask
+
+  function automatic real test_cycles(input string name);
+    case (name)
+      "workload": return 150000;
+      "mixed":    return 450000;
+      default:    return 250000;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "mixed":          test_mixed();
+      "backpressure":   test_backpressure();
+      "regport":        test_regport();
+      "mbist_idle":     test_mbist_idle();
+      "mbist_busy":     test_mbist_busy();
+      "mbist_fault":    test_mbist_fault();
+      "mbist_hold":     test_mbist_hold();
+      "refuse_lead":    test_refuse_lead();
+      "reset_decoder":  test_reset_decoder();
+      "reset_register": test_reset_register();
+      "reset_both":     test_reset_both();
+      "reset_random":   test_reset_random();
+      "reset_crossing": test_reset_crossing();
+      default:          fatal($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin : main
     real   watchdog_cycles;
     string text;
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     if ($value$plusargs("case_dir=%s", text))
       case_dir = text;
     void'($value$plusargs("error_prints=%d", print_limit));
     if (!$value$plusargs("seed=%d", seed))
-      seed = name_hash(test_name) % 1000;
-    rng_state = name_hash(test_name) ^ (seed * 32'h9E37_79B9);
+      seed = name_hash(tests[0]) % 1000;
+    rng_state = name_hash(tests[0]) ^ (seed * 32'h9E37_79B9);
     if (rng_state == 0)
       rng_state = 1;
 
@@ -2557,6 +2870,10 @@ module polar_decoder_tb;
     // and every register may start at random.
     $assertoff(0, dut);
 
+    watchdog_cycles = 0;
+    for (int i = 0; i < test_count; i++)
+      watchdog_cycles += test_cycles(tests[i]);
+
     fork
       run_clk();
       run_reg_clk();
@@ -2564,11 +2881,6 @@ module polar_decoder_tb;
       run_reg_bench();
     join_none
 
-    case (test_name)
-      "workload":       watchdog_cycles = 150000;
-      "mixed":          watchdog_cycles = 450000;
-      default:          watchdog_cycles = 250000;
-    endcase
     fork
       begin
         #(watchdog_cycles * clk_period_ns);
@@ -2576,21 +2888,8 @@ module polar_decoder_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":       test_workload();
-      "mixed":          test_mixed();
-      "backpressure":   test_backpressure();
-      "regport":        test_regport();
-      "mbist_idle":     test_mbist_idle();
-      "mbist_busy":     test_mbist_busy();
-      "mbist_fault":    test_mbist_fault();
-      "reset_decoder":  test_reset_decoder();
-      "reset_register": test_reset_register();
-      "reset_both":     test_reset_both();
-      "reset_random":   test_reset_random();
-      "reset_crossing": test_reset_crossing();
-      default:          fatal($sformatf("unknown test '%s'", test_name));
-    endcase
+    for (int i = 0; i < test_count; i++)
+      run_test(tests[i]);
     note($sformatf("%0d clk cycles, %0d register accesses, longest access %0d reg_clk cycles",
                    cycle, reg_accesses, reg_latency_max));
     finish_bench();
