@@ -9,12 +9,20 @@ set reg_outside [at_mean_arrival reg_clk]
 set_input_delay  {*}$reg_outside -max 4000 [get_ports reg_req]
 set_input_delay  {*}$reg_outside -min 0    [get_ports reg_req]
 
-# Write, address and write data go straight from the pins into clk registers,
-# enabled by the synchronized request, and the master holds them from before
-# reg_req until reg_ack. They are bounded like a crossing with no hold.
+# Write, address and write data
+# The master drives them with reg_req and holds them until reg_ack.
+# u_register_port takes them into clk registers only once reg_req has been
+# registered on reg_clk and has passed u_request_sync, which is at least one
+# reg_clk period and two clk periods after their launch. The setup check
+# into clk is given five clk periods beyond the nearest edge pair of the two
+# clocks, 5.6 ns in all, which stays within that, and the hold check is
+# brought back to the clk edge before that pair. The bench asserts the
+# interval at every capture.
 set held_inputs [get_ports {reg_write reg_addr* reg_wdata*}]
-set_max_delay 1111 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs
+set_input_delay  {*}$reg_outside -max 4000 $held_inputs
+set_input_delay  {*}$reg_outside -min 0    $held_inputs
+set_multicycle_path -setup -end 6 -from $held_inputs -to [get_clocks clk]
+set_multicycle_path -hold  -end 5 -from $held_inputs -to [get_clocks clk]
 
 # Acknowledge and read data
 set register_outputs [get_ports {reg_ack reg_rdata*}]

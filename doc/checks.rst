@@ -14,14 +14,17 @@ Each level of the decoder is signed off on its own, and the sign-off command
 judges timing, layout, the bench and the netlists of that level. It times
 the top with the partitions' Liberty views, so paths inside a partition and
 across its edge are never timed together. The project's own scripts cover
-that and seven more points: the share of SLVT cells, the reset state of the
+that and eight more points: the share of SLVT cells, the reset state of the
 top's control outputs in a four-state simulation, the scan chains in shift,
 the memory self-test on the netlists, the map of macros, collars and chains,
-the cones of the scan ports, and the floorplan and scan targets. Each check
+the cones of the scan ports, the floorplan and scan targets, and the
+interval that the register port's constraints assume before it takes its
+held inputs. Each check
 prints lines that start with PASS or FAIL and carry its figures, and exits
 non-zero on a failure.
 
-The checks are listed below with what each reads on the routed design.
+The checks are listed below with what each reads on the routed design. The
+register port hold check reads the RTL alone.
 
 ======================  =======================  ====================================  ============================================
 Check                   Make target              Reads on the routed design            Pass criterion
@@ -41,6 +44,8 @@ Scan shift              ``check-scan-shift``     netlists of ``final.odb``, chai
 Four-state reset        ``check-fourstate``      netlists of ``final.odb``             no control output X or Z once reset acts
 MBIST on netlists       ``check-mbist-netlist``  netlists of ``final.odb``             all 23 macros pass, an injected fault alone
                                                                                        fails
+Register port hold      ``check-register-hold``  RTL of the register port              every capture 6 ``clk`` periods or more after
+                                                                                       its launch, with the right values
 ======================  =======================  ====================================  ============================================
 
 The files named above are those of ``build/LEVEL/``. A netlist of a
@@ -101,7 +106,7 @@ Step     Command                                      Passes when
 4 to 6   ``signoff run signoff/LEVEL.toml``, the top  last line SIGNOFF PASS, the same verdict in
          last                                         ``build/signoff/LEVEL/report.json``
 7        ``make flat-timing``                         every session passes
-8 to 13  each own check with ``CHECK_STAGE=final``    exit 0, at least one PASS line, no FAIL line
+8 to 15  each own check with ``CHECK_STAGE=final``    exit 0, at least one PASS line, no FAIL line
 =======  ===========================================  =============================================
 
 The files of step 1 to 3 are ``final.odb``, ``final.gds``, ``final.def``,
@@ -270,8 +275,10 @@ The testbench ``fourstate_tb`` drives every input of the top to a known
 value, runs ``clk`` and ``reg_clk`` and asserts ``rst_n`` and ``reg_rst_n``
 between clock edges for 80 ``clk`` cycles, as the Interface Description
 (section 6) requires. It then reads ID and writes and reads SCRATCH through
-the register port, idles for 2,500 cycles, and asserts the decoder reset
-alone once more. The flops start at X.
+the register port, decodes three noiseless codewords of N = 256 and
+K = 140 (polarization-weight masks, built by the bench itself), idles for
+2,500 cycles, and asserts the decoder reset alone once more. The flops and
+the macro models start at X.
 
 The seven control outputs are sampled on every falling edge of their clock.
 Six of them (``llr_ready``, ``desc_ready``, ``dec_valid``, ``dec_last``,
@@ -279,8 +286,10 @@ Six of them (``llr_ready``, ``desc_ready``, ``dec_valid``, ``dec_last``,
 ``reg_clk``. The check fails if any of them is X or Z from the fourth edge
 after its reset falls, if ``llr_ready``, ``desc_ready``, ``dec_valid`` or
 ``reg_ack`` is 1 while its domain is in reset, if the inputs do not open
-within 8 cycles of the release, or if a register reads a wrong value. The
-output lists each control output with its count of X samples.
+within 8 cycles of the release, if a register reads a wrong value, or if
+``dec_data`` or ``dec_crc_ok`` is X or Z, or differs from the payload and its
+CRC result, in a beat with ``dec_valid`` high. The output lists each control
+output with its count of X samples and the count of output beats judged.
 
 The fault leaves both resets high:
 
@@ -425,3 +434,70 @@ inverter, in the dumps:
 .. code-block:: none
 
    make check-scan-ports CHECK_FAULT=1
+
+5.9 Register port hold
+----------------------
+
+The top's register constraints time ``reg_write``, ``reg_addr`` and
+``reg_wdata`` on ``reg_clk`` with an input delay of 4 ns, and give their
+paths into ``clk`` registers a setup multicycle of 6 ``clk`` periods
+(``-end``) from the nearest edge pair of the two clocks. This holds only if
+``register_port`` loads ``access_write``, ``access_addr`` and
+``access_wdata`` at least 6 ``clk`` periods after the ``reg_clk`` edge that
+launched the pins. They are loaded on the ``clk`` edge at which
+``access_valid`` rises.
+
+The testbench ``register_port_tb`` drives ``register_port`` alone. Unlike
+the other simulations it runs on the RTL, because ``register_port`` and
+``sync_2ff`` compile in Icarus 13. After both resets a master makes 2,000
+accesses with the handshake of the Interface Description (section 5.1). It
+sets write, address and data and raises ``reg_req`` together, 0 to 4 ns
+after a ``reg_clk`` edge, and holds them until it sees ``reg_ack`` high.
+Between accesses the held inputs take random values and the bus idles for 0
+to 4 ``reg_clk`` cycles. About 40% of the accesses are reads. A model of 256
+words drives ``access_rdata`` from ``access_addr`` and takes the writes, and
+half of the addresses fall in the first 16 words, so that most reads return
+written data.
+
+``check_register_hold.py`` runs the bench with the seeds and ``clk`` periods
+listed below. The seed also sets the phase of ``reg_clk``.
+
+======  ==========
+Seed    ``clk``
+======  ==========
+1 to 3  1.111 ns
+4       1.000 ns
+5       1.050 ns
+6       1.200 ns
+7       1.300 ns
+======  ==========
+
+A simulation passes when it completes at least 2,000 accesses and the
+following hold:
+
+- At every rise of ``access_valid`` the three access registers hold the
+  values of the current access, and the edge is at least 6 ``clk`` periods
+  after the ``reg_clk`` edge that launched the pins. The registers change at
+  no other edge.
+- Every access is loaded exactly once.
+- The read data returned with ``reg_ack`` equals the model's word.
+- ``reg_ack`` rises and falls within the limits of section 5.1 of the
+  Interface Description.
+
+Each simulation prints the least interval as ``FIGURE register_hold_min_ns``,
+and the check prints the least over all seven. The check also fails if
+``iverilog`` or ``vvp`` is missing, the bench does not compile, a
+simulation crashes or ends without its verdict, or the whole check takes
+more than 600 s. The logs are written to ``build/checks/register_hold/``.
+On the current RTL the least interval was 12.12 ns (11.5 periods at 1.05
+ns), and the smallest margin was 9.7 periods at 1.3 ns. The seven
+simulations took about 10 s on two cores and 17 s on one.
+
+The fault changes ``reg_addr`` and ``reg_wdata`` once more one ``reg_clk``
+period after ``reg_req`` rises, while the request is still held, so that
+the access registers are loaded two to three ``clk`` periods after the pins
+last changed:
+
+.. code-block:: none
+
+   make check-register-hold CHECK_FAULT=1

@@ -273,8 +273,10 @@ at the top's ``clk`` registers and from 28.6 ps to 62.7 ps at its
 Each domain has an active-low reset that is asserted asynchronously and
 released through a synchronizer (Firth-SCL Interface Description,
 section 6). The clock of a domain must run while its reset is low, because
-the reset reaches the logic through clocked stages. The two resets may be
-asserted and released in any order.
+the reset reaches the logic through clocked stages. Both resets must be
+asserted after power-up, and they may be asserted and released in any order.
+``reg_clk`` may stop between register accesses, because decoding does not
+use it.
 
 =============  ======================  ====================================================
 Reset          Minimum low time        After release
@@ -288,7 +290,9 @@ Reset          Minimum low time        After release
 The decoder logic is in reset from the third ``clk`` edge after ``rst_n``
 falls. With ``test_mode`` at 1 the synchronizers are bypassed and the pins
 drive the logic of both domains directly. Inside the decoder both pins are
-bounded to 1,111 ps with no hold check.
+bounded to 1,111 ps with no hold check in every mode, because their
+assertion has no clock and test patterns hold both inactive through
+capture (section 8.1).
 
 6. Interface timing
 ===================
@@ -298,23 +302,24 @@ decoder's registers. The input delay is the share of the period used outside
 the block before the pin, and the output delay the share used outside after
 it. Minimum delays are 0 ps.
 
-=======================================  ========  ==========  ===========  ====================
-Ports                                    Clock     Input max.  Output max.  Modes
-=======================================  ========  ==========  ===========  ====================
-``llr_*``, ``desc_*``, ``dec_*``         clk       500 ps      450 ps       func, capture, mbist
-``reg_req``, ``reg_ack``, ``reg_rdata``  reg_clk   4,000 ps    4,000 ps     all
-``scan_in[58:0]``, ``scan_out[58:0]``    clk       500 ps      450 ps       func, capture, mbist
-``scan_in[59]``, ``scan_out[59]``        reg_clk   500 ps      450 ps       func, capture, mbist
-data and scan ports                      as above  4,000 ps    4,000 ps     shift
-=======================================  ========  ==========  ===========  ====================
+==========================================  ========  ==========  ===========  ====================
+Ports                                       Clock     Input max.  Output max.  Modes
+==========================================  ========  ==========  ===========  ====================
+``llr_*``, ``desc_*``, ``dec_*``            clk       500 ps      450 ps       func, capture, mbist
+``reg_req``, ``reg_ack``, ``reg_rdata``     reg_clk   4,000 ps    4,000 ps     all
+``reg_write``, ``reg_addr``, ``reg_wdata``  reg_clk   4,000 ps                 all
+``scan_in[58:0]``, ``scan_out[58:0]``       clk       500 ps      450 ps       func, capture, mbist
+``scan_in[59]``, ``scan_out[59]``           reg_clk   500 ps      450 ps       func, capture, mbist
+data and scan ports                         as above  4,000 ps    4,000 ps     shift
+==========================================  ========  ==========  ===========  ====================
 
 Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
 output to carry 4 fF. In func, capture and mbist the setup checks from
 ``scan_in`` and to ``scan_out`` are cut and their hold checks kept, because
 ``scan_en`` is 0 there and the chains shift only in the shift mode.
 ``test_mode`` is static and ``scan_en`` is held by case analysis in every
-mode. The reset pins and the held register inputs have no input delay and
-are bounded instead (sections 5.2 and 7).
+mode. The reset pins have no input delay and are bounded instead
+(section 5.2).
 
 At 900 MHz an LLR or descriptor input leaves the decoder 611 ps of the
 period less its setup and the 35 ps uncertainty, and an output must leave
@@ -340,7 +345,7 @@ Crossing                             Scheme        Structure                    
 ``reg_req`` into ``clk``             synchronizer  ``sync_2ff``                    all
 done into ``reg_clk`` (``reg_ack``)  synchronizer  ``sync_2ff``                    all
 read data                            qualified     held by the handshake           all
-address, write, write data           other         held by the handshake           all
+address, write, write data           qualified     held by the handshake           all
 ``rst_n``, ``reg_rst_n``             reset         ``reset_sync`` in both domains  func, mbist
 ``rst_n``, ``reg_rst_n``             other         bypass in test mode             capture, shift
 ``scan_in`` to partition chains      other         setup cut, ``scan_en`` at 0     func, capture, mbist
@@ -349,12 +354,12 @@ address, write, write data           other         held by the handshake        
 
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` go from the pins straight into
 ``clk`` registers, which take them only once the synchronized request is
-high. They therefore carry no input delay, and the decoder bounds its own
-path from these pins to 1,111 ps with no hold check. The chip must bring
-them to the pins within the same 4,000 ps as ``reg_req`` and keep them
-stable until ``reg_ack`` is high. The crossing check takes these pins as
-asynchronous and cannot tie them to the request synchronizer, so their entry
-is listed with its reason and is not verified.
+high. They carry the same 4,000 ps input delay on ``reg_clk`` as
+``reg_req``, and the chip must keep them stable until ``reg_ack`` is high.
+The capture comes at least one ``reg_clk`` period and two ``clk`` periods
+after their launch, so their setup check into ``clk`` is given five ``clk``
+periods beyond the nearest edge pair of the two clocks (5.6 ns in all), and
+their hold check is brought back to the ``clk`` edge before that pair.
 
 8. Test access
 ==============
@@ -375,7 +380,10 @@ mbist      1,111 ps      0              0            in use
 =========  ============  =============  ===========  ====================================
 
 ``test_mode`` must be set before a test and held for all of it. ``reg_clk``
-runs at 10 ns in every mode. The collar select of the memory test is a
+runs at 10 ns in every mode. Test patterns must hold ``rst_n`` and
+``reg_rst_n`` inactive through capture, because the bypassed synchronizers
+pass them to the synchronous resets of both domains, and these pins are
+not timed for hold. The collar select of the memory test is a
 register of the MBIST sequencer, so the mbist mode holds the same constants
 as func and differs only in its activity.
 
@@ -426,7 +434,8 @@ Addr   Name            Access  Bits used
 0x02   MBIST_CTRL      R/W     write: 0 start, 1 inject a fault, 2 clear
                                the refused bit, 12:8 macro to inject
 0x03   MBIST_PASS      R       bit i: macro i passed the last test
-0x04   MBIST_CYCLES    R       cycles from start to done of the last test
+0x04   MBIST_CYCLES    R       cycles since the start of the running test,
+                               or of the last test once it has ended
 =====  ==============  ======  ==============================================
 
 A test is run as follows.
@@ -436,7 +445,7 @@ A test is run as follows.
    loaded.
 2. If STATUS bit 5 is set from an earlier refusal, write 0x4 to MBIST_CTRL.
 3. Write 0x1 to MBIST_CTRL. The start is decided in one ``clk`` cycle.
-4. Read STATUS. If bit 5 is set the start was refused and nothing changed,
+4. Read STATUS. If bit 5 is set the start was refused and no test runs,
    and the sequence starts again at step 1.
 5. Read STATUS until bit 3 is 0 and bit 4 is 1. The test ends within
    2,700 ``clk`` cycles (3.0 us) of the start.

@@ -43,9 +43,10 @@ MACRO_MODELS    := $(CHECK_TB)/macros/fakeregfile_64x64.sv $(CHECK_TB)/macros/fa
                    $(CHECK_TB)/macros/fakeram7_256x32.sv
 
 .PHONY: checks check-slvt check-fourstate check-scan-shift check-mbist-netlist check-map check-floorplan flat-references \
-        check-scan-ports flat-timing
+        check-scan-ports flat-timing check-register-hold
 
-checks: check-slvt check-map check-scan-ports check-floorplan check-fourstate check-scan-shift check-mbist-netlist
+checks: check-slvt check-map check-scan-ports check-floorplan check-fourstate check-scan-shift check-mbist-netlist \
+        check-register-hold
 
 # ============================================================================
 # Built inputs
@@ -141,6 +142,17 @@ check-scan-shift: $(CHECK_TB)/scan_shift_tb.sv $(MACRO_MODELS) $(CELLS_X) \
 	    --bench $(CHECK_TB)/scan_shift_tb.sv --work $(CHECK_DIR)/scan/$${level}$(FAULT_SUFFIX) || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Register port hold
+# ============================================================================
+
+REGISTER_RTL    := $(PROJECT_ROOT)/rtl/register_port.sv $(PROJECT_ROOT)/rtl/sync_2ff.sv
+
+check-register-hold: $(CHECK_TB)/register_port_tb.sv $(REGISTER_RTL) $(CHECK_SCRIPTS)/check_register_hold.py
+	@timeout 600 $(PYTHON) $(CHECK_SCRIPTS)/check_register_hold.py $(FAULT_FLAG) --bench $< \
+	  $(foreach file,$(REGISTER_RTL),--rtl $(file)) --work $(CHECK_DIR)/register_hold$(FAULT_SUFFIX); \
+	status=$$?; [ $$status -ne 124 ] || echo "FAIL register hold: no result within 600 s"; exit $$status
 
 # ============================================================================
 # MBIST on the netlists

@@ -137,6 +137,7 @@ levels_lane() {
   {
     step model     "$top_cpus" python3 model/test_model.py
     step rtl_lists "$top_cpus" python3 scripts/list_rtl.py --check
+    step register_hold "$top_cpus" make --no-print-directory -f scripts/checks.mk check-register-hold
     step top_synth "$top_cpus" make --no-print-directory polar_decoder-synth CPUS="$top_cpus" THREADS=1
     after top_synth step early_top "$top_cpus" signoff run signoff/polar_decoder.toml \
       --early build/polar_decoder/synth.v -j $(( levels_count - 1 )) --out "$out/early_polar_decoder"
@@ -156,7 +157,7 @@ wait
 # Result
 # ============================================================================
 
-steps="model rtl_lists top_function slice_flow early_slice lm_synth top_synth early_top early_lm"
+steps="model rtl_lists register_hold top_function slice_flow early_slice lm_synth top_synth early_top early_lm"
 passed=0
 failed=0
 failures=""

@@ -62,12 +62,13 @@ signoff:
 	@$(call signoff_step,12_check-fourstate,$(SUBMAKE) check-fourstate $(ROUTED_CHECKS))
 	@$(call signoff_step,13_check-mbist-netlist,$(SUBMAKE) check-mbist-netlist $(ROUTED_CHECKS))
 	@$(call signoff_step,14_check-scan-ports,$(SUBMAKE) check-scan-ports $(ROUTED_CHECKS))
+	@$(call signoff_step,15_check-register-hold,$(SUBMAKE) check-register-hold)
 
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/check_summary.py --logs $(SIGNOFF_LOGS) --output $(SIGNOFF_SUMMARY) \
 	  --steps 01_path_slice-final 02_list_manager-final 03_polar_decoder-final \
 	    04_signoff-path_slice 05_signoff-list_manager 06_signoff-polar_decoder \
 	    07_flat-timing 08_check-floorplan 09_check-slvt 10_check-map 11_check-scan-shift \
-	    12_check-fourstate 13_check-mbist-netlist 14_check-scan-ports \
+	    12_check-fourstate 13_check-mbist-netlist 14_check-scan-ports 15_check-register-hold \
 	  --verdict 04_signoff-path_slice=$(SIGNOFF_OUT)/path_slice/report.json \
 	  --verdict 05_signoff-list_manager=$(SIGNOFF_OUT)/list_manager/report.json \
 	  --verdict 06_signoff-polar_decoder=$(SIGNOFF_OUT)/polar_decoder/report.json \

@@ -44,7 +44,7 @@ reason = "Scan flops are swapped in and stitched by location after placement, so
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
-reason = "The slice has no clock gate or reset bypass of its own. Its test_mode port is declared so that every level carries the same scan ports, and the top drives it."
+reason = "The slice needs no test_mode of its own. Its clock gates are opened in test by scan_en, and its reset pin is driven by the top, whose reset synchronizers take the test bypass. The port is declared so that every level carries the same scan ports, and the top drives it."
 
 # ----------------------------------------------------------------------------
 # Port budgets

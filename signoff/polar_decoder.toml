@@ -61,14 +61,10 @@ scheme = "qualified"
 from   = ["u_register_port*read_data*"]
 reason = "Read data is held from done until the next access and is captured into reg_rdata under an enable from the synchronized done level."
 
-# The SDC bounds these pins by a maximum delay alone, so the check takes
-# them as asynchronous and cannot tie them to the request synchronizer,
-# whose source is a reg_clk register. The entry is listed, not verified.
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from   = ["reg_write", "reg_addr", "reg_wdata"]
-to     = ["u_register_port.access_write", "u_register_port.access_addr", "u_register_port.access_wdata"]
-reason = "The master holds write, address and write data from reg_req until reg_ack, and u_register_port captures them into clk only while it is idle and the request level out of u_request_sync is high."
+reason = "The master drives write, address and write data on reg_clk with reg_req and holds them until reg_ack, and u_register_port captures them into clk only while it is idle and the request level out of u_request_sync is high."
 
 [[crossing]]
 scheme = "reset"

@@ -55,7 +55,8 @@ set m6_strap_width       0.288
 # channels. The broadcast command and channel buses, the crossbar selects
 # and the decoded bits for the output buffer stand between them.
 # rst_n and mbist_start_req stand west beside the handshakes, because they
-# reach the ready registers within the 25% input budget.
+# reach the ready registers within the 35% of the period that an input
+# keeps inside.
 set pin_groups {
   west  0.00 1.00 {llr_* desc_* rst_n mbist_start_req}
   north 0.00 0.80 {cand_data[0:321] surv_data[0:161] bits_data[0:63]
