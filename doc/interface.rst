@@ -56,14 +56,17 @@ of beat b, with ``llr_last`` on the last beat. LLRs are two's complement, and
 -128 is read as -127. The input takes one beat a cycle.
 
 The LLR input holds two codewords. ``llr_ready`` is high while a slot is
-free. A slot is freed once the decoding of its codeword has made its last
-read of the channel, or once a refused descriptor has discarded it. The
-i-th LLR codeword since reset belongs to the i-th descriptor, and either may
-arrive first.
+free. A slot is freed once the decoding of its codeword has issued its last
+read of the channel, and ``llr_ready`` rises 2 cycles later. A slot whose
+codeword a refused descriptor discards is freed when the refusal is
+decided, and ``llr_ready`` rises 1 cycle before the refusal beat is
+presented. The i-th LLR codeword since reset belongs to the i-th
+descriptor, and either may arrive first.
 
-The codeword ends at ``llr_last``. Beats after the 64th of one codeword are
-dropped until ``llr_last``. A codeword with fewer than N/16 beats decodes from
-undefined LLRs but keeps the pairing of later codewords.
+The codeword ends at ``llr_last``. Beats after the N/16th are ignored, and
+those after the 64th are dropped until ``llr_last``. A codeword with fewer
+than N/16 beats decodes from undefined LLRs but keeps the pairing of later
+codewords.
 
 3. Descriptor
 =============
@@ -86,8 +89,10 @@ ignored. The descriptor ends at ``desc_last``. Mask beats after the last one
 that N needs are ignored, and missing beats read as frozen.
 
 ``desc_ready`` rises for a header only when no codeword is in flight, that is
-once the previous codeword's last output beat has been taken, and stays high
-for the mask beats. A header is refused as described in section 4.
+4 cycles after the previous codeword's last output beat has been taken, and
+stays high for the mask beats. ``desc_ready`` also stays low for a header
+while 255 refused descriptors wait for their LLR codewords. A header is
+refused as described in section 4.
 
 4. Decoded bits
 ===============
@@ -102,7 +107,8 @@ differs from the number of ones in the mask bits that N uses, or when the
 mask needs more than 256 leaves. It gives one beat with ``dec_error`` = 1,
 ``dec_last`` = 1, ``dec_crc_ok`` = 0 and data 0, and consumes exactly one
 LLR codeword (up to ``llr_last``), discarded whether it has arrived, is
-arriving or has yet to arrive.
+arriving or has yet to arrive. The refusal beat does not wait for that LLR
+codeword.
 
 While ``dec_valid`` is low, ``dec_last``, ``dec_crc_ok`` and ``dec_error``
 are 0 and ``dec_data`` is undefined. The output waits without limit while
@@ -121,7 +127,8 @@ them until it sees ``reg_ack`` high. The decoder performs the access in the
 ``clk`` domain, then raises ``reg_ack`` with ``reg_rdata`` valid for a read.
 The master lowers ``reg_req``, and the decoder lowers ``reg_ack``. A new
 request may start once ``reg_ack`` is low. An access takes at most 12
-``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and ``reg_ack`` falls
+within 12 ``reg_clk`` cycles of ``reg_req`` falling.
 
 From the acknowledge of a read, ``reg_rdata`` holds that read's data until
 the next access is acknowledged. After a reset or a write's acknowledge it
@@ -130,8 +137,8 @@ is undefined until a read is acknowledged.
 5.2 Registers
 -------------
 
-Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. Counters are 32 bits and wrap.
+Addresses are word addresses. Unlisted addresses and bits read as 0 and
+ignore writes. Counters are 32 bits and wrap.
 
 =======  ===============  ======  ==================================================
 Addr     Name             Access  Content
@@ -146,13 +153,22 @@ Addr     Name             Access  Content
                                   to inject; read: bit 0 running, bits 1 and
                                   12:8 as last written
 0x03     MBIST_PASS       R       bit i: macro i passed the last test
-0x04     MBIST_CYCLES     R       cycles from start to done of the last test
+0x04     MBIST_CYCLES     R       cycles since the start of the running test, or
+                                  of the last test once it has ended
 0x05     CW_COUNT         R       output codewords since reset, refused included
 0x06     ERR_COUNT        R       refused descriptors since reset
 0x07     CRC_FAIL_COUNT   R       decoded codewords whose survivor failed its CRC
 0x08     LAST_TAG         R       tag of the last output codeword
 0x09     SCRATCH          R/W     32 bits, no function
 =======  ===============  ======  ==================================================
+
+LLR codewords fill the slots alternately from slot 0 after reset, discarded
+codewords included, so the k-th codeword since reset (k = 0, 1, ...) goes to
+slot k mod 2. A slot is full from its codeword's last beat until it is freed.
+It stays empty for a partly loaded codeword and for one whose descriptor was
+refused before its last beat arrived. CW_COUNT, ERR_COUNT, CRC_FAIL_COUNT and
+LAST_TAG are updated when a codeword's last beat enters the four-beat output
+buffer, which can be before that beat is taken.
 
 The macros are numbered as follows: for slice j, 5j is path 2j's lo bank
 macro, 5j + 1 its hi bank macro, 5j + 2 the partial-sum memory, and 5j + 3
@@ -166,15 +182,22 @@ A write of MBIST_CTRL with bit 0 set is a start. The list manager decides it
 in one cycle. The start is accepted only if no codeword is in flight, both
 LLR slots are empty, no LLR codeword is partly loaded, no output is pending,
 no test is running, and no LLR or descriptor beat is transferred in that
-cycle. Otherwise it is refused, STATUS bit 5 is set and nothing else changes.
+cycle. Otherwise it is refused and STATUS bit 5 is set.
 
 An accepted test lowers ``llr_ready`` and ``desc_ready`` from the next cycle
 until it is done. It runs March C- on all 23 macros in parallel and ends
-within 2,700 cycles of the start. At the end MBIST_PASS, MBIST_CYCLES and
-STATUS bits 4 and 6 are updated, and the inputs open again. With bit 1 set,
-the collar of the macro named in bits 12:8 inverts one bit of its compare
-data, so that the test reports that macro alone as failed. The memories hold
-no decoder data after a test.
+within 2,700 cycles of the start. A start clears STATUS bit 4 and restarts
+MBIST_CYCLES. At the end MBIST_PASS and STATUS bits 4 and 6 are updated,
+MBIST_CYCLES stops, and the inputs open again. The inputs are closed for 3
+cycles more than the final count (2,577 cycles against 2,574). The memories
+hold no decoder data after a test.
+
+With bit 1 set in an accepted start, the collar of the macro named in bits
+12:8 inverts one bit of its compare data, so that the test reports that
+macro alone as failed. Bits 12:8 above 22 plant no fault. The fault is taken
+when the start is accepted, a few cycles after its write, and is held until
+the test ends. A refused start and a write without bit 0 change bits 1 and
+12:8 as read back, but never the fault of a running test.
 
 6. Resets
 =========
@@ -186,10 +209,13 @@ no decoder data after a test.
 falls, the decoder logic is in reset: ``llr_ready``, ``desc_ready`` and
 ``dec_valid`` are 0 and stay 0 until the reset ends. Everything in flight is
 dropped: buffered LLRs, descriptors, outputs, a running test and its results.
-Registers in the ``clk`` domain return to their reset values (SCRATCH and the
-counters to 0). The register port's ``reg_clk`` side returns to idle and
-gives no ``reg_ack`` while the decoder domain is in reset. A request held
-across the reset is served after it.
+Registers in the ``clk`` domain return to their reset values, and every
+register but ID then reads 0. From the third ``reg_clk`` edge after
+``rst_n`` falls, the ``reg_clk`` side of the register port is idle and gives
+no ``reg_ack`` until the reset ends. An acknowledge before that edge is of
+an access made before the reset, and a read then returns data from before
+it. A request held across the reset is served within 12 ``reg_clk`` cycles
+of the release.
 
 ``rst_n`` must be held low for at least 64 ``clk`` cycles. After it rises,
 ``llr_ready`` and ``desc_ready`` rise within 8 ``clk`` cycles, and a beat
@@ -199,17 +225,22 @@ offered in any cycle before that is not accepted.
 --------------------------------
 
 ``reg_rst_n`` is asserted asynchronously and resets the register port front
-end: ``reg_ack`` is 0 while it is low. The ``clk`` side of the crossing
-returns to idle, and an access in progress is abandoned. A write so
-abandoned either takes effect completely or not at all. Decoding is not
-affected. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles.
-A request raised in the first cycle after it rises is served.
+end. ``reg_ack`` is 0 from the third ``reg_clk`` edge after it falls until
+the next access is acknowledged. The ``clk`` side of the crossing returns to
+idle, and an access in progress is abandoned. A write so abandoned either
+takes effect completely or not at all. Decoding is not affected.
+``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles. A request
+raised in the first cycle after it rises is served. A request held high
+through the reset is served within 12 ``reg_clk`` cycles of the release,
+and a write held through it can then take effect twice.
 
 6.3 Both resets
 ---------------
 
-Both resets together give the union of the two cases. They may be asserted
-and released in any order and at any time relative to each other.
+Both resets must be asserted after power-up, each with its clock running.
+Together they give the union of the two cases. They may be asserted and
+released in any order and at any time relative to each other. ``reg_clk``
+may stop between accesses, because decoding does not use it.
 
 7. Test ports
 =============

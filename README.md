@@ -84,7 +84,7 @@ listed in `runs/table.rst` and their records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Codeword time, N = 1,024, A = 512 | at most 4,500 cycles | 4,205 cycles (model 4,201) | bench run `workload` |
+| Codeword time, N = 1,024, A = 512 | at most 4,500 cycles at 16 f/g elements a slice, about 5,330 as it scales at the 8 used (Firth-SCL Polar Decoder, section 4.4) | polarization-weight frozen set 4,205 cycles (model 4,201); TS 38.212 frozen set 4,349 (model 4,345), 4,714 shortened to E = 983 (model 4,710) | bench run `workload`; `model/nr_frozen_set.py` with a user-supplied reliability sequence and the bench's workload test on its `--cases` vectors |
 | Codeword interval, sustained | at most 4,500 cycles | 4,209 cycles | bench run `workload` |
 | Model count at FG_PER_SLICE 16 / 8 | about 4,100 for margin | 3,532 / 4,201 cycles | `model/polar_model.py --budget` |
 | MBIST, all 23 macros | at most 8,000 cycles | 2,574 cycles, every pass bit read back | bench run `mbist_idle` |
