@@ -65,8 +65,11 @@ SDC_path_slice    ?= $(PROJECT_ROOT)/constraints/path_slice_func.sdc
 SDC_list_manager  ?= $(PROJECT_ROOT)/constraints/list_manager_func.sdc
 SDC_polar_decoder ?= $(PROJECT_ROOT)/constraints/polar_decoder_func.sdc
 
-# Files that every SDC sources, so that a change there redoes the stages.
-SDC_SHARED    := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+# Files that a level's SDCs can source, so that a change there redoes its
+# stages. A partition never reads another level's files.
+SDC_ALL       := $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+sdc_foreign    = $(if $(filter $(1),$(PARTITIONS)),$(filter-out $(1),$(LEVELS)))
+SDC_SHARED_OF  = $(filter-out $(foreach level,$(call sdc_foreign,$(1)),$(PROJECT_ROOT)/constraints/$(level)_%),$(SDC_ALL))
 
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
@@ -84,7 +87,7 @@ ORFS_RESULTS_$(1) := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)-synth:
 	@mkdir -p $(BUILD)/$(1)/logs
 	@$(STAMP) --stamp $(BUILD)/$(1)/1_synth.stamp --log $(BUILD)/$(1)/logs/1_synth.log \
-	  --inputs $(RTL_$(1)) $(SDC_$(1)) $(SDC_SHARED) \
+	  --inputs $(RTL_$(1)) $(SDC_$(1)) $(call SDC_SHARED_OF,$(1)) \
 	    $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/common/orfs.mk \
 	    $(wildcard $(PROJECT_ROOT)/flow/$(1)/*.py) \
 	  --outputs $(BUILD)/$(1)/synth.v \
@@ -112,7 +115,7 @@ define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(5)
 	@$(STAMP) --stamp $(BUILD)/$(1)/$(2).stamp --log $(BUILD)/$(1)/logs/$(2).log \
-	  --inputs $(3) $(4) $(SDC_$(1)) $(SDC_SHARED) \
+	  --inputs $(3) $(4) $(SDC_$(1)) $(call SDC_SHARED_OF,$(1)) \
 	    $(PROJECT_ROOT)/flow/common/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
 	    $(COMMON_SOURCED) \
 	  --outputs $(6) \
@@ -170,8 +173,9 @@ define views_rule
 $(1)-views: $(call view_target,$(1))
 	@$(STAMP) --stamp $(BUILD)/$(1)/views.stamp --log $(BUILD)/$(1)/logs/views.log \
 	  --inputs $(COMMON)/abstract_lef.tcl $(COMMON)/timing_view.tcl $(call view_inputs,$(1)) \
-	    $(SDC_$(1)) $(SDC_SHARED) $(COMMON)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
-	  --outputs $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef \
+	    $(SDC_$(1)) $(call SDC_SHARED_OF,$(1)) $(COMMON)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/settings.tcl \
+	  --outputs $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner)_min.lib) \
+	    $(BUILD)/$(1)/views/$(1).lef \
 	  -- bash -c 'set -e; env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(call level_openroad,$(1)) $(COMMON)/abstract_lef.tcl; \
 	    for corner in slow typical fast; do \
 	      env $(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$$$corner $(call level_openroad,$(1)) $(COMMON)/timing_view.tcl; \
@@ -251,7 +255,8 @@ TOP           := polar_decoder
 TOP_DEPS      ?= $(foreach level,$(PARTITIONS),$(level)-views)
 TOP_FLOW      := $(PROJECT_ROOT)/flow/$(TOP)
 TOP_VIEWS     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
-                   $(foreach corner,slow fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+                   $(foreach corner,slow fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib \
+                     $(BUILD)/$(level)/views/$(level)_$(corner)_min.lib))
 
 $(eval $(call stage_rule,$(TOP),floorplan,$(TOP_FLOW)/floorplan.tcl,$(BUILD)/$(TOP)/synth.v $(TOP_VIEWS),$(TOP)-synth $(TOP_DEPS),$(BUILD)/$(TOP)/2_2_macros.odb))
 $(eval $(call stage_rule,$(TOP),pins,$(COMMON)/pins.tcl,$(BUILD)/$(TOP)/2_2_macros.odb $(TOP_VIEWS),$(TOP)-floorplan,$(BUILD)/$(TOP)/2_3_pins.odb))

@@ -60,10 +60,14 @@ foreach master $macro_masters {
   file rename -force $copy.[pid] $copy
   lappend extra_libs_ff $copy
 }
+# A hardened block's view serves the maximum delays, and its minimum view,
+# whose outputs carry their earliest paths, the minimum delays.
+set block_libs_ss {}
+set block_libs_ff {}
 foreach block $hard_blocks {
   lappend extra_lefs $build_root/$block/views/$block.lef
-  lappend extra_libs_ss $build_root/$block/views/${block}_slow.lib
-  lappend extra_libs_ff $build_root/$block/views/${block}_fast.lib
+  lappend block_libs_ss $build_root/$block/views/${block}_slow
+  lappend block_libs_ff $build_root/$block/views/${block}_fast
 }
 
 proc read_lefs {} {
@@ -78,7 +82,7 @@ proc read_lefs {} {
 }
 
 proc read_libs {} {
-  global extra_libs_ss extra_libs_ff platform_dir
+  global extra_libs_ss extra_libs_ff block_libs_ss block_libs_ff platform_dir
   source $platform_dir/liberty_suppressions.tcl
   # The fast RVT SIMPLE view is a newer release with arcs that the slow one
   # lacks.
@@ -87,8 +91,16 @@ proc read_libs {} {
   foreach lib [concat [kit_liberty SS] $extra_libs_ss] {
     read_liberty -corner SS $lib
   }
+  foreach view $block_libs_ss {
+    read_liberty -corner SS -max $view.lib
+    read_liberty -corner SS -min ${view}_min.lib
+  }
   foreach lib [concat [kit_liberty FF] $extra_libs_ff] {
     read_liberty -corner FF $lib
+  }
+  foreach view $block_libs_ff {
+    read_liberty -corner FF -max $view.lib
+    read_liberty -corner FF -min ${view}_min.lib
   }
 }
 

@@ -127,3 +127,74 @@ set view $view_dir/${level}_$corner.lib
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
+
+# ============================================================================
+# Minimum view
+# ============================================================================
+
+# The model gives each output one clock-to-output arc, from its latest path,
+# and the top would read that arc for hold too. On run 66 the slices' lane
+# outputs read 698.5 ps there against 354.8 ps flat, so the top's repair saw
+# +312 ps where flat timing missed hold by 35.6 ps. A second library, which
+# the top reads for minimum delays alone, lowers each output's arcs by the
+# spread between its latest and earliest data paths. The clock tree's own
+# spread is left out, because the model states it in its minimum and maximum
+# tree paths.
+proc data_arrival {port min_max} {
+  set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  return [expr {[$end data_arrival_time] - [$end source_clk_latency]}]
+}
+
+set spreads {}
+foreach port [all_outputs] {
+  set latest [data_arrival $port max]
+  set earliest [data_arrival $port min]
+  if {$latest eq {} || $earliest eq {}} {
+    continue
+  }
+  set spread [sta::format_time [expr {max(0.0, $latest - $earliest)}] 5]
+  dict set spreads [get_full_name $port] $spread
+}
+if {[dict size $spreads] == 0} {
+  error "no output path found for the minimum view"
+}
+
+set min_lines {}
+set pin {}
+set lowered 0
+set arc_values 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*library\s*\(\s*(\w+)\s*\)} $line -> library]} {
+    regsub {\(\s*\w+\s*\)} $line "(${library}_min)" line
+  } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+    set arc_values 1
+  } elseif {$arc_values && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> pad numbers]} {
+    set arc_values 0
+    if {[dict exists $spreads $pin]} {
+      set spread [dict get $spreads $pin]
+      set values {}
+      foreach value [split $numbers ,] {
+        lappend values [format %.5f [expr {max(0.0, [string trim $value] - $spread)}]]
+      }
+      set line "${pad}values(\"[join $values ,]\");"
+      incr lowered
+    }
+  }
+  lappend min_lines $line
+}
+if {$lowered == 0} {
+  error "no output arc lowered in the minimum view"
+}
+set spread_values [dict values $spreads]
+puts "Minimum view: [dict size $spreads] outputs, $lowered arc tables lowered,\
+  spread up to [tcl::mathfunc::max {*}$spread_values] ps"
+
+set handle [open $view_dir/${level}_${corner}_min.lib w]
+puts -nonewline $handle [join $min_lines \n]
+close $handle
