@@ -15,14 +15,15 @@ set_input_delay  {*}$reg_outside -min 0    [get_ports reg_req]
 # registered on reg_clk and has passed u_request_sync, which is at least one
 # reg_clk period and two clk periods after their launch. The setup check
 # into clk is given five clk periods beyond the nearest edge pair of the two
-# clocks, 5.6 ns in all, which stays within that, and the hold check is
-# brought back to the clk edge before that pair. The bench asserts the
-# interval at every capture.
+# clocks, 5.6 ns in all, which stays within that. The hold check asks only
+# that the data leave the pin no earlier than their launch, because they
+# stay until reg_ack, after the capture. check-register-hold measures the
+# interval at every capture of its bench.
 set held_inputs [get_ports {reg_write reg_addr* reg_wdata*}]
 set_input_delay  {*}$reg_outside -max 4000 $held_inputs
 set_input_delay  {*}$reg_outside -min 0    $held_inputs
 set_multicycle_path -setup -end 6 -from $held_inputs -to [get_clocks clk]
-set_multicycle_path -hold  -end 5 -from $held_inputs -to [get_clocks clk]
+set_min_delay 0 -ignore_clock_latency -from $held_inputs -to [get_clocks clk]
 
 # Acknowledge and read data
 set register_outputs [get_ports {reg_ack reg_rdata*}]
