@@ -26,6 +26,14 @@ set placement_density    0.62
 # of M2 and 0.35 of M3 as well left 183 overflowing gcells.
 set cell_padding_right   1
 
+# The routing stages hold back 0.20 of each layer instead of 0.25. The
+# south edge's pins over the macros leave them past the node list's pin
+# edge, and run 68's first global route at 0.25 ended with all of its 55
+# overflows in that corner (M3 and M5, x 30 to 61 um, y 0 to 10 um, at
+# most 3 a gcell) after 63 extra iterations, where run 62's had cleared.
+# The placer's trial route keeps 0.25.
+set route_adjustment     0.20
+
 # Channel buffer pair at the west end beside the LLR input, the node list
 # next to it with its pins toward the sorter.
 set macro_keepout        1.0
