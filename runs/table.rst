@@ -97,6 +97,9 @@ Run  Level          Change                                   Stage      WNS (ps)
 64   polar_decoder  63, slice rows moved 0.24 um             grt        -45.0     -160.8    +3.1       0         n/a  n/a
 65   list_manager   62, wires buffered every 60 um           grt        stopped   n/a       n/a        84        n/a  n/a
 66   polar_decoder  63 and input buffers, views of 59, 62    route      +38.3     0         +2.8       0         0    58.4%
+67   path_slice     59 rebuilt on a new machine, 3 ECOs      route      +10.7     0         +2.1       0         0    57.2%
+68   list_manager   RTL of A15, routing holds back 0.20      grt        -150.7    n/a       -56.3      0         n/a  n/a
+69   polar_decoder  trial on the partitions' placed views    cts        -12,019   n/a       -12,551    n/a       n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -125,5 +128,6 @@ Eighth Routing Pass                        45 to 50
 Ninth Routing Pass                         51 to 56
 Tenth Routing Pass                         57 to 61
 Eleventh Routing Pass                      62 to 66
+Twelfth Routing Pass                       67 to 69
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -15,7 +15,8 @@ SRAM macros.
 ![Assembled decoder from its merged GDS](runs/polar_decoder_gds.png)
 
 The picture is the assembled decoder of run 66 (`runs/table.rst`; slice of
-run 59, list manager of run 62), drawn
+run 59, list manager of run 62, on the RTL before review findings A14 and
+A15), drawn
 from its merged GDS by `make picture` (`scripts/gds_picture.py`): the
 cells on M1 in grey, M4 in blue and M6 in orange. The four path slices
 stand above and below the spine, the list manager in the spine's west
@@ -27,52 +28,30 @@ south-west corner. The routed path slice of run 59 is in
 M6 wires over the macro row along its south edge.
 
 The design is **not signed off**. Every level is built at full size from
-the committed files. The path slice (run 59) gives SIGNOFF PASS with
-setup +6.8 ps at SS, hold +8.0 ps at FF, IR 0.50% and 0.88%, and 0
-routing and LVS violations. The list manager now takes the outline fixed
-with the RTL (100.602 x 169.560 um, 17,058 um2 against its 17,059 um2
-goal) instead of sizing its core from its utilization target, and was
-built again from its synthesis (run 62): 0 router violations at the 6th
-iteration, three ECO passes with no router retry (8,831 s for the first
-pass of run 57, 2,177 s now), and a finish stage at +9.9 ps of setup and
-+7.6 ps of hold. Its sign-off run passed 27 groups, setup +11.4 ps and
-hold +3.1 ps among them, and failed only on the pending row of its die
-goal, which then held no miss and was removed; run again, it gives
-SIGNOFF PASS with 28 groups passing (setup +11.4 ps at SS, hold +3.1 ps
-at FF, IR 0.63% and 0.52%, port skew 16.9 ps).
-On the top, the legalizer had moved the global route's repair buffers up
-to 68.8 um (run 61, -45.7 ps), because the route sent nets round the
-slices through the die margins, where no row stands. The east slices'
-broadcast branches had run along the channel above the list manager's
-north-east corner, where the west slices' lanes turn west; with one
-broadcast repeater for each slice (run 63) the route needed 7 extra
-iterations instead of 19 and its repair ended at +21.7 ps. The 55 slice
-inputs still over 200 ps were all fed straight from list manager pins,
-whose outputs are driven from up to 212 um inside it; the top now gives
-each such input a buffer of its own in the channel. On the final views
-of runs 59 and 62 (run 66) the top's global route reads +24.6 ps of setup
-and +3.1 ps of hold after 11 extra iterations, with no partition input
-over 200 ps (worst 175.0 ps) and the output buffer's clock pins at most
-25.9 ps (`runs/eleventh_pass.rst`). Its detailed route ended clean at
-the 8th iteration in 1,813 s, and after its ECO pass the finish stage
-reads +38.3 ps of setup and +2.8 ps of hold, 19,565 cells, 58.43%. Flat
-timing on runs 66, 59 and 62 meets setup in every mode (+11.10 ps at SS)
-and misses hold by 35.6 ps at SS and 28.7 ps at FF on the crossbar's
-source lanes, which the slice's views hide from the top, since each
-output pin has one clock-to-output arc that the top's hold checks read
-too (698.5 ps at the worst pin against 354.8 ps flat). A sign-off run of its layout groups alone passes slack (setup +48.4 ps,
-hold +2.8 ps on the views), routing, LVS, crossings and grid, and leaves
-open one pin at 322.1 ps against 320 ps, port skew 96.6 ps against
-55.6 ps at the output buffer, and IR drop VDD 2.54% against 2% (VSS
-1.72%); run 44 had read 4.21% and 4.45%. The full sign-off was not run. The list manager's sorter keeps three
-copies of its survivor register since run 44 (review finding A13, the
-only RTL change since the freeze at `ca5356c`; the bench gives the same
-4,205 cycles), and the grid follows the IR share (0.544 um supply pins in
-the slices, M7 straps every 2.7 um, five M8 and M9 straps per rail and
-bump pitch: 1.80% and 1.71% on the top's power grid stage with the
-partitions' currents, not yet on a routed top). `make handoff` builds the
-integration views, and the decoder's views agree with flat timing within
-41 ps of setup and 34 ps of hold at its ports (`runs/handoff_views.rst`).
+the committed files. Two faults seen at the decoder's ports changed the RTL
+after its freeze at `ca5356c` (Design Review Findings, A14 and A15): a
+write of MBIST_CTRL during a test no longer changes the test's planted
+fault, and `desc_ready` now stays low for a header while 255 refused
+descriptors wait for their LLR codewords. Both have bench tests that fail
+on the earlier RTL. The list manager and the top therefore need new
+layouts and sign-off runs, and the layouts and sign-off results of runs 62
+and 66 below belong to the RTL before these changes. The build folder was
+empty at the start of the twelfth pass (`runs/twelfth_pass.rst`), so every
+level is being built again: the slice's run 67 repeats run 59 through its
+detailed route, its ECO passes are its own, and it gives SIGNOFF PASS
+(28 groups, setup +8.2 ps at SS, hold +8.0 ps at FF); the list manager's run 68
+routes globally with 0 overflow after 42 extra iterations once its routing
+stages hold back 0.20 of each layer instead of 0.25 (55 overflows at 0.25,
+all in its south-west corner). The top's register inputs are now timed on
+`reg_clk`, and the sign-off command's crossing check verifies them as
+qualified (16 of 16 items on the synthesized top; not yet on a routed
+top). A partition's views now include a minimum view, which the top reads
+for hold, so that the slices' lane outputs show their earliest paths.
+Earlier results: the path slice of run 59 and the list manager of run 62
+gave SIGNOFF PASS (28 groups each), and the top of run 66, on their views,
+passed its layout groups but for one pin at 322.1 ps, port skew 96.6 ps
+and IR VDD 2.54%, with flat hold missing by 35.6 ps on the crossbar's
+source lanes.
 The items still open stand in `signoff/pending`.
 
 ## Targets and results
@@ -92,7 +71,7 @@ listed in `runs/table.rst` and their records.
 | Cells, synthesized | about 112,000 (statement's estimate); planned 153,549 (spec section 10) | 153,549 (20,345 per slice, 58,280 list manager, 13,889 top) | synthesis at `32d2b65` |
 | Placed setup slack (SS, ideal clocks) | within 55 ps of 1,111 ps | slice +28.2 ps, list manager +16.9 ps, top +15.1 ps | runs 15, 16, 17 |
 | Setup slack after global route | 0 at sign-off | slice +3.0 ps (run 59; run 51: -3.3 ps), list manager -50.8 ps (run 62, fixed outline; run 57: -14.5 ps); top +24.6 ps on the final views of runs 59 and 62 (run 66), +21.7 ps on the trial route of run 63, +0.2 ps (run 44) | runs 59, 62, 66, 63, 44 |
-| Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +6.8 ps at SS, hold +8.0 ps at FF, 24,248 cells, 57.2%; finish stage +10.3 ps and +2.2 ps; run 51 read -0.9 ps | run 59 (three ECO passes), sign-off |
+| Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +8.2 ps at SS, hold +8.0 ps at FF, 24,249 cells, 57.19%; finish stage +10.7 ps and +2.1 ps (run 67); run 59 read +6.8 ps and +8.0 ps at sign-off; run 51 read -0.9 ps | run 67 (three ECO passes), sign-off |
 | Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -4.5 ps (run 62), top +3.1 ps (run 66; +3.0 ps on run 63, +3.1 ps on run 44) | runs 59, 62, 66, 63, 44 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 62, sign-off |
 | Routed top, extracted (SS / FF) | 0 at sign-off | run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 66 `final_report.txt`; run 44 (ECO) and sign-off |
@@ -100,6 +79,9 @@ listed in `runs/table.rst` and their records.
 | Detailed route | no violation | top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 66, 62, 59, 57, 34, 35, 44, 43 |
 | Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
 | List manager utilization | 54% on the scan-stitched placement | 100.602 x 169.560 um (fixed since run 62), 53.10% placed, 59.19% routed; run 57 (sized from its area, 100.98 x 170.37 um) 58.84% routed; run 35 53.03% placed | run 62, floorplan check and finish stage |
+| M6 for the top over each partition | a third of the M6 tracks over each partition | list manager: 1.8 um bands every 5.4 um over its whole area; slice: the same over its logic, and **none over its macro row and keep-out** (79.56 x 30.10 um, 30.3% of its 124.524 x 63.450 um), which its abstract obstructs on M6, a miss kept since run 59, because with bands there run 58's detailed route kept 4 violations on M6 over a bank macro whose pins' wires cross it on M5 and M6 | `flow/path_slice/settings.tcl` (`m6_bands_over_macros 0`), `runs/tenth_pass.rst` section 3 |
+| Clock-domain crossings, top | every crossing and asynchronous input listed, with its structure | 16 of 16 items on the synthesized top with the partitions' placed views: request and done synchronizers, read data and the held register inputs qualified (41 crossings), resets through `reset_sync`; the reset pins in test mode, `scan_in` and `test_mode` are listed with their reasons and not verified (schemes other and static); not yet run on a routed top | `signoff run --only crossings` on `4392825` and later, `runs/twelfth_pass.rst` section 4 |
+| Register port capture interval | at least the 6 clk periods that its constraints assume | at least 9.71 clk periods (12.1 ns) over 14,000 accesses, seven seeds and clk periods of 1.0 to 1.3 ns; the fault mode fails | `make check-register-hold` (RTL) |
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
@@ -109,52 +91,49 @@ listed in `runs/table.rst` and their records.
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, 2,574 cycles | `make check-mbist-netlist` on the routed netlists, run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (CI on `5749a53` and `d2fc982`; the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
-| Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 59, 51 and 34, slice sign-off |
+| Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 67, 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 67, 59, 51 and 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; with the grid now built, 1.80% and 1.71% on the power grid stage with the partitions' currents alone, not yet on a routed top | runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | runs 66, 59 and 62: func at SS setup +11.10 ps, hold -35.61 ps (TNS -433.15 ps) on the crossbar's source lanes from the slices' forward registers; func at FF setup +286.19 ps, hold -28.66 ps; shift passes (hold +23.82 ps at SS, +8.02 ps at FF); capture and mbist as func; every net annotated. Runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 59): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC and gate-level simulation among them. List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 67, on the current RTL and testbench): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC, bench, gate-level simulation and mutants among them; run 59 gave the same verdict. The list manager and the top have no sign-off run on the current RTL. On the RTL before review findings A14 and A15: List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (`doc/`), the
 bit-exact reference model and its vectors, the whole RTL at full size, the
-top-level testbench (12 runs, 100% line and branch coverage, mutants in
-CI), the constraints of every level and mode, the sign-off configuration,
-the flow of every level to a routed database and GDS, the partitions'
-views, and the project's own checks, flat timing and `make signoff`. The
-RTL is frozen at `ca5356c`, with the die outline fixed at
-271.728 x 331.020 um (specification section 8).
+top-level testbench (12 runs, some chaining two tests, mutants in CI), the
+constraints of every level and mode, the sign-off configuration, the flow
+of every level to a routed database and GDS, the partitions' views, and
+the project's own checks, flat timing and `make signoff`. The die outline
+is fixed at 271.728 x 331.020 um (specification section 8). The RTL was
+frozen at `ca5356c` and changed since for review findings A13, A14 and A15
+alone.
 
 Open, with their figures in `signoff/pending` and the run records:
 
-- The top's hold on the crossbar's source lanes misses by up to 35.6 ps
-  flat (run 66), and the top's own timing cannot see it, since a
-  partition view carries one clock-to-output arc for each output pin.
-  The repair needs flat timing at the top, or views whose minimum is the
-  shortest path.
-- The top on the final views (run 66) routes clean (0 router violations
-  at the 8th iteration in 1,813 s) and reads +38.3 ps and +2.8 ps after
-  its ECO pass. Its layout groups leave one pin at 322.1 ps, port skew
-  96.6 ps at the output buffer and IR drop VDD 2.54% open
-  (`signoff/pending`); its full sign-off and the own checks on its
-  routed netlists were not run.
-- Flat timing on runs 66, 59 and 62 meets setup in every mode and misses
-  hold in func, capture and mbist (-35.61 ps at SS, -28.66 ps at FF, on
-  the crossbar's source lanes); the shift mode passes.
+- The list manager and the top on the current RTL: the list manager's
+  run 68 is past its global route (0 overflow), and its detailed route,
+  ECO passes and sign-off have not ended; the top waits for its views.
+- The top's hold on the crossbar's source lanes missed by up to 35.6 ps
+  flat on run 66, which its own timing could not see through the views'
+  single clock-to-output arcs. The minimum views now carry each output's
+  earliest path; their effect on the top's repair and on flat hold is not
+  yet measured.
+- On run 66 the top's layout groups left one pin at 322.1 ps against
+  320 ps, port skew 96.6 ps against 55.6 ps at the output buffer and IR
+  drop VDD 2.54% against 2%; these wait for the top's new layout.
+- The slice reserves no M6 band for the top over its macro row (targets
+  table).
 - The list manager's outputs are driven from a median 58 um and up to
-  212 um inside it by cells sized for the 4 fF port load (mean slope
-  142 ps at SS, 153 of 960 over 200 ps); the top buffers the slice inputs
-  that they feed, and the partition itself has no output slope budget.
-  Buffering every list manager net every 60 um (run 65) overflowed its
-  global route.
-- `make handoff` has not been run on the layouts of this pass, and no
-  release has been built.
-- No full `make signoff` pass has run. The partitions' detailed routes
-  take 42 to 63 minutes at eight threads (runs 59 and 62), the slice's
-  three ECO passes 61 minutes in all and the list manager's 100 minutes
-  (run 62), and the top's detailed route 30 minutes at 14 threads
-  (run 66), so one pass takes longer than a working session.
+  212 um inside it by cells sized for the 4 fF port load (run 62); the
+  top buffers the slice inputs that they feed.
+- The four-state check with its new codeword phase, the scan shift and
+  MBIST netlist checks, flat timing and `make handoff` have not been run
+  on the layouts of this pass, and no release has been built.
+- No full `make signoff` pass has run. On this machine the slice's
+  detailed route takes 95 minutes and its first ECO pass 53 minutes at
+  eight threads (run 67), so one pass takes longer than a working
+  session.
 
 ## Use
 
@@ -162,8 +141,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design, bench,
-coverage and mutant checks, the path slice flow through placement with its
+It runs the model's self-test, the register port hold check, the sign-off
+command's lock, design, bench, coverage and mutant checks, the path slice flow through placement with its
 design gates and the floorplan check (and that check's self-test on a bad
 layout), synthesis of the other levels, and `signoff run --early` on every
 level. The steps run in three lanes side by side on pinned processors
@@ -172,7 +151,7 @@ early runs), and it ends with a line `N passed, N failed`. In a fresh
 clone with an empty build folder and an empty home it gave 9 passed,
 0 failed in 724 s (commit `5749a53`), in 680 s (commit `d2fc982`) and
 in 783 s (commit `c83b40e`), 652 s (commit `c3b50d4`), 506 s
-(commit `9b31f96`) and 428 s (commit `c3d18fd`) on 15 cores while partition runs shared the machine, and 476 s on 8 cores (commit `26b89a8`); run one after the
+(commit `9b31f96`) and 428 s (commit `c3d18fd`) on 15 cores while partition runs shared the machine, and 476 s on 8 cores (commit `26b89a8`); with the register hold check added, 10 passed, 0 failed in 1,059 s on 8 cores shared with a list manager route and a slice sign-off run (commit `1298818`); run one after the
 other, the same steps had taken about 27 minutes on 14 cores (commit
 `f2b79d4`).
 
@@ -196,7 +175,7 @@ finished databases as they stand).
 `make cases` regenerates the test vectors, and `scripts/checks.mk` holds
 the project's own checks (`check-slvt`, `check-fourstate`,
 `check-scan-shift`, `check-mbist-netlist`, `check-map`, `check-scan-ports`,
-`flat-timing`).
+`check-register-hold`, `flat-timing`).
 
 ## Required tools
 
