@@ -300,7 +300,8 @@ and the covering test or run.
        back bits 1 and 12:8 as last written, which the Interface
        Description now states.
      - Testbench run ``mbist_busy,mbist_hold`` (seven cases, 13 errors on
-       the design before the change, none after); the top's run 69.
+       the design before the change, none after). The top is not yet
+       laid out on this RTL.
    * - A15
      - After reset, 300 refused descriptors (n = 5, K = 5) ahead of any
        LLR codeword, then 300 one-beat codewords and good descriptors.
@@ -313,5 +314,5 @@ and the covering test or run.
        bound the other lead to two codewords.
      - Testbench run ``mixed,refuse_lead`` (300, 255 and 254 refusals
        ahead; the design before the change failed its check of
-       ``desc_ready`` and the intake assertion); the list manager's
-       run 68.
+       ``desc_ready`` and the intake assertion). The list manager is
+       not yet routed on this RTL (run 68 stopped in its global route).

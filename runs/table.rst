@@ -98,7 +98,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 65   list_manager   62, wires buffered every 60 um           grt        stopped   n/a       n/a        84        n/a  n/a
 66   polar_decoder  63 and input buffers, views of 59, 62    route      +38.3     0         +2.8       0         0    58.4%
 67   path_slice     59 rebuilt on a new machine, 3 ECOs      route      +10.7     0         +2.1       0         0    57.2%
-68   list_manager   RTL of A15, routing holds back 0.20      grt        -150.7    n/a       -56.3      0         n/a  n/a
+68   list_manager   RTL of A15, routing holds back 0.20      grt        stopped   n/a       n/a        over 0    n/a  n/a
 69   polar_decoder  trial on the partitions' placed views    cts        -12,019   n/a       -12,551    n/a       n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 

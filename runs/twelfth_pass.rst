@@ -85,15 +85,30 @@ there instead of 0.25. The router's region adjustment only holds back
 more: over the macros, whose M3 and M4 capacity is 0, it underflowed
 (GRT-0113, M3 derated by -385%), and the run was stopped. The list
 manager's routing stages now hold back 0.20 of each layer (the placer's
-trial route keeps 0.25), and the incremental routes allow what the main
-route allows:
+trial route keeps 0.25):
 
 .. code-block:: text
 
    list manager          first route (0.25)            run 68 (0.20)
    overflow              55 after 63 extra iterations  0 after 42 extra iterations
    before repair         -262.8 / -42.0 ps             -150.7 / -56.3 ps (setup / hold)
-   hold repair           -31.4 ps left on one SI pin   0 left in func and shift
+   first repair round    hold -31.4 ps left on one     setup +10.0 ps, hold 0 left in func
+                         SI pin                        and shift; incremental route clean
+   second repair round   not reached                   -180.3 / -38.6 ps before it; 448 hold
+                                                       buffers (u_output, u_chunk_track,
+                                                       u_candidates)
+   incremental route     stopped, GRT-0116             congested; stopped, GRT-0116 (killed
+                                                       after 9,400 s)
+
+The second round's incremental route did not clear its overflow. A copy of
+the stage that let the incremental routes allow congestion, as the main
+route does, ended its route with GRT-0115 and then stopped on EST-0005,
+since the router leaves no routes to estimate parasitics from when it ends
+congested; that change was taken back. Run 68 therefore has no global
+route database. The corner's pins over the macros, and the hold buffers
+that the second round puts into the same region, are the next work: the
+south edge's pins could keep off the macros' span on M3, or the region
+beside the node list's pin edge could take a lower placement density.
 
 3. Top trial on placed views (run 69)
 =====================================
@@ -153,10 +168,17 @@ measured.
 6. Not run
 ==========
 
-The list manager's global route was still in its last incremental route
-after the second repair round when this record was written, so its
-detailed route, ECO passes and sign-off, the top, flat timing, the own
-checks on routed netlists (the four-state check with its codeword phase
-among them) and ``make handoff`` were not run in this pass. The top's
+The list manager's detailed route, ECO passes and sign-off, the top,
+flat timing, the own checks on routed netlists and ``make handoff`` were
+not run in this pass.
+
+The four-state check was run on the synthesized netlists of the three
+levels (``make -f scripts/checks.mk check-fourstate``, the default stage):
+it fails, with ``dec_valid``, ``dec_last``, ``dec_error`` and
+``dec_crc_ok`` unknown in 3,015 of 3,210 samples from 115.5 ns, before
+any output beat, so no beat was judged. The same happened with the
+testbench and macro models before this pass's changes on these netlists.
+The cause was not traced; run 44's routed netlists had passed the check
+in its earlier form. The top's
 trial on views from the partitions' global routes, which would show what
 the minimum views do to its repair, was not run.

@@ -32,10 +32,7 @@ if {$max_routing_layer eq "M6"} {
 # With the partitions' M6 supply pins at 0.544 um, M6 keeps 17% fewer
 # tracks, and the list manager's route of run 47 ended its 100 iterations
 # with 39 overflows, at most 3 in a gcell. The detailed router clears so
-# few, so the route goes on and reports what is left. The incremental
-# routes after each repair allow the same, since each call of the router
-# resets the setting, and run 68's first route stopped on GRT-0116 after
-# its repair with 55 overflows left.
+# few, so the route goes on and reports what is left.
 pin_access
 global_route \
   -congestion_iterations 100 \
@@ -60,7 +57,7 @@ repair_modes
 
 global_route -start_incremental
 detailed_placement {*}$legalizer_options
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
 # Legalizing the repair's cells moves their neighbours and lengthens wires,
 # which cost the slice 200 ps in its first run, so a second round follows.
@@ -70,7 +67,7 @@ report_worst_slack -min
 repair_again
 global_route -start_incremental
 detailed_placement {*}$legalizer_options
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_again.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_again.rpt
 
 # A level with partitions buffers their inputs whose slope another
 # partition sets (repair.tcl). The limit leaves a margin below the views'
@@ -80,7 +77,7 @@ if {[info exists block_input_slew]} {
   global_route -start_incremental
   buffer_block_inputs $block_input_slew $block_input_buffer
   detailed_placement {*}$legalizer_options
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_inputs.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_inputs.rpt
 }
 
 repair_antennas -iterations 5 -ratio_margin 30

@@ -42,7 +42,9 @@ detailed route, its ECO passes are its own, and it gives SIGNOFF PASS
 (28 groups, setup +8.2 ps at SS, hold +8.0 ps at FF); the list manager's run 68
 routes globally with 0 overflow after 42 extra iterations once its routing
 stages hold back 0.20 of each layer instead of 0.25 (55 overflows at 0.25,
-all in its south-west corner). The top's register inputs are now timed on
+all in its south-west corner), but the incremental route after its second
+repair round ends congested, so the stage stops and the list manager has
+no routed database on the current RTL. The top's register inputs are now timed on
 `reg_clk`, and the sign-off command's crossing check verifies them as
 qualified (16 of 16 items on the synthesized top; not yet on a routed
 top). A partition's views now include a minimum view, which the top reads
@@ -112,8 +114,9 @@ alone.
 Open, with their figures in `signoff/pending` and the run records:
 
 - The list manager and the top on the current RTL: the list manager's
-  run 68 is past its global route (0 overflow), and its detailed route,
-  ECO passes and sign-off have not ended; the top waits for its views.
+  global route (run 68) stops congested after its second repair round, in
+  the south-west corner where the south edge's pins over the macros leave
+  past the node list; the top waits for its views.
 - The top's hold on the crossbar's source lanes missed by up to 35.6 ps
   flat on run 66, which its own timing could not see through the views'
   single clock-to-output arcs. The minimum views now carry each output's
@@ -127,9 +130,11 @@ Open, with their figures in `signoff/pending` and the run records:
 - The list manager's outputs are driven from a median 58 um and up to
   212 um inside it by cells sized for the 4 fF port load (run 62); the
   top buffers the slice inputs that they feed.
-- The four-state check with its new codeword phase, the scan shift and
-  MBIST netlist checks, flat timing and `make handoff` have not been run
-  on the layouts of this pass, and no release has been built.
+- The four-state check fails on the synthesized netlists (the decoder's
+  output controls unknown from 115.5 ns, as with the testbench before
+  this pass), cause not traced; it, the scan shift and MBIST netlist
+  checks, flat timing and `make handoff` have not been run on routed
+  netlists of this pass, and no release has been built.
 - No full `make signoff` pass has run. On this machine the slice's
   detailed route takes 95 minutes and its first ECO pass 53 minutes at
   eight threads (run 67), so one pass takes longer than a working
