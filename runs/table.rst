@@ -100,6 +100,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 67   path_slice     59 rebuilt on a new machine, 3 ECOs      route      +10.7     0         +2.1       0         0    57.2%
 68   list_manager   RTL of A15, routing holds back 0.20      grt        stopped   n/a       n/a        over 0    n/a  n/a
 69   polar_decoder  trial on the partitions' placed views    cts        -12,019   n/a       -12,551    n/a       n/a  n/a
+70   list_manager   68 with 40% cells east of the node list  running    n/a       n/a       n/a        n/a       n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -128,6 +129,6 @@ Eighth Routing Pass                        45 to 50
 Ninth Routing Pass                         51 to 56
 Tenth Routing Pass                         57 to 61
 Eleventh Routing Pass                      62 to 66
-Twelfth Routing Pass                       67 to 69
+Twelfth Routing Pass                       67 to 70
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================

@@ -105,10 +105,15 @@ the stage that let the incremental routes allow congestion, as the main
 route does, ended its route with GRT-0115 and then stopped on EST-0005,
 since the router leaves no routes to estimate parasitics from when it ends
 congested; that change was taken back. Run 68 therefore has no global
-route database. The corner's pins over the macros, and the hold buffers
-that the second round puts into the same region, are the next work: the
-south edge's pins could keep off the macros' span on M3, or the region
-beside the node list's pin edge could take a lower placement density.
+route database. The stage's last congestion report held 161 of its 195
+overflowing gcells in the same corner (x 30 to 60 um, y 0 to 10 um), the
+rest at the east edge (x 80 to 99 um, y 30 to 40 and 120 to 140 um).
+
+Run 70 gives the channel east of the node list (x 38.0 to 62.1 um, y 1.1
+to 12.0 um) a partial placement blockage of 40%, so that fewer cells
+stand where the pins' wires leave, and keeps 0.20 held back. It was
+started from the macro stage at the end of this pass, and its result was
+not read.
 
 3. Top trial on placed views (run 69)
 =====================================

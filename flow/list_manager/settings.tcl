@@ -45,6 +45,15 @@ set macro_row {
 set macro_orientations   {MY R0}
 set channel_mouth_blockages {}
 
+# The south edge's pins over the macros and the node list's own pins leave
+# through the channel east of the node list (x 38 to 62 um, y up to
+# 12 um). Run 68 held 161 of its 195 overflowing gcells there after its
+# second repair round, and all 55 of its first route at 0.25, so the
+# channel's corner takes at most 40% cells.
+set partial_blockages {
+  {0.375 0.0 0.620 0.065 40}
+}
+
 set m6_period            5.4
 set m6_band_offset       2.7
 set m6_band_width        1.8

@@ -116,7 +116,9 @@ Open, with their figures in `signoff/pending` and the run records:
 - The list manager and the top on the current RTL: the list manager's
   global route (run 68) stops congested after its second repair round, in
   the south-west corner where the south edge's pins over the macros leave
-  past the node list; the top waits for its views.
+  past the node list; run 70, with a partial placement blockage of 40%
+  in the channel east of the node list, was started and not yet read; the
+  top waits for its views.
 - The top's hold on the crossbar's source lanes missed by up to 35.6 ps
   flat on run 66, which its own timing could not see through the views'
   single clock-to-output arcs. The minimum views now carry each output's
