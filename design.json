@@ -2,6 +2,7 @@
   "top": "polar_decoder",
   "files": [
     "rtl/polar_pkg.sv",
+    "rtl/clear_register.sv",
     "rtl/clock_gate.sv",
     "rtl/crossbar.sv",
     "rtl/mbist_collar.sv",

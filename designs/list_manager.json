@@ -2,6 +2,7 @@
   "top": "list_manager",
   "files": [
     "rtl/polar_pkg.sv",
+    "rtl/clear_register.sv",
     "rtl/clock_gate.sv",
     "rtl/mbist_collar.sv",
     "rtl/sram_1r1w_128x64.sv",

@@ -34,6 +34,7 @@
   "bench": {
     "top": "polar_decoder_tb",
     "files": [
+      "rtl/clear_register.sv",
       "rtl/crossbar.sv",
       "rtl/sram_1r1w_128x64.sv",
       "rtl/lm_channel_buffer.sv",

@@ -23,8 +23,9 @@ it.
 Findings R1 to R7 come from the review of the first plan, S1 to S5 from a
 second review of the plan, A1 to A4 from the detailed design of the
 storage and schedule, A5 to A13 from the integration, the
-placements and the sign-off runs, and A14 and A15 from tests at the
-decoder's ports after the RTL freeze. The table gives the failing case, its severity, the fix
+placements and the sign-off runs, A14 and A15 from tests at the
+decoder's ports after the RTL freeze, and A16 from the four-state netlist
+simulation. The table gives the failing case, its severity, the fix
 and the covering test or run.
 
 .. list-table::
@@ -316,3 +317,21 @@ and the covering test or run.
        ahead; the design before the change failed its check of
        ``desc_ready`` and the intake assertion). The list manager is
        not yet routed on this RTL (run 68 stopped in its global route).
+   * - A16
+     - The four-state simulation of the synthesized netlists (three
+       noiseless codewords at N = 256, every register unknown before
+       reset) reads ``dec_valid`` and the other output controls unknown
+       from 115.5 ns and both readies from about 553 ns. The sequencer's
+       ``remaining`` and ``chunk_mask`` and the node builder's
+       ``position`` have no reset. The RTL masks their start values, but
+       the mapped logic combines a bit with its own complement, which a
+       four-state simulation cannot resolve.
+     - low
+     - The reset clears those registers and the output stage's
+       ``remaining`` and ``fill``. The position register is a module of
+       its own (``clear_register``) that synthesis keeps, because merged
+       into the next-state logic its clear at ``start`` left one bit
+       unknown.
+     - ``check-fourstate`` on the synthesized netlists, failing before
+       the change and passing after it (9 output beats correct); the
+       list manager's run 72.

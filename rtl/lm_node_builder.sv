@@ -264,10 +264,18 @@ module lm_node_builder
     end
   end
 
+  // Position, cleared by the reset as well
+  clear_register #(.WIDTH(10)) u_position (
+    .clk    (clk),
+    .clear  (rst | start),
+    .enable (busy & second),
+    .d      (next_position),
+    .q      (position)
+  );
+
   // The information count trails the leaves by one cycle
   always_ff @(posedge clk) begin
     if (start) begin
-      position   <= 10'd0;
       leaf_count <= 9'd0;
       leaf_bits  <= 10'd0;
       info_count <= 11'd0;
@@ -276,7 +284,6 @@ module lm_node_builder
       info_count <= info_count + 11'(leaf_bits);
       leaf_bits  <= 10'd0;
       if (busy & second) begin
-        position   <= next_position;
         leaf_count <= leaf_count + 9'd1;
         overflow   <= ~last_leaf & (leaf_count == 9'd255);
         leaf_bits  <= leaf_info_sel;

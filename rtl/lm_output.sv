@@ -165,7 +165,10 @@ module lm_output
   assign take     = take_all ? total_q8 : remaining[5:0];
 
   always_ff @(posedge clk) begin
-    if (init) begin
+    if (rst) begin
+      remaining <= '0;
+      fill      <= '0;
+    end else if (init) begin
       remaining <= 10'(info_k - 11'd11);
       fill      <= 6'd0;
     end else if (out_chunk) begin

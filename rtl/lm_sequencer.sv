@@ -662,6 +662,13 @@ module lm_sequencer
       for (int i = 0; i < 32; i++)
         info[i] <= info_chunks[i] && 6'(i) < (6'd1 << (start_n - 4'd5));
     end
+
+    // The idle phase masks these, but the mapped issue logic combines their
+    // start values, so a four-state netlist simulation needs them cleared.
+    if (rst) begin
+      remaining  <= '0;
+      chunk_mask <= '0;
+    end
   end
 
   always_comb begin
