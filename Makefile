@@ -14,9 +14,12 @@ STAMP         := python3 $(PROJECT_ROOT)/flow/common/stamp.py
 TIME          := /usr/bin/time -f "Elapsed %e s, peak memory %M kB"
 OPENROAD      := $(TIME) taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# A stage may pin its own thread count, which its results depend on.
-THREADS_list_manager_detail_route := 8
-THREADS_list_manager_eco          := 8
+# A stage may pin its own thread count, which its results depend on. The
+# list manager's detailed route and ECO take 14 threads. At 8 its detailed
+# route took 77 minutes (run 52), on a machine where the slice's ran 2.3
+# times faster than in run 67.
+THREADS_list_manager_detail_route := 14
+THREADS_list_manager_eco          := 14
 THREADS_path_slice_detail_route   := 8
 THREADS_path_slice_eco            := 8
 # The top's detailed route and ECO run alone, after both partitions, and
@@ -154,10 +157,10 @@ STAGE_ENV_eco3 := ECO_FROM=5_4_eco ECO_TO=5_5_eco
 eco_mend_stages = $(if $(filter 1,$(ECO_PASSES_$(1))),eco,$(wordlist 2,$(ECO_PASSES_$(1)),eco eco2 eco3))
 eco_last_stage  = $(word $(ECO_PASSES_$(1)),eco eco2 eco3)
 ECO_MEND_TARGET_list_manager := 8
-THREADS_list_manager_eco2  := 8
+THREADS_list_manager_eco2  := 14
 THREADS_path_slice_eco2    := 8
 THREADS_polar_decoder_eco2 := 14
-THREADS_list_manager_eco3  := 8
+THREADS_list_manager_eco3  := 14
 THREADS_path_slice_eco3    := 8
 THREADS_polar_decoder_eco3 := 14
 

@@ -188,9 +188,13 @@ VDD    39.2 + 40i, i = 0 to 5  39.2 + 40j, j = 0 to 7  48
 VSS    19.2 + 40i, i = 0 to 6  19.2 + 40j, j = 0 to 7  56
 =====  ======================  ======================  =====
 
-These are the power sources of the top's sign-off configuration, and its IR
-drop figures hold for a feed at these points. A chip that feeds the block
-elsewhere must repeat the analysis with its feed points.
+Each site is a bump pad of 16 um diameter, joined to the M9 straps of its
+rail that it covers: the strap through its centre and the rail's two
+neighbouring straps, 8 um away, under its rim. The top's sign-off
+configuration feeds each pad at five points along the centre strap, 3 um
+apart, and at one point on each neighbouring strap, and its IR drop figures
+hold for that feed. A chip that feeds the block elsewhere, or through
+smaller pads, must repeat the analysis with its feed points.
 
 4.3 IR drop share
 -----------------

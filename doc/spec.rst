@@ -677,6 +677,14 @@ about 0.2% is for them. The drop at the list manager reads 0.62% with
 ended at 39 overflows and lost 100 ps (run 47), so its pins stay at
 0.288 um.
 
+The analyses above feed each bump at one point. The routed top of run 66
+then read 2.54% on VDD at (168.0, 261.1) um, over the slices' port edge and
+about 20 um from the nearest VDD bumps. A point feed puts each bump's
+current into one strap at one point. A bump is a pad of 16 um diameter
+over three straps of its rail, so the sign-off configuration now feeds each
+pad at seven points on those straps (Integration Notes, section 4.2). No
+routed top has yet been analysed with that feed.
+
 9. Budgets
 ==========
 

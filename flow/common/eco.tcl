@@ -336,6 +336,13 @@ if {$mend} {
   puts "Delay cells made faster on setup paths: $faster"
 }
 set_dont_use $delay_cells
+
+# A level may size drivers from a slew below the kit's limit (eco_slew_limit,
+# in ps). Sign-off's extraction read one pin of the top's run 66 at 322.1 ps
+# against 320 ps, which the ECO had read within the limit.
+if {[info exists eco_slew_limit]} {
+  set_max_transition $eco_slew_limit [current_design]
+}
 upsize_slew_drivers
 
 # ============================================================================

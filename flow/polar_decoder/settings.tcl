@@ -87,6 +87,14 @@ set cts_cluster_size     12
 # left those pins at 56 to 97 ps (run 56; 64 to 149 ps at 50 um in run 55).
 set cts_max_wire_length  30
 
+# The output buffer's registers hang on small leaves near the east edge. On
+# the trial tree of run 71 they arrived 45 ps ahead of the mean of the port
+# registers, and run 66 read 96.6 ps there at sign-off against 55.6 ps. The
+# tree stage gives those leaves extra buffers until every port register
+# arrives within 20 ps of the mean or later (cts.tcl).
+set port_clock_ports     {llr_* desc_* dec_*}
+set port_clock_window    20
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -133,3 +141,7 @@ set block_input_buffer   BUFx4f_ASAP7_75t_R
 # of their pins (RSZ-0074, u_output_buffer/_1252_ in run 41), as in the list
 # manager, so its setup repair sizes and swaps cells without buffering.
 set eco_setup_options    {-skip_buffering}
+
+# The ECO sizes up the driver of every pin over 300 ps, 20 ps inside the
+# kit's 320 ps, for the difference between its extraction and sign-off's.
+set eco_slew_limit       300
