@@ -100,7 +100,10 @@ Run  Level          Change                                   Stage      WNS (ps)
 67   path_slice     59 rebuilt on a new machine, 3 ECOs      route      +10.7     0         +2.1       0         0    57.2%
 68   list_manager   RTL of A15, routing holds back 0.20      grt        stopped   n/a       n/a        over 0    n/a  n/a
 69   polar_decoder  trial on the partitions' placed views    cts        -12,019   n/a       -12,551    n/a       n/a  n/a
-70   list_manager   68 with 40% cells east of the node list  running    n/a       n/a       n/a        n/a       n/a  n/a
+70   list_manager   68 with 40% cells east of the node list  grt        -33.9     -143.9    -0.1       0         n/a  n/a
+71   polar_decoder  trial, slice 67 final, 70 tree views     grt        +9.2      0         +3.0       0         n/a  n/a
+72   list_manager   70 on the RTL of A16                     grt        -21.7     -193.5    -1.8       0         n/a  n/a
+73   polar_decoder  71 with port register clocks balanced    grt        +11.1     0         +3.1       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -130,5 +133,6 @@ Ninth Routing Pass                         51 to 56
 Tenth Routing Pass                         57 to 61
 Eleventh Routing Pass                      62 to 66
 Twelfth Routing Pass                       67 to 70
+Thirteenth Routing Pass                    70 to 73
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================
