@@ -502,8 +502,8 @@ the reset seen by the logic are synchronous. Each domain also takes a
 synchronized copy of the other domain's reset for its side of the register
 crossing. In ``test_mode`` the synchronizers are bypassed. Partitions take
 the synchronized reset on ``rst_n`` and register it once. Datapath registers
-have no reset. Control registers are reset even where the RTL masks their
-start value, because the mapped logic can combine a bit with its own
+have no reset. Some control registers whose start value the RTL masks are
+reset as well, where the mapped logic combined a bit with its own
 complement, which a four-state netlist simulation leaves unknown (Design
 Review Findings, A16).
 
