@@ -102,7 +102,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 69   polar_decoder  trial on the partitions' placed views    cts        -12,019   n/a       -12,551    n/a       n/a  n/a
 70   list_manager   68 with 40% cells east of the node list  grt        -33.9     -143.9    -0.1       0         n/a  n/a
 71   polar_decoder  trial, slice 67 final, 70 tree views     grt        +9.2      0         +3.0       0         n/a  n/a
-72   list_manager   70 on the RTL of A16                     grt        -21.7     -193.5    -1.8       0         n/a  n/a
+72   list_manager   70 on the RTL of A16                     drt        -21.7     -193.5    -1.8       0         0    n/a
 73   polar_decoder  71 with port register clocks balanced    grt        +11.1     0         +3.1       0         n/a  n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 

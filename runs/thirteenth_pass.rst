@@ -77,6 +77,23 @@ when the RTL changed:
 Run 72 repeats run 70 on the RTL of A16 from its synthesis. Its detailed
 route and ECO passes take 14 threads.
 
+.. code-block:: text
+
+   list manager          run 72
+   clock tree            4,194 hold buffers; -22.81 / -21.34 ps, 529 s
+   first route           0 after 11 extra iterations
+   before repair         -37.54 / -15.57 ps (setup / hold)
+   first repair round    173 hold buffers; -24.81 / -15.77 ps
+   second repair round   537 hold buffers; -21.74 / -1.83 ps, TNS -193.46 ps;
+                         incremental route clean, stage 1,409 s
+   detailed route        29,473, 6,841, 6,009, 307, 17, 6, 6, 0 violations,
+                         6,541 s at 14 threads (peak 26.9 GB)
+   ECO pass 1            -36.72 / -1.95 ps (TNS -1,233.6 ps) on the routed
+                         extraction; 550 hold buffers at the ECO's 8 ps margin;
+                         its route met DRT-1231 on u_output/g_entry[10].entry_q[55]/SI
+                         after 2,882 s and was retried without the wires of
+                         1,188 nets (running at the end of the pass)
+
 3. Top trials on the list manager's clock tree views (runs 71 and 73)
 =====================================================================
 

@@ -45,6 +45,7 @@ the current RTL routes globally with 0 overflow after 11 extra iterations
 (routing stages holding back 0.20 of each layer, a 40% partial placement
 blockage east of its node list) and ends its repair at -21.7 ps of setup
 and -1.8 ps of hold on the global route's estimate; its detailed route
+ends with 0 violations after 6,541 s at 14 threads, and its first ECO pass
 was running at the end of the pass. The top has two trial global routes
 on the list manager's clock tree views (runs 71 and 73), and its tree
 stage now balances its port registers' clocks; it waits for the list
@@ -81,7 +82,7 @@ listed in `runs/table.rst` and their records.
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 62, sign-off |
 | Routed top, extracted (SS / FF) | 0 at sign-off | run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 66 `final_report.txt`; run 44 (ECO) and sign-off |
 | Top global route | no overflow | trials on the slice's final views of run 67 and the list manager's clock tree views (runs 71 and 73): 0 after 13 extra iterations, about 1,220 s at 4 threads; final views of runs 59 and 62 (run 66): 0 after 11 extra iterations, 390 s with the repair, one broadcast repeater for each slice and a buffer at each partition input that another partition drives over 170 ps (117); trial run 63: 0 after 7 extra iterations, 425 s (run 61 with one repeater for each row of slices: 19, 806 s, its repair buffers legalized up to 68.8 um away); trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
-| Detailed route | no violation | top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 66, 62, 59, 57, 34, 35, 44, 43 |
+| Detailed route | no violation | list manager on the current RTL 0 at the 7th iteration in 6,541 s at 14 threads (run 72); top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 72, 66, 62, 59, 57, 34, 35, 44, 43 |
 | Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
 | List manager utilization | 54% on the scan-stitched placement | 100.602 x 169.560 um (fixed since run 62), 53.10% placed, 59.19% routed; run 57 (sized from its area, 100.98 x 170.37 um) 58.84% routed; run 35 53.03% placed | run 62, floorplan check and finish stage |
 | M6 for the top over each partition | a third of the M6 tracks over each partition | list manager: 1.8 um bands every 5.4 um over its whole area; slice: the same over its logic, and **none over its macro row and keep-out** (79.56 x 30.10 um, 30.3% of its 124.524 x 63.450 um), which its abstract obstructs on M6, a miss kept since run 59, because with bands there run 58's detailed route kept 4 violations on M6 over a bank macro whose pins' wires cross it on M5 and M6 | `flow/path_slice/settings.tcl` (`m6_bands_over_macros 0`), `runs/tenth_pass.rst` section 3 |
@@ -117,10 +118,11 @@ alone.
 Open, with their figures in `signoff/pending` and the run records:
 
 - The list manager and the top on the current RTL: the list manager's
-  run 72 has its global route (0 overflow, -21.7 ps of setup and -1.8 ps
-  of hold on the estimate) and was in its detailed route at the end of
-  the thirteenth pass; its ECO passes, finish, views and sign-off, and
-  then the top, follow.
+  run 72 is routed (0 overflow at its global route, -21.7 ps of setup
+  and -1.8 ps of hold on the estimate; 0 violations after its detailed
+  route), and its first ECO pass read -36.72 ps and -1.95 ps on the
+  routed extraction and was running at the end of the thirteenth pass;
+  its ECO passes, finish, views and sign-off, and then the top, follow.
 - The top's hold on the crossbar's source lanes missed by up to 35.6 ps
   flat on run 66, which its own timing could not see through the views'
   single clock-to-output arcs. The minimum views now carry each output's
