@@ -186,8 +186,8 @@ cycle. Otherwise it is refused and STATUS bit 5 is set.
 
 An accepted test lowers ``llr_ready`` and ``desc_ready`` from the next cycle
 until it is done. It runs March C- on all 23 macros in parallel and ends
-within 2,700 cycles of the start. A start clears STATUS bit 4 and restarts
-MBIST_CYCLES. At the end MBIST_PASS and STATUS bits 4 and 6 are updated,
+within 2,700 cycles of the start. An accepted start clears STATUS bit 4 and
+restarts MBIST_CYCLES. At the end MBIST_PASS and STATUS bits 4 and 6 are updated,
 MBIST_CYCLES stops, and the inputs open again. The inputs are closed for 3
 cycles more than the final count (2,577 cycles against 2,574). The memories
 hold no decoder data after a test.
