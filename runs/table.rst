@@ -104,6 +104,8 @@ Run  Level          Change                                   Stage      WNS (ps)
 71   polar_decoder  trial, slice 67 final, 70 tree views     grt        +9.2      0         +3.0       0         n/a  n/a
 72   list_manager   70 on the RTL of A16                     drt        -21.7     -193.5    -1.8       0         0    n/a
 73   polar_decoder  71 with port register clocks balanced    grt        +11.1     0         +3.1       0         n/a  n/a
+74   path_slice     67 rebuilt on a new machine, 3 ECOs      route      +10.8     0         +2.1       0         0    57.2%
+75   list_manager   72 rebuilt on a new machine, 3 ECOs      route      +9.7      0         +7.6       0         0    59.5%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -134,5 +136,6 @@ Tenth Routing Pass                         57 to 61
 Eleventh Routing Pass                      62 to 66
 Twelfth Routing Pass                       67 to 70
 Thirteenth Routing Pass                    70 to 73
+Fourteenth Routing Pass                    74, 75
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================
