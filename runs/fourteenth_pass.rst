@@ -65,14 +65,39 @@ CI in a fresh clone with an empty home (``.ci/run`` at ``1ec2e76``, on
 eight processors shared with the two partition runs): 10 passed,
 0 failed, in 733 s.
 
-4. Not run
+4. List manager sign-off (run 75)
+=================================
+
+``signoff run signoff/list_manager.toml -j 8 --record`` on run 75, on
+twelve processors shared with the top's flow: SIGNOFF FAIL, 27 groups
+passing (lvs, drc, routing, bench, gatesim, ir, clocks and mutants among
+them), in 2,036 s. Setup +10.9 ps at SS, IR drop 0.54% and 0.44%. The
+slack group passes 68 of 72 items: one endpoint misses hold at FF by
+0.038 ps in each of the four modes.
+
+.. code-block:: text
+
+   path                 bits_data[70] to u_chunk_track/chunk_bits[70] (D), hold at FF
+   launch               input delay -10.0 ps on the clock arrival of a register at
+                        173.6 ps, then hold8615 (HB4xp67), arrival 210.8 ps
+   capture              u_chunk_track's gated clock, 198.6 ps, uncertainty 8.0 ps,
+                        hold time 4.2 ps, required 210.8 ps
+   slack                -0.038 ps, 1 of 16,233 endpoints
+
+The finish stage of run 75 read +7.6 ps of hold; why its figure and the
+sign-off command's differ at this endpoint was not traced. The miss is
+listed in ``signoff/pending`` (``list_manager:slack:hold/*/FF``); its
+mend is an ECO on the routed database.
+
+5. Not run
 ==========
 
-The list manager's sign-off run on run 75 was started at the end of the
-pass; its result is not part of this record. The top on the final views
-of runs 74 and 75 was started (``make polar_decoder-final TOP_DEPS=``)
-and had no finished stage to record. There is therefore no sign-off of
-the top on the current RTL, no flat timing, no scan shift, four-state or
-MBIST run on routed netlists and no ``make handoff`` in this pass, and
-the top's IR drop with the pad feed, its port skew and its slew were not
-measured at sign-off.
+The top on the final views of runs 74 and 75 was started
+(``make polar_decoder-final TOP_DEPS=``): its global route read +24.92 ps
+of setup and +3.04 ps of hold after repair (484 s), and its detailed route
+was running at the end of the pass; the top is not a run of this record
+until it finishes. There is therefore no sign-off of the top on the
+current RTL, no flat timing, no scan shift, four-state or MBIST run on
+routed netlists and no ``make handoff`` in this pass, and the top's IR
+drop with the pad feed, its port skew and its slew were not measured at
+sign-off.

@@ -45,8 +45,8 @@ current RTL (routing stages holding back 0.20 of each layer, a 40% partial
 placement blockage east of its node list) routes globally with 0 overflow,
 ends its detailed route with 0 violations, and after three ECO passes its
 finish stage reads setup +9.7 ps and hold +7.6 ps, 0 router violations,
-64,282 cells, 59.47%; its sign-off run was started at the end of the pass
-and its result is not recorded here. The top has two trial global routes
+64,282 cells, 59.47%; its sign-off gives SIGNOFF FAIL, 27 groups passing,
+with one hold endpoint at FF missing by 0.038 ps (setup +10.9 ps at SS). The top has two trial global routes
 on the list manager's clock tree views (runs 71 and 73), and its tree
 stage now balances its port registers' clocks; it has not yet been built
 on the final views of runs 74 and 75. The top's register inputs are timed on `reg_clk`,
@@ -79,7 +79,7 @@ listed in `runs/table.rst` and their records.
 | Setup slack after global route | 0 at sign-off | slice +3.0 ps (runs 74 and 59; run 51: -3.3 ps), list manager -21.7 ps on the current RTL (runs 75 and 72; run 62: -50.8 ps); top trial +11.1 ps on the list manager's clock tree views (run 73), +24.6 ps on the final views of runs 59 and 62 (run 66), +21.7 ps on the trial route of run 63, +0.2 ps (run 44) | runs 74, 75, 59, 62, 66, 63, 44 |
 | Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +7.4 ps at SS, hold +8.0 ps at FF; finish stage +10.8 ps and +2.1 ps, 24,250 cells, 57.19% (run 74, three ECO passes); run 67 read +8.2 ps and +8.0 ps at sign-off; run 59 read +6.8 ps and +8.0 ps at sign-off; run 51 read -0.9 ps | run 74, sign-off |
 | Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (run 59), list manager -1.8 ps (run 72; run 62: -4.5 ps), top trial +3.1 ps (run 73), top +3.1 ps (run 66; +3.0 ps on run 63, +3.1 ps on run 44) | runs 59, 62, 66, 63, 44 |
-| Routed list manager, extracted (SS / FF) | 0 at sign-off | current RTL, run 75 (three ECO passes): finish stage setup +9.7 ps, hold +7.6 ps, 0 router violations, 64,282 cells, 59.47%, sign-off not recorded; RTL before A14 to A16: sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 75 `final_report.txt`; run 62, sign-off |
+| Routed list manager, extracted (SS / FF) | 0 at sign-off | current RTL, run 75 (three ECO passes): finish stage setup +9.7 ps, hold +7.6 ps, 0 router violations, 64,282 cells, 59.47%; sign-off setup +10.9 ps at SS, hold -0.038 ps at FF on one endpoint (listed in `signoff/pending`); RTL before A14 to A16: sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 75 `final_report.txt`; run 62, sign-off |
 | Routed top, extracted (SS / FF) | 0 at sign-off | run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 66 `final_report.txt`; run 44 (ECO) and sign-off |
 | Top global route | no overflow | trials on the slice's final views of run 67 and the list manager's clock tree views (runs 71 and 73): 0 after 13 extra iterations, about 1,220 s at 4 threads; final views of runs 59 and 62 (run 66): 0 after 11 extra iterations, 390 s with the repair, one broadcast repeater for each slice and a buffer at each partition input that another partition drives over 170 ps (117); trial run 63: 0 after 7 extra iterations, 425 s (run 61 with one repeater for each row of slices: 19, 806 s, its repair buffers legalized up to 68.8 um away); trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 at the 21st iteration in 2,966 s at 8 threads, list manager on the current RTL 0 at the 7th iteration in 3,828 s at 14 threads, and 0 after each ECO pass of both, one retry each for DRT-1231 (runs 74 and 75); list manager 0 at the 7th iteration in 6,541 s at 14 threads on the machine before (run 72); top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 74, 75, 72, 66, 62, 59, 57, 34, 35, 44, 43 |
@@ -101,7 +101,7 @@ listed in `runs/table.rst` and their records.
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 2.54%, VSS 1.72% with one feed point a bump (run 66, layout groups); the configuration now feeds each bump as a 16 um pad at seven points (Integration Notes, section 4.2), not yet analysed on a routed top; earlier VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; 1.80% and 1.71% on the power grid stage of run 44 with the partitions' currents alone | run 66 (`runs/eleventh_pass.rst` section 2), runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
 | Flat timing | every mode, slow and fast | runs 66, 59 and 62: func at SS setup +11.10 ps, hold -35.61 ps (TNS -433.15 ps) on the crossbar's source lanes from the slices' forward registers; func at FF setup +286.19 ps, hold -28.66 ps; shift passes (hold +23.82 ps at SS, +8.02 ps at FF); capture and mbist as func; every net annotated. Runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 74, on the current RTL and testbench): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC, bench, gate-level simulation and mutants among them, in 1,083 s at 6 jobs; runs 67 and 59 gave the same verdict. The list manager's run 75 has a sign-off run started and not recorded; the top has no sign-off run on the current RTL. On the RTL before review findings A14 and A15: List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/fourteenth_pass.rst` section 2, `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (run 74, on the current RTL and testbench): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC, bench, gate-level simulation and mutants among them, in 1,083 s at 6 jobs; runs 67 and 59 gave the same verdict. List manager (run 75, current RTL): SIGNOFF FAIL, 27 groups passing, slack failing on one hold endpoint at FF by 0.038 ps (bits_data[70] to u_chunk_track/chunk_bits[70]) in every mode, IR 0.54% and 0.44%, 2,036 s at 8 jobs. The top has no sign-off run on the current RTL. On the RTL before review findings A14 and A15: List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/fourteenth_pass.rst` sections 2 and 4, `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
 ## What is closed and what is open
 
@@ -119,9 +119,11 @@ Open, with their figures in `signoff/pending` and the run records:
 
 - The list manager and the top on the current RTL: the list manager's
   run 75 is finished with its views (setup +9.7 ps, hold +7.6 ps,
-  0 router violations at its finish stage); its sign-off result is not
-  recorded, and the top on the final views of runs 74 and 75 and its
-  sign-off follow.
+  0 router violations at its finish stage); its sign-off fails only on
+  one hold endpoint at FF, by 0.038 ps, which an ECO on the routed
+  database is to mend; the top on the final views of runs 74 and 75
+  (global route +24.9 ps and +3.0 ps, detailed route running at the end
+  of the fourteenth pass) and its sign-off follow.
 - The top's hold on the crossbar's source lanes missed by up to 35.6 ps
   flat on run 66, which its own timing could not see through the views'
   single clock-to-output arcs. The minimum views now carry each output's
