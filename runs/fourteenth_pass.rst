@@ -84,8 +84,13 @@ slack group passes 68 of 72 items: one endpoint misses hold at FF by
                         hold time 4.2 ps, required 210.8 ps
    slack                -0.038 ps, 1 of 16,233 endpoints
 
-The finish stage of run 75 read +7.6 ps of hold; why its figure and the
-sign-off command's differ at this endpoint was not traced. The miss is
+The finish stage of run 75 read +7.6 ps of hold. The ports' budgets count
+from the register nearest the mean clock arrival over the loaded corners
+(``at_mean_arrival`` in the constraints), and the sign-off session
+resolved it to u_core/u_candidates/addend_plus[24], at 173.6 ps at FF,
+25 ps ahead of the capturing register. Which register the finish stage's
+session chose was not read, so the cause of the difference is not
+settled. The miss is
 listed in ``signoff/pending`` (``list_manager:slack:hold/*/FF``); its
 mend is an ECO on the routed database.
 
