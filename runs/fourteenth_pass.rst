@@ -88,9 +88,16 @@ The finish stage of run 75 read +7.6 ps of hold. The ports' budgets count
 from the register nearest the mean clock arrival over the loaded corners
 (``at_mean_arrival`` in the constraints), and the sign-off session
 resolved it to u_core/u_candidates/addend_plus[24], at 173.6 ps at FF,
-25 ps ahead of the capturing register. Which register the finish stage's
-session chose was not read, so the cause of the difference is not
-settled. The miss is
+25 ps ahead of the capturing register. A session of the flow's own (SS
+and FF loaded) on run 75's finished database, reading the func SDC as the
+stages do, right after the database and before any parasitics, chose
+cand_data_q[739] and read +5.75 ps of hold at this endpoint; with the
+SPEF read and the same SDC read again it chose
+u_core/u_sorter/arrival_kind[0][18] and read -1.10 ps. The flow's stages
+read the SDC before their parasitics, so their hold repair counts the
+port budgets from a register chosen on arrivals without wires. Reading
+the SDC again once the parasitics are in, in the ECO and finish stages,
+is the mend that this points to; it is not made or run in this pass. The miss is
 listed in ``signoff/pending`` (``list_manager:slack:hold/*/FF``); its
 mend is an ECO on the routed database.
 
