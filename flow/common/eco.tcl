@@ -6,6 +6,7 @@
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $::env(PROJECT_ROOT)/flow/common/repair.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 
 # A second pass (ECO_FROM=5_3_eco ECO_TO=5_4_eco) starts from the first
 # pass's routed database and its own extraction.
@@ -122,6 +123,7 @@ global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 read_spef -corner SS $build_dir/${eco_to}_start.spef
 read_spef -corner FF $build_dir/${eco_to}_start.spef
+reread_sdc_on_parasitics [list $build_dir/${eco_to}_start.spef]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -6,6 +6,7 @@
 # The flow names the routed database (ROUTE_STAGE): the ECO's, or the
 # detailed route's where no ECO runs.
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_2_route"}]
 load_stage $build_dir/$route_stage.odb 1
 
@@ -65,7 +66,6 @@ puts "Nets renamed apart from instances: $renamed"
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $filler_masters {TAPCELL_ASAP7_75t_L}] $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc
 
 # The kit has one rule set, used at both corners.
 define_process_corner -ext_model_index 0 X
@@ -73,6 +73,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner SS $build_dir/final.spef
 read_spef -corner FF $build_dir/final.spef
+reread_sdc_on_parasitics [list $build_dir/final.spef]
+write_sdc -no_timestamp $build_dir/final.sdc
 
 # ============================================================================
 # Reports
