@@ -17,18 +17,18 @@ list_manager,wire_length_um,570419
 path_slice,bench_codeword_cycles,4205
 path_slice,bench_codeword_interval,4209
 path_slice,bench_mbist_cycles,2574
-path_slice,cell_area_um2,3078.09
+path_slice,cell_area_um2,3072.76
 path_slice,core_area_um2,7499.69
 path_slice,die_area_um2,7901.05
 path_slice,excepted_endpoints,0
 path_slice,exceptions,8
-path_slice,hold_slack_ns,0.008031
+path_slice,hold_slack_ns,0.003856
 path_slice,period_ns,1.111
-path_slice,power_mw,36.7506
-path_slice,setup_slack_ns,0.007364
+path_slice,power_mw,36.7425
+path_slice,setup_slack_ns,0.006869
 path_slice,synth_cells,20340
 path_slice,timed_endpoints,25868
-path_slice,wire_length_um,209134
+path_slice,wire_length_um,208652
 polar_decoder,bench_codeword_cycles,4205
 polar_decoder,bench_codeword_interval,4209
 polar_decoder,bench_mbist_cycles,2574
