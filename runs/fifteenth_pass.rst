@@ -1,0 +1,103 @@
+.. ============================================================================
+.. fifteenth_pass.rst
+.. Fifteenth pass, port budgets read on the extracted clock tree
+.. ============================================================================
+
+=====================================
+Fifteenth Routing Pass
+=====================================
+
+1. Port budgets on the extracted clock tree
+===========================================
+
+The constraints take each port budget from the register nearest the
+tree's mean clock arrival (``at_mean_arrival``), chosen when the SDC is
+read. The flow's stages read the SDC right after the database, before
+any parasitics, so the ECO passes and the finish stage counted the
+budgets from a register chosen on arrivals without wires. Run 75's
+finish stage read +7.6 ps of hold at the list manager's input
+bits_data[70], where sign-off read -0.038 ps (Fourteenth Routing Pass,
+section 4).
+
+The ECO passes and the finish stage now read the SDC again once the
+extracted parasitics are in, and the SPEF once more after it
+(``flow/common/parasitics.tcl``); the finish stage writes ``final.sdc``
+after that reading. Each session prints the reference register of the
+first reading and of the second. The placement, clock tree, global route
+and detailed route stages are unchanged.
+
+The build folder was empty at the start of the pass, so both partitions
+were built again from the committed files, the slice with
+``make path_slice-final CPUS=0-6`` and the list manager with
+``make list_manager-final CPUS=7-14`` (its sessions were widened to
+processors 0 to 14 once the slice had finished). Up to the detailed
+route their inputs are those of runs 74 and 75, and the global routes
+and the slice's detailed route gave the same figures.
+
+2. Slice (run 76)
+=================
+
+.. code-block:: text
+
+   stage              slice, run 76
+   clock tree         83 s
+   global route       +2.98 / +3.03 ps after repair, 315 s (as run 74)
+   detailed route     0 violations at the 21st iteration, 2,671 s at 8 threads
+   ECO pass 1         reference g_bank[1].u_bank/u_hi/write_data[63] on the
+                      extraction (g_path[0].u_closing/result[0] before it);
+                      read +0.70 / -0.20 ps, 9 buffers, 140 hold buffers,
+                      310 nets routed again, 405 s; one retry for DRT-1231
+                      (net3560), 913 s, 0 violations
+   ECO pass 2         reference g_path[0].u_fg_array/image[124]; read -9.51 /
+                      -11.75 ps (TNS -16.73 ps), 5 hold buffers, 31 nets,
+                      1,195 s
+   ECO pass 3         same reference; read +7.81 / +4.62 ps, 3 hold buffers,
+                      10 nets, 1,380 s
+   finish             +9.7 / +4.3 ps, 0 violations, 24,198 cells, 57.12%,
+                      79 s; reference image[124] as in pass 3
+
+The reference register moved between passes: each pass extracts its own
+routed database, and several registers lie within a few picoseconds of
+the mean at both corners, at arrivals that differ at FF. Pass 2 read
+hold 11.6 ps worse than pass 1 had left it, on its new reference, and
+mended it.
+
+``signoff run signoff/path_slice.toml -j 6 --record`` on run 76: SIGNOFF
+PASS, 28 groups passing, in about 900 s on seven processors. Setup
++6.9 ps at SS, hold +3.9 ps at FF (the finish stage read +4.3 ps), IR
+drop VDD 0.50% and VSS 0.88%, port skew 19.6 ps at SS, clock-pin slew
+18.5 ps at TT, bench 15 of 15, gatesim 24 of 24, mutants 2 of 2.
+``runs/signoff.csv`` holds its recorded figures.
+
+3. List manager (run 77)
+========================
+
+.. code-block:: text
+
+   stage              list manager, run 77
+   clock tree         247 s
+   global route       -21.74 / -193.46 / -1.83 ps after repair (as run 75)
+   detailed route     0 violations at the 7th iteration, 4,296 s at 14
+                      threads (on processors 7 to 14 alongside the slice)
+   ECO pass 1         reference u_core/u_sorter/arrival_kind[0][18] on the
+                      extraction (cand_data_q[739] before it); read -24.88 /
+                      -4.78 ps (TNS -392.50 ps), 23 hold buffers (run 75's
+                      first pass, on cand_data_q[739], put in 550), 1,872
+                      nets routed again, 1,959 s; DRT-1231, retry without
+                      the wires of 1,188 nets, 2,244 s, 0 violations
+   ECO pass 2         reference u_core/u_candidates/parity[1]; read -32.96 /
+                      -0.80 ps (TNS -1,038.96 ps, 168 endpoints), 167
+                      threshold swaps, setup +10.09 ps after repair, one
+                      delay cell, 364 nets, 1,413 s
+   ECO pass 3         same reference; read +0.01 / +0.87 ps, 5 threshold
+                      swaps, one hold buffer and 89 delay cells up to the
+                      8 ps hold target, 196 nets, 1,475 s
+   finish             +1.8 / +7.4 ps, 0 violations, 64,546 cells, 59.62%,
+                      205 s; reference parity[1] as in pass 3
+   views              written, 289 s
+
+Each pass chose its own reference register on its own extraction, and the
+port paths moved with it: pass 2 read setup 8 ps worse than pass 1 had
+started, on 168 endpoints, and repaired them by threshold swaps. Pass 3's repair ended at +10.08 ps of setup on the global
+route's estimates of the nets it touched; the finish stage, on the
+extraction of the routed database, read +1.8 ps.
