@@ -101,3 +101,25 @@ port paths moved with it: pass 2 read setup 8 ps worse than pass 1 had
 started, on 168 endpoints, and repaired them by threshold swaps. Pass 3's repair ended at +10.08 ps of setup on the global
 route's estimates of the nets it touched; the finish stage, on the
 extraction of the routed database, read +1.8 ps.
+
+4. List manager sign-off (run 77)
+=================================
+
+The first ``signoff run signoff/list_manager.toml -j 8 --record`` on
+run 77 was stopped at 1,102 s, once its slack group had ended: 21 groups
+had passed by then (lvs, drc, routing, bench, gatesim, electrical and
+parasitics among them), and slack passed 72 of 73 items, the one failure
+being the pending row ``list_manager:slack:hold/*/FF``, under which
+nothing failed any more. Its func mode read, at the worst endpoint of
+each corner:
+
+.. code-block:: text
+
+   corner   setup        hold
+   SS       +1.1 ps      +8.9 ps
+   TT       +113.8 ps    +11.4 ps
+   FF       +164.0 ps    +7.2 ps
+
+Its sessions chose u_core/u_sequencer/cmd[7] as the FF reference, a
+fourth register beside the three that the flow's passes chose. The row
+was removed from ``signoff/pending`` and sign-off started again in full.
