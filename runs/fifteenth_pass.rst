@@ -123,3 +123,30 @@ each corner:
 Its sessions chose u_core/u_sequencer/cmd[7] as the FF reference, a
 fourth register beside the three that the flow's passes chose. The row
 was removed from ``signoff/pending`` and sign-off started again in full.
+
+``signoff run signoff/list_manager.toml -j 8 --record`` on run 77, run
+again in full without the row: SIGNOFF PASS, 28 groups passing (lock,
+placement, size, grid, structure, design, equiv, lvs, routing, crossings,
+parasitics, electrical, corners, slack, macros, coverage, bench, rtl,
+power, ir, gatesim, exceptions, clocks, constrained, sdc, drc, mutants,
+goals), its last group ending at 2,590 s on eight processors shared with
+the top's detailed route. Setup +1.1 ps at SS, hold +7.2 ps at FF, IR
+drop VDD 0.44% and VSS 0.54%, port skew 23.1 ps at SS, clock-pin slew
+54.3 ps at TT, bench 15 of 15, gatesim 24 of 24, mutants 2 of 2.
+``runs/signoff.csv`` holds its recorded figures.
+
+5. Top on the final views of runs 76 and 77 (run 78)
+====================================================
+
+``make polar_decoder-final TOP_DEPS= CPUS=0-14``, started once the list
+manager's views were written:
+
+.. code-block:: text
+
+   stage              top, run 78
+   global route       +14.98 / +3.03 ps after repair, 489 s
+   detailed route     0 violations at the 7th iteration, 2,824 s at 14
+                      threads (beside the list manager's sign-off)
+   ECO pass           reference u_crossbar/source_lane[0][316] for clk and
+                      u_register_port/reg_rdata[25] for reg_clk on the
+                      extraction; read +30.48 / -1.08 ps

@@ -2,18 +2,18 @@ name,figure,value
 list_manager,bench_codeword_cycles,4205
 list_manager,bench_codeword_interval,4209
 list_manager,bench_mbist_cycles,2574
-list_manager,cell_area_um2,8816.99
+list_manager,cell_area_um2,8840.44
 list_manager,core_area_um2,16479.2
 list_manager,die_area_um2,17058.1
 list_manager,excepted_endpoints,0
 list_manager,exceptions,8
-list_manager,hold_slack_ns,-3.8e-05
+list_manager,hold_slack_ns,0.007184
 list_manager,period_ns,1.111
-list_manager,power_mw,31.1892
-list_manager,setup_slack_ns,0.010934
+list_manager,power_mw,31.1906
+list_manager,setup_slack_ns,0.001084
 list_manager,synth_cells,58820
 list_manager,timed_endpoints,68772
-list_manager,wire_length_um,570419
+list_manager,wire_length_um,572327
 path_slice,bench_codeword_cycles,4205
 path_slice,bench_codeword_interval,4209
 path_slice,bench_mbist_cycles,2574
