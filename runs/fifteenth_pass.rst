@@ -63,7 +63,7 @@ hold 11.6 ps worse than pass 1 had left it, on its new reference, and
 mended it.
 
 ``signoff run signoff/path_slice.toml -j 6 --record`` on run 76: SIGNOFF
-PASS, 28 groups passing, in about 900 s on seven processors. Setup
+PASS, 28 groups passing, its last group ending at 894 s on seven processors. Setup
 +6.9 ps at SS, hold +3.9 ps at FF (the finish stage read +4.3 ps), IR
 drop VDD 0.50% and VSS 0.88%, port skew 19.6 ps at SS, clock-pin slew
 18.5 ps at TT, bench 15 of 15, gatesim 24 of 24, mutants 2 of 2.

@@ -106,6 +106,9 @@ Run  Level          Change                                   Stage      WNS (ps)
 73   polar_decoder  71 with port register clocks balanced    grt        +11.1     0         +3.1       0         n/a  n/a
 74   path_slice     67 rebuilt on a new machine, 3 ECOs      route      +10.8     0         +2.1       0         0    57.2%
 75   list_manager   72 rebuilt on a new machine, 3 ECOs      route      +9.7      0         +7.6       0         0    59.5%
+76   path_slice     74, SDC read again on parasitics         route      +9.7      0         +4.3       0         0    57.1%
+77   list_manager   75, SDC read again on parasitics         route      +1.8      0         +7.4       0         0    59.6%
+78   polar_decoder  final views of runs 76 and 77            drt        +15.0     0         +3.0       0         0    n/a
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -137,5 +140,6 @@ Eleventh Routing Pass                      62 to 66
 Twelfth Routing Pass                       67 to 70
 Thirteenth Routing Pass                    70 to 73
 Fourteenth Routing Pass                    74, 75
+Fifteenth Routing Pass                     76 to 78
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================
