@@ -149,4 +149,11 @@ manager's views were written:
                       threads (beside the list manager's sign-off)
    ECO pass           reference u_crossbar/source_lane[0][316] for clk and
                       u_register_port/reg_rdata[25] for reg_clk on the
-                      extraction; read +30.48 / -1.08 ps
+                      extraction; read +30.48 / -1.08 ps, 102 hold
+                      buffers, one driver sized up for slew, 206 nets
+                      routed again, 0 violations at the 3rd iteration,
+                      1,292 s, no retry
+   finish             +33.7 / +8.0 ps, 0 violations, 19,715 cells, 58.44%,
+                      117 s; references u_crossbar/destination[295] and
+                      u_register_port/reg_rdata[21]
+   GDS                merged with the partitions' GDS, 34 s

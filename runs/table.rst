@@ -108,7 +108,7 @@ Run  Level          Change                                   Stage      WNS (ps)
 75   list_manager   72 rebuilt on a new machine, 3 ECOs      route      +9.7      0         +7.6       0         0    59.5%
 76   path_slice     74, SDC read again on parasitics         route      +9.7      0         +4.3       0         0    57.1%
 77   list_manager   75, SDC read again on parasitics         route      +1.8      0         +7.4       0         0    59.6%
-78   polar_decoder  final views of runs 76 and 77            drt        +15.0     0         +3.0       0         0    n/a
+78   polar_decoder  final views of runs 76 and 77, 1 ECO     route      +33.7     0         +8.0       0         0    58.4%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records

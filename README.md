@@ -47,8 +47,9 @@ at FF), and the list manager's run 77 on the current RTL gives SIGNOFF
 PASS (28 groups, setup +1.1 ps at SS, hold +7.2 ps at FF, IR 0.44% and
 0.54%). The top's run 78 on their final views routes globally with
 0 overflow (+15.0 ps setup, +3.0 ps hold after repair) and ends its
-detailed route with 0 violations; its ECO, finish and sign-off are not
-yet recorded. The top's register inputs are timed on `reg_clk`,
+detailed route with 0 violations; after one ECO pass its finish stage
+reads setup +33.7 ps and hold +8.0 ps, 19,715 cells, 58.44%. Its sign-off
+is not yet recorded. The top's register inputs are timed on `reg_clk`,
 and the sign-off command's crossing check verifies them as qualified (16
 of 16 items on the synthesized top; not yet on a routed top). A
 partition's views include a minimum view, which the top reads for hold.
@@ -79,7 +80,7 @@ listed in `runs/table.rst` and their records.
 | Routed slice, extracted (SS / FF) | 0 at sign-off | sign-off: setup +6.9 ps at SS, hold +3.9 ps at FF; finish stage +9.7 ps and +4.3 ps, 24,198 cells, 57.12% (run 76, three ECO passes, constraints read again on the extracted parasitics); run 74 read +7.4 ps and +8.0 ps at sign-off (finish stage +10.8 ps and +2.1 ps); run 67 read +8.2 ps and +8.0 ps at sign-off; run 59 read +6.8 ps and +8.0 ps at sign-off; run 51 read -0.9 ps | run 76, sign-off |
 | Hold slack after global route (FF) | 0 at sign-off | slice +3.0 ps (runs 76 and 59), list manager -1.8 ps (runs 77 and 72; run 62: -4.5 ps), top +3.0 ps (run 78), top trial +3.1 ps (run 73), top +3.1 ps (run 66; +3.0 ps on run 63, +3.1 ps on run 44) | runs 76, 77, 78, 59, 62, 66, 63, 44 |
 | Routed list manager, extracted (SS / FF) | 0 at sign-off | current RTL, run 77 (three ECO passes, constraints read again on the extracted parasitics): sign-off setup +1.1 ps at SS, hold +7.2 ps at FF; finish stage setup +1.8 ps, hold +7.4 ps, 0 router violations, 64,546 cells, 59.62%; run 75 read setup +10.9 ps and hold -0.038 ps on one endpoint at sign-off (finish stage +9.7 ps and +7.6 ps); RTL before A14 to A16: sign-off on run 62 (fixed outline, three ECO passes): setup +11.4 ps, hold +3.1 ps; finish stage +9.9 ps and +7.6 ps, 0 router violations, 63,725 cells, 59.19%; run 57 (sized outline) read +11.5 ps and +1.5 ps at sign-off; run 35 read -32.5 ps | run 77, sign-off; run 62, sign-off |
-| Routed top, extracted (SS / FF) | 0 at sign-off | run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 66 `final_report.txt`; run 44 (ECO) and sign-off |
+| Routed top, extracted (SS / FF) | 0 at sign-off | run 78 on the final views of runs 76 and 77 (current RTL, one ECO pass): finish stage setup +33.7 ps, hold +8.0 ps, 0 router violations, 19,715 cells, 58.44%, sign-off not yet recorded; run 66 on the final views of runs 59 and 62: finish stage setup +38.3 ps, hold +2.8 ps, 0 router violations, 19,565 cells, 58.43%, sign-off not run; run 44: setup +14.2 ps, hold +2.4 ps, 18,105 cells, 58.2%, sign-off meets setup and hold in every mode and corner | run 78 and run 66 `final_report.txt`; run 44 (ECO) and sign-off |
 | Top global route | no overflow | trials on the slice's final views of run 67 and the list manager's clock tree views (runs 71 and 73): 0 after 13 extra iterations, about 1,220 s at 4 threads; final views of runs 59 and 62 (run 66): 0 after 11 extra iterations, 390 s with the repair, one broadcast repeater for each slice and a buffer at each partition input that another partition drives over 170 ps (117); trial run 63: 0 after 7 extra iterations, 425 s (run 61 with one repeater for each row of slices: 19, 806 s, its repair buffers legalized up to 68.8 um away); trial run 60: 0 after 11 extra iterations, 685 s with the repair, with the slice's M6 closed over its macro row; trial runs 54 to 56: 0 after 18 or 19 extra iterations, 964 to 1,230 s with the repair, once the spine channels take soft blockages (run 53, hard: the route after the repair did not end); 0 after 12 extra iterations with 0.10 of each layer held back (run 44; 9 or 10 in runs 41 to 43); at 0.25 the 18 extra iterations sent the upper slices' clock net round the die (-306 ps of hold); 51,565 with port buffers placed east of the list manager | runs 41 to 43, 39 and 40, 36 |
 | Detailed route | no violation | slice 0 at the 21st iteration in 2,671 s at 8 threads and list manager 0 at the 7th iteration in 4,296 s at 14 threads, 0 after each ECO pass of both, one retry each for DRT-1231 (runs 76 and 77); top 0 at the 7th iteration in 2,824 s at 14 threads on the final views of runs 76 and 77 (run 78); slice 0 at the 21st iteration in 2,966 s at 8 threads, list manager on the current RTL 0 at the 7th iteration in 3,828 s at 14 threads, and 0 after each ECO pass of both, one retry each for DRT-1231 (runs 74 and 75); list manager 0 at the 7th iteration in 6,541 s at 14 threads on the machine before (run 72); top 0 at the 8th iteration in 1,813 s at 14 threads, and 0 after its ECO pass (run 66); list manager 0 at the 6th iteration in 3,765 s, and 0 after each of its three ECO passes with no retry (run 62); slice 0 at the 21st iteration in 2,491 s once its M6 bands stop at the macro row, and 0 after each of its three ECO passes (run 59); list manager 0 in 3,615 s (run 57); slice 4 in 4,176 s and 7 after its mended ECO, all on M6 beside one bank's macro pins (run 51; run 34 routed clean); list manager 0 in 4,630 s (run 52); slice 0 (run 34, and 0 after each ECO pass); list manager 0 (after the ECO's partial route of 355 nets, run 35); top 0 in 5,118 s, and 0 after the ECO's partial route of 153 nets in four passes (run 44); run 43's ECO met DRT-1231 and settled when routed again from its snapshot | runs 76, 77, 78, 74, 75, 72, 66, 62, 59, 57, 34, 35, 44, 43 |
 | Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
@@ -118,8 +119,8 @@ Open, with their figures in `signoff/pending` and the run records:
 
 - The top on the current RTL: run 78, on the final views of the signed-off
   slice (run 76) and list manager (run 77), routes with 0 violations
-  (global route +15.0 ps and +3.0 ps after repair); its ECO, finish stage
-  and sign-off follow.
+  (global route +15.0 ps and +3.0 ps after repair; finish stage +33.7 ps
+  and +8.0 ps after one ECO pass); its sign-off follows.
 - The list manager's setup at sign-off is +1.1 ps at SS (run 77): its
   ECO passes chose three different reference registers for the port
   budgets on their own extractions, and sign-off a fourth, so its port
