@@ -91,7 +91,7 @@ listed in `runs/table.rst` and their records.
 | Die | fixed at RTL freeze | 271.728 x 331.020 um, fixed with the RTL at `ca5356c` | outlines of runs 26 and 29, spec section 8 |
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
-| SLVT share | at most 35% | 0% of 178,396 cells (LVT and RVT only) | `make check-slvt` on the routed netlists, run 44 |
+| SLVT share | at most 35% | 0% of 181,053 cells (LVT and RVT only) on runs 76 to 78; 0% of 178,396 on run 44 | `make check-slvt CHECK_STAGE=final` on the routed netlists of runs 76 to 78; run 44 |
 | Four-state reset | no control output unknown | none of 7 unknown in 6,945 samples, 9 output beats of 3 codewords known and correct, on the synthesized netlists of the current RTL (it failed before review finding A16, and fails in its fault mode); none of 7 in 3,174 samples on run 44's routed netlists | `make check-fourstate`, `runs/thirteenth_pass.rst` section 1; run 44 |
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 44 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, at most 2,574 cycles, on the synthesized netlists of the current RTL and on run 44's routed netlists | `make check-mbist-netlist`, thirteenth pass and run 44 |
