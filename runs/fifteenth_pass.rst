@@ -157,3 +157,32 @@ manager's views were written:
                       117 s; references u_crossbar/destination[295] and
                       u_register_port/reg_rdata[21]
    GDS                merged with the partitions' GDS, 34 s
+
+6. Flat timing and own checks on the routed netlists (runs 76 to 78)
+====================================================================
+
+``make -f scripts/checks.mk flat-timing FLAT_JOBS=4 THREADS=1`` on the
+routed netlists and SPEF of runs 76, 77 and 78 (the slice's read for
+each of its four copies), beside the top's sign-off:
+
+.. code-block:: text
+
+   mode/corner    setup WNS    hold WNS    unconstrained endpoints
+   func SS        +9.71 ps     +10.33 ps   0
+   func FF        +246.28 ps   +7.94 ps    0
+   shift SS       +397.44 ps   +23.81 ps   12,769
+   shift FF       +710.81 ps   +8.04 ps    12,769
+   capture SS     +9.71 ps     +10.33 ps   5
+   capture FF     +246.28 ps   +7.94 ps    5
+   mbist SS       +9.71 ps     +10.33 ps   0
+   mbist FF       +246.28 ps   +7.94 ps    0
+
+All 8 sessions pass, with no TNS, no net without parasitics and no
+loop. The shift and capture modes leave the same unconstrained endpoints
+as in the Fifth Routing Pass, which the check lists without failing on
+them. The flat hold miss of run 66 on the crossbar's source lanes
+(-35.61 ps at SS) is gone: the top of run 78 reads the partitions'
+minimum views for hold.
+
+``make -f scripts/checks.mk check-slvt CHECK_STAGE=final``: SLVT share
+0.0% of 181,053 cells, at most 0.0% in a level (limit 35%).

@@ -57,7 +57,8 @@ Earlier results: the path slice of run 59 and the list manager of run 62
 gave SIGNOFF PASS (28 groups each), and the top of run 66, on their views,
 passed its layout groups but for one pin at 322.1 ps, port skew 96.6 ps
 and IR VDD 2.54%, with flat hold missing by 35.6 ps on the crossbar's
-source lanes.
+source lanes; flat timing on runs 76 to 78 passes in all 8 mode and
+corner sessions (worst setup +9.71 ps, worst hold +7.94 ps).
 The items still open stand in `signoff/pending`.
 
 ## Targets and results
@@ -99,7 +100,7 @@ listed in `runs/table.rst` and their records.
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 on the current RTL (thirteenth pass) and in CI on `5749a53` and `d2fc982` ( the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 76, 74, 67, 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 76, 74, 67, 59, 51 and 34, slice sign-off |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 2.54%, VSS 1.72% with one feed point a bump (run 66, layout groups); the configuration now feeds each bump as a 16 um pad at seven points (Integration Notes, section 4.2), not yet analysed on a routed top; earlier VDD 4.21%, VSS 4.45% with three M8 and M9 straps per rail and bump pitch (run 42 with one: 7.13% and 7.38%), worst inside the slices; 1.80% and 1.71% on the power grid stage of run 44 with the partitions' currents alone | run 66 (`runs/eleventh_pass.rst` section 2), runs 43 and 44, top sign-off; `runs/eighth_pass.rst` section 3 |
-| Flat timing | every mode, slow and fast | runs 66, 59 and 62: func at SS setup +11.10 ps, hold -35.61 ps (TNS -433.15 ps) on the crossbar's source lanes from the slices' forward registers; func at FF setup +286.19 ps, hold -28.66 ps; shift passes (hold +23.82 ps at SS, +8.02 ps at FF); capture and mbist as func; every net annotated. Runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
+| Flat timing | every mode, slow and fast | runs 76 to 78 (current RTL): 8 of 8 mode and corner sessions pass, func, capture and mbist setup +9.71 ps at SS and hold +7.94 ps at FF, shift hold +23.81 ps at SS and +8.04 ps at FF, every net annotated, no loop. Runs 66, 59 and 62 read hold -35.61 ps at SS on the crossbar's source lanes; runs 44, 34 and 35 read setup -32.52 ps and hold -7.13 ps at SS | `make flat-timing` on the routed netlists, `runs/fifteenth_pass.rst` section 6; `runs/eleventh_pass.rst` section 2; `runs/eighth_pass.rst` section 9 |
 | Hand-off views | decoder LEF and Liberty agree with flat timing | black box within 41 ps of setup at SS and 34 ps of hold at FF of flat timing at every port group, never more optimistic | `make handoff-check` on runs 44, 34 and 35, `runs/handoff_views.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached: the top has no sign-off run on the current RTL. Slice (run 76, on the current RTL and testbench): SIGNOFF PASS, 28 groups passing, slack, routing, LVS, IR, clocks, electrical, DRC, bench, gate-level simulation and mutants among them, its last group ending at 894 s at 6 jobs; runs 74, 67 and 59 gave the same verdict. List manager (run 77, current RTL): SIGNOFF PASS, 28 groups passing, setup +1.1 ps at SS, hold +7.2 ps at FF, IR 0.44% and 0.54%, port skew 23.1 ps, its last group ending at 2,590 s at 8 jobs; run 75 gave SIGNOFF FAIL on one hold endpoint at FF by 0.038 ps. On the RTL before review findings A14 and A15: List manager (run 62, fixed outline, three ECO passes): SIGNOFF PASS with 28 groups passing, setup +11.4 ps at SS, hold +3.1 ps at FF, die 17,058 um2 against 17,059 um2, IR 0.63% and 0.52%; its first run failed only on the die goal's pending row, which held no miss (removed). List manager (run 57): 26 groups passing, the die goal open at 17,204 um2. List manager (run 35): 24 groups pass; setup -32.5 ps on 65 endpoints and two pins over the slew limit stay open. Top (run 66, layout groups alone, so no sign-off): slack, routing, LVS, crossings, grid, placement, power pass; open are one pin at 322.1 ps against 320 ps, port skew 96.6 ps against 55.6 ps, IR VDD 2.54% against 2% (VSS 1.72%). Top (run 44): SIGNOFF FAIL with 24 groups passing, LVS, DRC, routing, crossings and gate-level simulation among them, and every timing item met (setup +29.2 ps, hold +2.4 ps); its slack group failed only on a pending row that no longer held a miss, and passed 72 of 72 items when run again without it; open are 611 partition input pins over the 200 ps slew limit, 214 ports without a buffer, port skew at the output buffer (56.3 ps against 55.6 ps on 7 of 273 registers) and 37 clock pins at 82.8 ps against 60 ps at TT, static IR drop at 4.2% on VDD and 4.4% on VSS against the top's 2%, and the partitions' own sign-off | `runs/fifteenth_pass.rst` sections 2 and 4, `runs/fourteenth_pass.rst` sections 2 and 4, `runs/eleventh_pass.rst` section 1, `runs/tenth_pass.rst` section 4, `runs/seventh_pass.rst` section 6, `runs/fourth_pass.rst` section 6 |
 
@@ -125,11 +126,6 @@ Open, with their figures in `signoff/pending` and the run records:
   ECO passes chose three different reference registers for the port
   budgets on their own extractions, and sign-off a fourth, so its port
   paths keep little margin.
-- The top's hold on the crossbar's source lanes missed by up to 35.6 ps
-  flat on run 66, which its own timing could not see through the views'
-  single clock-to-output arcs. The minimum views now carry each output's
-  earliest path; their effect on the top's repair and on flat hold is not
-  yet measured.
 - On run 66 the top's layout groups left one pin at 322.1 ps against
   320 ps, port skew 96.6 ps against 55.6 ps at the output buffer and IR
   drop VDD 2.54% against 2%. The top's ECO now sizes drivers from 300 ps,
@@ -142,8 +138,8 @@ Open, with their figures in `signoff/pending` and the run records:
 - The list manager's outputs are driven from a median 58 um and up to
   212 um inside it by cells sized for the 4 fF port load (run 62); the
   top buffers the slice inputs that they feed.
-- The four-state, scan shift and MBIST netlist checks, flat timing and
-  `make handoff` have not been run on routed netlists of the current RTL
+- The four-state, scan shift and MBIST netlist checks and `make handoff`
+  have not been run on routed netlists of the current RTL
   (four-state and MBIST pass on its synthesized netlists), and no release
   has been built.
 - No full `make signoff` pass has run. From an empty build folder the
