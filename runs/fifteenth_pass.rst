@@ -186,3 +186,7 @@ minimum views for hold.
 
 ``make -f scripts/checks.mk check-slvt CHECK_STAGE=final``: SLVT share
 0.0% of 181,053 cells, at most 0.0% in a level (limit 35%).
+
+``make -f scripts/checks.mk check-fourstate CHECK_STAGE=final``: PASS,
+6,945 samples of 7 control outputs, none X or Z, reset values held,
+9 output beats of 3 codewords known and correct.

@@ -93,7 +93,7 @@ listed in `runs/table.rst` and their records.
 | Channels | at most 12 um | 11.86 to 11.88 um | run 17 |
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
 | SLVT share | at most 35% | 0% of 181,053 cells (LVT and RVT only) on runs 76 to 78; 0% of 178,396 on run 44 | `make check-slvt CHECK_STAGE=final` on the routed netlists of runs 76 to 78; run 44 |
-| Four-state reset | no control output unknown | none of 7 unknown in 6,945 samples, 9 output beats of 3 codewords known and correct, on the synthesized netlists of the current RTL (it failed before review finding A16, and fails in its fault mode); none of 7 in 3,174 samples on run 44's routed netlists | `make check-fourstate`, `runs/thirteenth_pass.rst` section 1; run 44 |
+| Four-state reset | no control output unknown | none of 7 unknown in 6,945 samples, 9 output beats of 3 codewords known and correct, on the routed netlists of runs 76 to 78 and on the synthesized netlists of the current RTL (it failed before review finding A16, and fails in its fault mode); none of 7 in 3,174 samples on run 44's routed netlists | `make check-fourstate CHECK_STAGE=final`, `runs/fifteenth_pass.rst` section 6; `runs/thirteenth_pass.rst` section 1; run 44 |
 | Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 44 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, at most 2,574 cycles, on the synthesized netlists of the current RTL and on run 44's routed netlists | `make check-mbist-netlist`, thirteenth pass and run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
@@ -138,10 +138,10 @@ Open, with their figures in `signoff/pending` and the run records:
 - The list manager's outputs are driven from a median 58 um and up to
   212 um inside it by cells sized for the 4 fF port load (run 62); the
   top buffers the slice inputs that they feed.
-- The four-state, scan shift and MBIST netlist checks and `make handoff`
-  have not been run on routed netlists of the current RTL
-  (four-state and MBIST pass on its synthesized netlists), and no release
-  has been built.
+- The scan shift and MBIST netlist checks and `make handoff` have not
+  been run on routed netlists of the current RTL (MBIST passes on its
+  synthesized netlists; four-state passes on the routed netlists of runs
+  76 to 78), and no release has been built.
 - No full `make signoff` pass has run. From an empty build folder the
   two partitions took under 4 hours side by side to their views (runs 76
   and 77, 15 cores), before the top's own flow and the sign-off runs.
