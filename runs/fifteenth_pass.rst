@@ -190,3 +190,18 @@ minimum views for hold.
 ``make -f scripts/checks.mk check-fourstate CHECK_STAGE=final``: PASS,
 6,945 samples of 7 control outputs, none X or Z, reset values held,
 9 output beats of 3 codewords known and correct.
+
+7. Top sign-off (run 78)
+========================
+
+The first ``signoff run signoff/polar_decoder.toml -j 8 --record`` on
+run 78 was stopped at about 1,800 s, after 25 groups had ended. All
+passed (slack 72 of 72, crossings 14 of 14, lvs, grid, placement, power,
+parasitics, bench 16 of 16, gatesim 24 of 24, mutants 2 of 2, sdc,
+constrained, exceptions, macros among them) but three, and each of these
+failed only on its pending rows, under which nothing failed any more:
+``polar_decoder:electrical:slew/*/SS`` (one pin at 322.1 ps on run 66),
+``polar_decoder:clocks:port_skew/*/SS/clk`` and ``.../TT/clk`` (96.6 ps
+and 66.1 ps on run 66) and ``polar_decoder:ir:drop/VDD`` (2.54% on
+run 66, with one feed point a bump). The four rows were removed from
+``signoff/pending`` and sign-off started again in full, with twelve jobs.
