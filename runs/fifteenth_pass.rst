@@ -191,6 +191,15 @@ minimum views for hold.
 6,945 samples of 7 control outputs, none X or Z, reset values held,
 9 output beats of 3 codewords known and correct.
 
+``make -f scripts/checks.mk check-mbist-netlist CHECK_STAGE=final``: PASS,
+MBIST_PASS 0x7FFFFF from ones and random starts, 23 of 23 injected faults
+each found alone, MBIST_CYCLES at most 2,574 (limit 8,000).
+
+``make -f scripts/checks.mk check-scan-shift CHECK_STAGE=final``: PASS,
+the slice's 8 chains of 2,703 flops, the list manager's 20 chains of
+8,002 flops and the top's 60 chains of 21,609 flops through its ports,
+length and inversion as listed.
+
 7. Top sign-off (run 78)
 ========================
 

@@ -94,8 +94,8 @@ listed in `runs/table.rst` and their records.
 | Scan chains | at most 500 flops (450 planned) | 8 a slice, 20 in the list manager, 8 at the top, at most 399 | floorplan check |
 | SLVT share | at most 35% | 0% of 181,053 cells (LVT and RVT only) on runs 76 to 78; 0% of 178,396 on run 44 | `make check-slvt CHECK_STAGE=final` on the routed netlists of runs 76 to 78; run 44 |
 | Four-state reset | no control output unknown | none of 7 unknown in 6,945 samples, 9 output beats of 3 codewords known and correct, on the routed netlists of runs 76 to 78 and on the synthesized netlists of the current RTL (it failed before review finding A16, and fails in its fault mode); none of 7 in 3,174 samples on run 44's routed netlists | `make check-fourstate CHECK_STAGE=final`, `runs/fifteenth_pass.rst` section 6; `runs/thirteenth_pass.rst` section 1; run 44 |
-| Scan shift, every chain | each chain shifts | 60 chains, 21,577 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 7,970 flops) | `make check-scan-shift` on the routed netlists, run 44 |
-| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, at most 2,574 cycles, on the synthesized netlists of the current RTL and on run 44's routed netlists | `make check-mbist-netlist`, thirteenth pass and run 44 |
+| Scan shift, every chain | each chain shifts | 60 chains, 21,609 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 8,002 flops), on the routed netlists of runs 76 to 78; run 44: 60 chains, 21,577 flops | `make check-scan-shift CHECK_STAGE=final`, `runs/fifteenth_pass.rst` section 6; run 44 |
+| MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, at most 2,574 cycles, on the routed netlists of runs 76 to 78, on the synthesized netlists of the current RTL and on run 44's routed netlists | `make check-mbist-netlist CHECK_STAGE=final`, `runs/fifteenth_pass.rst` section 6; thirteenth pass and run 44 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 on the current RTL (thirteenth pass) and in CI on `5749a53` and `d2fc982` ( the survivor is shown equivalent in `runs/eighth_pass.rst`); slice 27 of 30 and 14 of 20; list manager 28 of 30 and 20 of 20 | CI function run, runs 34 and 35 sign-off, `runs/function.rst` |
 | Static IR drop, slice | 1% per rail in a partition | VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (runs 76, 74, 67, 59 and 51); VDD 0.51%, VSS 0.88% (run 34) | runs 76, 74, 67, 59, 51 and 34, slice sign-off |
@@ -138,10 +138,9 @@ Open, with their figures in `signoff/pending` and the run records:
 - The list manager's outputs are driven from a median 58 um and up to
   212 um inside it by cells sized for the 4 fF port load (run 62); the
   top buffers the slice inputs that they feed.
-- The scan shift and MBIST netlist checks and `make handoff` have not
-  been run on routed netlists of the current RTL (MBIST passes on its
-  synthesized netlists; four-state passes on the routed netlists of runs
-  76 to 78), and no release has been built.
+- `make handoff` has not been run on the current RTL, and no release has
+  been built. The four-state, scan shift, MBIST and SLVT checks pass on
+  the routed netlists of runs 76 to 78.
 - No full `make signoff` pass has run. From an empty build folder the
   two partitions took under 4 hours side by side to their views (runs 76
   and 77, 15 cores), before the top's own flow and the sign-off runs.
