@@ -214,3 +214,19 @@ failed only on its pending rows, under which nothing failed any more:
 and 66.1 ps on run 66) and ``polar_decoder:ir:drop/VDD`` (2.54% on
 run 66, with one feed point a bump). The four rows were removed from
 ``signoff/pending`` and sign-off started again in full, with twelve jobs.
+
+``signoff run signoff/polar_decoder.toml -j 12 --record`` on run 78,
+run again in full without the four rows: SIGNOFF PASS, 29 groups passing
+(the 28 of the partitions and levels), its last group ending at 2,333 s
+on fifteen processors. Setup +33.5 ps at SS, hold +8.0 ps at FF, IR drop
+VDD 1.83% at (168.0, 261.1) um and VSS 1.22%, fed at the bumps' 336 and
+392 points; port skew 45.6 ps at SS and 36.1 ps at TT
+(u_output_buffer/entry[3][31], against 55.6 ps); clock-pin slew 30.3 ps
+at TT; worst pin slew 318.2 ps at SS (place13076/A, against 320 ps);
+crossings 14 of 14, with the held register inputs qualified (41
+crossings); bench 16 of 16, gatesim 24 of 24, mutants 2 of 2.
+``runs/signoff.csv`` holds its recorded figures.
+
+With runs 76 and 77 this gives SIGNOFF PASS at every level on the current
+RTL. The margins that stay thin are the list manager's setup (+1.1 ps)
+and the top's worst pin slew (1.8 ps under its limit).

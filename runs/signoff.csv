@@ -32,16 +32,17 @@ path_slice,wire_length_um,208652
 polar_decoder,bench_codeword_cycles,4205
 polar_decoder,bench_codeword_interval,4209
 polar_decoder,bench_mbist_cycles,2574
-polar_decoder,cell_area_um2,2802.19
+polar_decoder,cell_area_um2,2984.12
 polar_decoder,core_area_um2,88650.1
 polar_decoder,die_area_um2,89947.4
 polar_decoder,excepted_endpoints,2144
 polar_decoder,exceptions,22
-polar_decoder,hold_slack_ns,0.002433
+polar_decoder,hold_slack_ns,0.008035
 polar_decoder,max_delays_ns,1.111
+polar_decoder,multicycles,6
 polar_decoder,period_ns,1.111
-polar_decoder,power_mw,185.724
-polar_decoder,setup_slack_ns,0.029206
-polar_decoder,synth_cells,13884
+polar_decoder,power_mw,184.685
+polar_decoder,setup_slack_ns,0.033527
+polar_decoder,synth_cells,13904
 polar_decoder,timed_endpoints,39780
-polar_decoder,wire_length_um,752564
+polar_decoder,wire_length_um,729370
