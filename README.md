@@ -14,9 +14,8 @@ SRAM macros.
 
 ![Assembled decoder from its merged GDS](runs/polar_decoder_gds.png)
 
-The picture is the assembled decoder of run 66 (`runs/table.rst`; slice of
-run 59, list manager of run 62, on the RTL before review findings A14 and
-A15), drawn
+The picture is the assembled decoder of run 78 (`runs/table.rst`; slice of
+run 76, list manager of run 77, on the current RTL), drawn
 from its merged GDS by `make picture` (`scripts/gds_picture.py`): the
 cells on M1 in grey, M4 in blue and M6 in orange. The four path slices
 stand above and below the spine, the list manager in the spine's west
