@@ -99,8 +99,9 @@ drop VDD 0.50% and VSS 0.88%, port skew 19.6 ps at SS, clock-pin slew
 Each pass chose its own reference register on its own extraction, and the
 port paths moved with it: pass 2 read setup 8 ps worse than pass 1 had
 started, on 168 endpoints, and repaired them by threshold swaps. Pass
-3's repair ended at +10.08 ps of setup on the global route's estimates of the nets it touched; the finish stage, on the
-extraction of the routed database, read +1.8 ps.
+3's repair ended at +10.08 ps of setup on the global route's estimates
+of the nets it touched; the finish stage, on the extraction of the
+routed database, read +1.8 ps.
 
 4. List manager sign-off (run 77)
 =================================
