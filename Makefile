@@ -271,13 +271,13 @@ $(eval $(call stage_rule,$(TOP),place,$(COMMON)/place.tcl,$(BUILD)/$(TOP)/3_2_sc
 $(eval $(call stage_rule,$(TOP),report,$(COMMON)/report.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.def $(COMMON)/snapshot.py $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/3_place_report.txt))
 $(eval $(call stage_rule,$(TOP),check,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/scan_chains.txt $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/check_floorplan.txt))
 
-$(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
-$(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
+$(eval $(call stage_rule,$(TOP),cts,$(COMMON)/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(COMMON)/repair.tcl $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(TOP)-place,$(BUILD)/$(TOP)/4_cts.odb))
+$(eval $(call stage_rule,$(TOP),global_route,$(COMMON)/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(COMMON)/repair.tcl $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(TOP)-cts,$(BUILD)/$(TOP)/5_1_global_route.odb))
 $(eval $(call stage_rule,$(TOP),detail_route,$(COMMON)/detail_route.tcl,$(BUILD)/$(TOP)/5_1_global_route.odb $(TOP_VIEWS),$(TOP)-global_route,$(BUILD)/$(TOP)/5_2_route.odb))
-$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
-$(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
-$(eval $(call stage_rule,$(TOP),eco3,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_4_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(TOP_VIEWS),$(TOP)-eco2,$(BUILD)/$(TOP)/5_5_eco.odb))
-$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/$(call eco_last,$(TOP)).odb $(COMMON)/parasitics.tcl $(TOP_VIEWS),$(call eco_target,$(TOP)),$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
+$(eval $(call stage_rule,$(TOP),eco,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_2_route.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(TOP)-detail_route,$(BUILD)/$(TOP)/5_3_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco2,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(TOP)-eco,$(BUILD)/$(TOP)/5_4_eco.odb))
+$(eval $(call stage_rule,$(TOP),eco3,$(COMMON)/eco.tcl,$(BUILD)/$(TOP)/5_4_eco.odb $(COMMON)/eco_extract.tcl $(COMMON)/parasitics.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_retry.tcl $(COMMON)/eco_stage.sh $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(TOP)-eco2,$(BUILD)/$(TOP)/5_5_eco.odb))
+$(eval $(call stage_rule,$(TOP),finish,$(COMMON)/finish.tcl,$(BUILD)/$(TOP)/$(call eco_last,$(TOP)).odb $(COMMON)/parasitics.tcl $(COMMON)/port_clocks.tcl $(TOP_VIEWS),$(call eco_target,$(TOP)),$(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/final.spef $(BUILD)/$(TOP)/final_report.txt))
 $(eval $(call gds_rule,$(TOP)))
 
 .PHONY: $(TOP)-final

@@ -153,88 +153,15 @@ report_worst_slack -min
 # Port register clocks
 # ============================================================================
 
-# A level may name its data ports (port_clock_ports) and a window in ps
-# (port_clock_window) around the mean clock arrival of the registers on
-# their paths. Small leaves come out early: on the top's trial tree its
-# output buffer registers stood 45 ps ahead of that mean. Each round gives
-# the early port registers of a leaf net one more clock buffer.
-proc port_clock_pins {patterns} {
-  set inputs  {}
-  set outputs {}
-  foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq "input"} {
-      lappend inputs $port
-    } else {
-      lappend outputs $port
-    }
-  }
-  set registers {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                 [get_fanin -to $outputs -startpoints_only -flat]] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne {} && ![string match ICG* [get_property $cell ref_name]]} {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  set pins {}
-  foreach name [dict keys $registers] {
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {$clock_pin ne {}} {
-      lappend pins $clock_pin
-    }
-  }
-  return $pins
-}
-
-proc balance_port_clocks {patterns window} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set pins  [port_clock_pins $patterns]
-  for {set round 1} {$round <= 3} {incr round} {
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set mean  [expr {$total / [llength $pins]}]
-    set early [dict create]
-    set latest 0.0
-    set earliest 1e9
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      set latest   [expr {max($latest, $arrival)}]
-      set earliest [expr {min($earliest, $arrival)}]
-      if {$arrival < $mean - $window} {
-        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-    puts [format "Port registers %d, mean arrival %.1f ps, from %.1f to %.1f ps, %d leaf nets early" \
-      [llength $pins] $mean $earliest $latest [dict size $early]]
-    if {[dict size $early] == 0} {
-      return
-    }
-    set index 0
-    dict for {net loads} $early {
-      set x 0
-      set y 0
-      foreach pin $loads {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-      }
-      set count [llength $loads]
-      insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4f_ASAP7_75t_L \
-        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-        -buffer_name clkbuf_port_${round}_$index -net_name clknet_port_${round}_$index
-      incr index
-    }
-    estimate_parasitics -placement
-  }
-}
-
-if {[info exists port_clock_ports]} {
-  balance_port_clocks $port_clock_ports $port_clock_window
+# A level that sets port_clock_window (in ps) brings the clock arrival of
+# its port registers within that window of the mean arrival of all its
+# registers (port_clocks.tcl).
+if {[info exists port_clock_window]} {
+  source $::env(PROJECT_ROOT)/flow/common/port_clocks.tcl
+  balance_port_clocks $port_clock_window placement
   detailed_placement {*}$legalizer_options
   estimate_parasitics -placement
+  report_port_clocks
 }
 
 repair_design -slew_margin 10 -cap_margin 10

@@ -124,6 +124,10 @@ estimate_parasitics -global_routing
 read_spef -corner SS $build_dir/${eco_to}_start.spef
 read_spef -corner FF $build_dir/${eco_to}_start.spef
 reread_sdc_on_parasitics [list $build_dir/${eco_to}_start.spef]
+if {[info exists port_clock_window]} {
+  source $::env(PROJECT_ROOT)/flow/common/port_clocks.tcl
+  report_port_clocks
+}
 
 report_worst_slack -max
 report_worst_slack -min

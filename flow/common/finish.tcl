@@ -121,6 +121,10 @@ report_checks -path_delay min -group_path_count 3 >> $build_dir/final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_drv.rpt
 report_clock_skew > $build_dir/final_clock.rpt
 report_clock_latency >> $build_dir/final_clock.rpt
+if {[info exists port_clock_window]} {
+  source $::env(PROJECT_ROOT)/flow/common/port_clocks.tcl
+  report_port_clocks $build_dir/final_port_clocks.rpt
+}
 
 # ============================================================================
 # Views

@@ -80,6 +80,15 @@ if {[info exists block_input_slew]} {
   global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_inputs.rpt
 }
 
+# A level that sets port_clock_window brings its port registers' clock
+# arrivals back within it on the global route's estimate (port_clocks.tcl).
+if {[info exists port_clock_window]} {
+  source $::env(PROJECT_ROOT)/flow/common/port_clocks.tcl
+  estimate_parasitics -global_routing
+  balance_port_clocks $port_clock_window global_routing
+  report_port_clocks
+}
+
 repair_antennas -iterations 5 -ratio_margin 30
 set violations [check_placement -verbose]
 if {$violations > 0} {

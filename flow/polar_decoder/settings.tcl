@@ -87,13 +87,13 @@ set cts_cluster_size     12
 # left those pins at 56 to 97 ps (run 56; 64 to 149 ps at 50 um in run 55).
 set cts_max_wire_length  30
 
-# The output buffer's registers hang on small leaves near the east edge. On
-# the trial tree of run 71 they arrived 45 ps ahead of the mean of the port
-# registers, and run 66 read 96.6 ps there at sign-off against 55.6 ps. The
-# tree stage gives those leaves extra buffers until every port register
-# arrives within 20 ps of the mean or later (cts.tcl).
-set port_clock_ports     {llr_* desc_* dec_*}
-set port_clock_window    20
+# Sign-off holds each register at a port within 5% of the period (55.6 ps)
+# of the mean clock arrival of all the top's registers. The output
+# buffer's registers hang on small leaves near the east edge and come out
+# of the tree builder ahead of that mean. The clock tree and global route
+# stages bring every port register that arrives more than 15 ps ahead of
+# the mean at the slow corner up to it (port_clocks.tcl).
+set port_clock_window    15
 
 # ============================================================================
 # Scan
