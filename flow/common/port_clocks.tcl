@@ -120,6 +120,29 @@ proc report_port_clocks {{file ""}} {
   }
 }
 
+# A clock buffer between a net and some of its loads, at x and y in
+# database units; the caller legalizes it. The database is edited
+# directly, as the partition input buffers are (repair.tcl): the resizer's
+# insert_buffer stopped with EST-0104 (inconsistent parasitics state) on
+# the top's global route estimate after the stage's repair rounds.
+proc insert_clock_buffer {block net iterms x y name} {
+  if {$net eq "NULL"} {
+    error "port_clocks: no clock net in the database for $name"
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $branch setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Each round gives the port registers of a clock net that arrive more than
 # the window ahead of the mean one more clock buffer, placed among them.
 # Late ones are counted and left: moving them onto the input net of their
@@ -129,7 +152,6 @@ proc report_port_clocks {{file ""}} {
 # each round's nets incrementally and re-estimates on the global route.
 proc balance_port_clocks {window mode {rounds 12}} {
   set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
   set prefix [string index $mode 0]
   set port_pins [port_register_clock_pins]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -163,18 +185,20 @@ proc balance_port_clocks {window mode {rounds 12}} {
     }
     set index 0
     dict for {net names} $early {
-      set loads [lmap name $names { set ::port_clocks_pin($name) }]
+      set iterms {}
       set x 0
       set y 0
-      foreach pin $loads {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      foreach name $names {
+        set pin  $::port_clocks_pin($name)
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$inst getLocation] pin_x pin_y
         incr x $pin_x
         incr y $pin_y
       }
-      set count [llength $loads]
-      insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4f_ASAP7_75t_L \
-        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-        -buffer_name clkbuf_port_${prefix}${round}_$index -net_name clknet_port_${prefix}${round}_$index
+      set count [llength $iterms]
+      insert_clock_buffer $block [$block findNet $net] $iterms \
+        [expr {$x / $count}] [expr {$y / $count}] clkbuf_port_${prefix}${round}_$index
       incr index
     }
     puts "Port clocks round $round: $index buffers"
