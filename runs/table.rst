@@ -109,6 +109,9 @@ Run  Level          Change                                   Stage      WNS (ps)
 76   path_slice     74, SDC read again on parasitics         route      +9.7      0         +4.3       0         0    57.1%
 77   list_manager   75, SDC read again on parasitics         route      +1.8      0         +7.4       0         0    59.6%
 78   polar_decoder  final views of runs 76 and 77, 1 ECO     route      +33.7     0         +8.0       0         0    58.4%
+79   path_slice     76 rebuilt from an empty build folder    route      +11.1     0         +4.2       0         0    57.1%
+80   list_manager   77 rebuilt from an empty build folder    route      +1.8      0         +7.4       0         0    59.6%
+81   polar_decoder  79, 80; port clocks to the mean of all   route      +40.5     0         +7.9       0         0    58.5%
 ===  =============  =======================================  =========  ========  ========  =========  ========  ===  ===============
 
 2. Records
@@ -141,5 +144,6 @@ Twelfth Routing Pass                       67 to 70
 Thirteenth Routing Pass                    70 to 73
 Fourteenth Routing Pass                    74, 75
 Fifteenth Routing Pass                     76 to 78
+Sixteenth Routing Pass                     79 to 81
 Hand-off Views                             44 (with 34 and 35)
 =========================================  ===========================
