@@ -133,3 +133,69 @@ The routed tree moved the output buffer's registers about 10 ps further
 ahead of the mean than the global route's estimate had put them. The
 global route stage added no buffer, so its incremental rounds did not run
 on this layout.
+
+4. Top sign-off (run 81)
+========================
+
+``taskset -c 0-14 signoff run signoff/polar_decoder.toml -j 12 --record``
+on run 81, beside the own checks of section 5: SIGNOFF PASS, 29 groups passing,
+its last group (drc) ending at 2,705 s. The port skew items that failed
+on the clean build of ``ea202b7`` read:
+
+.. code-block:: text
+
+   item (func, capture and mbist)  figure                       limit
+   port_skew SS clk                23.3 ps, 0 of 314 over       55.6 ps
+                                   u_output_buffer/entry[2][23]
+                                   at 700.9 ps, mean 724.2 ps
+   port_skew TT clk                12.1 ps, 0 of 314 over       55.6 ps
+   port_skew FF clk                6.5 ps, 0 of 314 over        55.6 ps
+   port_skew SS reg_clk            1.1 ps, 0 of 34 over         500 ps
+   port_skew shift SS clk          55.6 ps, 0 of 325 over       500 ps
+                                   (u_crossbar/destination[303])
+
+The report's mean of 724.2 ps and worst register are those of the finish
+stage's ``final_port_clocks.rpt``. The other figures: setup +40.8 ps at
+SS (``dec_ready`` to u_output_buffer/entry[2][32]), hold +8.0 ps at FF
+(u_crossbar/source_lane[0][44] to source_lane[0][231], scan input), IR
+drop VDD 1.90% at (168.0, 261.1) um and VSS 1.22%, fed at the bumps' 336
+and 392 points; clock-pin slew 30.2 ps at TT; worst pin slew 318.7 ps at
+SS (place13094/A, against 320 ps); crossings 14 of 14; bench 16 of 16,
+gatesim 24 of 24, mutants 2 of 2 (survivor 106 in the list manager's
+path state, within the limit); power 184.84 mW. ``runs/signoff.csv`` holds its
+recorded figures.
+
+With runs 79 and 80 this gives SIGNOFF PASS at every level on the
+current RTL, from layouts built from an empty build folder with the
+commands of ``make signoff``.
+
+5. Flat timing and own checks on the routed netlists (runs 79 to 81)
+====================================================================
+
+``make flat-timing CHECK_STAGE=final FLAT_JOBS=2``
+on the routed netlists and SPEF of runs 79, 80 and 81, beside the top's
+sign-off:
+
+.. code-block:: text
+
+   mode/corner    setup WNS    hold WNS    unconstrained endpoints
+   func SS        +9.71 ps     +13.84 ps   0
+   func FF        +273.60 ps   +7.94 ps    0
+   shift SS       +371.56 ps   +23.78 ps   12,769
+   shift FF       +686.62 ps   +8.04 ps    12,769
+   capture SS     +9.71 ps     +13.84 ps   5
+   capture FF     +273.60 ps   +7.94 ps    5
+   mbist SS       +9.71 ps     +13.84 ps   0
+   mbist FF       +273.60 ps   +7.94 ps    0
+
+All 8 sessions pass, with no TNS, no net without parasitics and no loop.
+
+``check-slvt``: SLVT share 0.0% of 181,504 cells (LVT and RVT only), at
+most 0.0% in a level (limit 35%). ``check-scan-shift``: the slice's
+8 chains of 2,703 flops, the list manager's 20 chains of 8,002 flops and
+the top's 60 chains of 21,609 flops through its ports, length and
+inversion as listed. ``check-fourstate``: 6,945 samples of 7 control
+outputs, none X or Z, reset values held, 9 output beats of 3 codewords
+known and correct. ``check-mbist-netlist``: MBIST_PASS 0x7FFFFF from ones
+and random starts, 23 of 23 injected faults each found alone,
+MBIST_CYCLES at most 2,574 (limit 8,000). All with ``CHECK_STAGE=final``.
