@@ -26,10 +26,13 @@ path that crosses a partition edge is split into a part inside the partition
 and a part at the top, and the port budgets of section 10 divide the period
 between the two.
 
-Figures below name the run that made them (Run Results). Run 44 is the
-latest finished top and uses the partitions of runs 34 and 35. The design is
-not signed off, and the open items that concern the chip are listed in
-section 14.
+Figures below name the run that made them (Run Results). The runs that
+stand are the path slice of run 79, the list manager of run 80 and the top
+of run 81 on their final views, all on the current RTL, and each level
+gives SIGNOFF PASS: the design is signed off. The hand-off views have not
+been written again from these runs, so the figures that come from the
+views (sections 2, 3, 5.1, 8 and 13) are still those of run 44 with the
+partitions of runs 34 and 35. Section 14 lists what stays open.
 
 2. Outline and placement
 ========================
@@ -149,9 +152,8 @@ The block has one supply domain with the nets ``VDD`` and ``VSS``, at the
 kit's 0.63, 0.70 and 0.77 V at SS, TT and FF. The top's grid is built by
 ``flow/polar_decoder/pdn.tcl``. The grid below is the committed one, whose
 M7 pitch, M8 and M9 strap count and the slices' 0.544 um supply pins
-follow from the IR share (section 4.3). The last routed top, run 44, still
-had M7 every 10.8 um, three M8 and M9 straps of each rail to a bump pitch
-and 0.288 um partition pins.
+follow from the IR share (section 4.3). The routed top of run 81 has this
+grid.
 
 The grid layers are listed below as the committed script builds them.
 
@@ -207,7 +209,7 @@ in all. The chip's drop up to the bump sites is outside these 3%.
 
 A second decoder is fed at separate bump sites through a separate grid, and
 the drop inside either decoder does not change. The chip's supply up to the
-bumps carries the current of both, about 0.53 A a rail at TT (2 x 185.7 mW
+bumps carries the current of both, about 0.53 A a rail at TT (2 x 184.8 mW
 at 0.70 V, section 4.4), and the chip must budget that drop itself. If the
 chip joins the bump sites of the two decoders through a chip grid instead of
 feeding each site directly, the drop in that grid adds to the decoder's 3%.
@@ -217,17 +219,15 @@ The measured figures are listed below.
 ================  =====  =====  =====  ================
 Level             Limit  VDD    VSS    Run
 ================  =====  =====  =====  ================
-``path_slice``    1%     0.51%  0.88%  run 34, sign-off
-``list_manager``  1%     0.48%  0.48%  run 35, sign-off
-top               2%     4.21%  4.45%  run 44, sign-off
+``path_slice``    1%     0.50%  0.88%  run 79, sign-off
+``list_manager``  1%     0.44%  0.54%  run 80, sign-off
+top               2%     1.90%  1.22%  run 81, sign-off
 ================  =====  =====  =====  ================
 
-The top misses its share on run 44 (section 14). With the committed grid,
-the sign-off's IR analysis of the top's power grid stage with the
-partitions' currents alone reads 1.80% on VDD and 1.71% on VSS (Eighth
-Routing Pass, section 3), not yet on a routed top. The top's check models
-each partition by its supply pins, so the top figure is an estimate of
-the drop in the layout.
+Every level meets its share, and the worst drop from a bump site to a
+cell is therefore within 2.1% on VSS (1.22% at the top and 0.88% inside
+the slice) and 2.4% on VDD. The top's check models each partition by its
+supply pins, so the top figure is an estimate of the drop in the layout.
 
 4.4 Power
 ---------
@@ -238,14 +238,14 @@ partition's power from that partition's sign-off.
 ==================  ==========  ===================
 Level               Power (mW)  Run
 ==================  ==========  ===================
-``path_slice``      36.8        run 34, sign-off
-``list_manager``    31.4        run 35, sign-off
-decoder, in all     185.7       run 44, sign-off
+``path_slice``      36.7        run 79, sign-off
+``list_manager``    31.2        run 80, sign-off
+decoder, in all     184.8       run 81, sign-off
 ==================  ==========  ===================
 
 The SRAM macros take 30.9 mW of a slice and 17.6 mW of the list manager,
 141.3 mW of the decoder in all, and their power is an estimate (section 12).
-At 0.70 V the decoder draws about 265 mA a rail, or 5.5 mA on average at
+At 0.70 V the decoder draws about 264 mA a rail, or 5.5 mA on average at
 each VDD site and 4.7 mA at each VSS site.
 
 5. Clocks and resets
@@ -401,15 +401,16 @@ latch.
 =========  ====================================  ===========  ==========  ======
 Chains     Level                                 Clock        Flops       Run
 =========  ====================================  ===========  ==========  ======
-0 to 31    ``u_slice0`` to ``u_slice3``, 8 each  ``clk``      337 or 338  34
-32 to 51   ``u_list_manager``                    ``clk``      389 or 399  35
-52 to 58   top                                   ``clk``      389 or 395  44
-59         top                                   ``reg_clk``  36          44
+0 to 31    ``u_slice0`` to ``u_slice3``, 8 each  ``clk``      337 or 338  79
+32 to 51   ``u_list_manager``                    ``clk``      383 or 401  80
+52 to 58   top                                   ``clk``      389 or 395  81
+59         top                                   ``reg_clk``  36          81
 =========  ====================================  ===========  ==========  ======
 
-The chains hold 21,577 flops, and the longest has 399 (the limit is 450), so
-one load takes 399 shift cycles, or 3.99 us at 10 ns. The scan shift check
-passed all 60 chains through the top's ports on run 44's netlists. Because
+The chains hold 21,609 flops, and the longest has 401 (the limit is 450), so
+one load takes 401 shift cycles, or 4.01 us at 10 ns. The scan shift check
+passed all 60 chains through the top's ports on the netlists of runs 79 to
+81. Because
 every scan flop has only an inverted output, a chain of an odd number of
 flops inverts the data. The scan-in and scan-out port, level, clock, flop
 count, inversion, and first and last flop of each chain are given in the
@@ -473,8 +474,8 @@ Writing 0x3 + 256m to MBIST_CTRL in step 3 starts a test in which the collar
 of macro m inverts one bit of its compare data. MBIST_PASS then reads
 0x7FFFFF with bit m alone at 0.
 
-On run 44's netlists the test took 2,574 cycles, read 0x7FFFFF, and found
-each of 23 planted faults alone.
+On the netlists of runs 79 to 81 the test took 2,574 cycles, read
+0x7FFFFF, and found each of 23 planted faults alone.
 
 10. Partition port budgets
 ==========================
@@ -725,26 +726,18 @@ File                                             Content
 14. Open items
 ==============
 
-The block is not signed off. The items below bear on the chip.
+The design is signed off (section 1). The items below stay open, and only
+the first bears on the chip.
 
 ======================================  ===========================================  ===============
 Item                                    Figure                                       Run
 ======================================  ===========================================  ===============
-Static IR drop at the top               VDD 4.21%, VSS 4.45% against 2%              run 44
-Partition inputs over the 200 ps slew   611 pins at SS                               run 44
-limit
-Ports that meet a partition pin with    214, for example ``desc_data[0]``            run 44
-no top buffer
-Clock skew at the output buffer's port  56.3 ps against 55.6 ps on 7 of 273          run 44
-registers                               registers
-Clock pin slew at the output buffer     82.8 ps at TT against 60 ps on 37 pins       run 44
-Path slice setup                        -18.1 ps at SS on 5 endpoints                run 34
-List manager setup                      -32.5 ps at SS on 65 endpoints               run 35
-Flat timing, func at SS                 setup -32.52 ps (list manager paths),        run 44
-                                        hold -9.37 ps
+Hand-off views not written from the     sections 2, 3, 5.1, 8 and 13 give run 44's   run 44
+signed-off runs                         figures
+M6 reserve for the top over the         none over the slice's macro row and          run 79
+slice's macro row                       keep-out, 79.56 x 30.10 um
 ======================================  ===========================================  ===============
 
-Until the top meets its share, the drop from a bump site to a slice cell can
-reach about 5.3% on VSS (4.45% at the top and 0.88% inside the slice). The
-ports without a top buffer present a partition's input pin and the top's
-wire to the chip's driver.
+The M6 reserve lies inside the block: the top routes over the slices'
+logic and the list manager, and the chip routes no wire across the
+block's outline (section 2.3).
