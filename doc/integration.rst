@@ -243,8 +243,9 @@ Level               Power (mW)  Run
 decoder, in all     184.8       run 81, sign-off
 ==================  ==========  ===================
 
-The SRAM macros take 30.9 mW of a slice and 17.6 mW of the list manager,
-141.3 mW of the decoder in all, and their power is an estimate (section 12).
+The SRAM macros take 30.9 mW of a slice and 17.6 mW of the list manager
+(runs 79 and 80), 141.2 mW of the decoder in all, and their power is an
+estimate (section 12).
 At 0.70 V the decoder draws about 264 mA a rail, or 5.5 mA on average at
 each VDD site and 4.7 mA at each VSS site.
 
@@ -635,7 +636,7 @@ are the partition ports most affected.
 
 The power of the SRAMs is read from the same typical views, and the
 partitions' limits add a fixed estimate for each instance. The macros'
-141.3 mW of the decoder's 185.7 mW (section 4.4) is therefore an estimate,
+141.2 mW of the decoder's 184.8 mW (section 4.4) is therefore an estimate,
 and so is the IR drop of section 4.3, which follows from it.
 
 The SRAM masters are listed below.
@@ -648,7 +649,7 @@ Master                      Instances  Timing view      Added power
 ``fakeram7_256x32``         1          typical only     1.5 mW
 ==========================  =========  ===============  ==================
 
-The added estimates come to 29.1 mW of the 141.3 mW.
+The added estimates come to 29.1 mW of the 141.2 mW.
 
 13. Delivered files
 ===================
