@@ -70,8 +70,8 @@ listed in `runs/table.rst` and their records.
 | Routed top, extracted (SS / FF) | 0 at sign-off | on the final views of runs 79 and 80, one ECO pass: sign-off setup +40.8 ps at SS, hold +8.0 ps at FF; finish stage setup +40.5 ps, hold +7.9 ps, 0 router violations, 20,170 cells, 58.50% | run 81, sign-off |
 | Global route | no overflow | slice 0 after 11 extra iterations, 332 s (run 79); list manager 0 after 10, 724 s (run 80); top 0 after 7, 426 s with the repair and the port register clock rounds (run 81) | runs 79, 80, 81 |
 | Detailed route | no violation | slice 0 at the 21st iteration in 2,703 s at 8 threads (run 79); list manager 0 at the 7th iteration in 4,498 s at 14 threads (run 80); top 0 at the 5th iteration in 1,855 s at 14 threads (run 81); 0 after every ECO pass of the three, the first ECO pass of each partition after one retry for DRT-1231 | runs 79, 80, 81 |
-| Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.5 x 63.5 um, 51.55% placed, 56.92% routed (run 34); 57.19% routed (run 59) | run 34, floorplan check; run 59, finish stage |
-| List manager utilization | 54% on the scan-stitched placement | 100.602 x 169.560 um (fixed since run 62), 53.10% placed, 59.19% routed; run 57 (sized from its area, 100.98 x 170.37 um) 58.84% routed; run 35 53.03% placed | run 62, floorplan check and finish stage |
+| Slice outline and utilization | 2:1, 52% on the scan-stitched placement | 124.524 x 63.450 um, 57.12% routed (run 79); 51.55% placed (run 34, the last run whose placed figure was read) | run 79 finish stage; run 34 floorplan check |
+| List manager utilization | 54% on the scan-stitched placement | 100.602 x 169.560 um, 59.62% routed (run 80); 53.10% placed (run 62, the last run whose placed figure was read) | run 80 finish stage; run 62 floorplan check |
 | M6 for the top over each partition | a third of the M6 tracks over each partition | list manager: 1.8 um bands every 5.4 um over its whole area; slice: the same over its logic, and **none over its macro row and keep-out** (79.56 x 30.10 um, 30.3% of its 124.524 x 63.450 um), which its abstract obstructs on M6, a miss kept since run 59, because with bands there run 58's detailed route kept 4 violations on M6 over a bank macro whose pins' wires cross it on M5 and M6 | `flow/path_slice/settings.tcl` (`m6_bands_over_macros 0`), `runs/tenth_pass.rst` section 3 |
 | Clock-domain crossings, top | every crossing and asynchronous input listed, with its structure | 14 of 14 items on the routed top: request and done synchronizers, read data (32 crossings) and the held register inputs (41) qualified, resets through `reset_sync` (8); the reset pins in test mode (292), `scan_in` (52) and `test_mode` are listed with their reasons and not verified (schemes other and static) | run 81 sign-off |
 | Register port capture interval | at least the 6 clk periods that its constraints assume | at least 9.71 clk periods (12.1 ns) over 14,000 accesses, seven seeds and clk periods of 1.0 to 1.3 ns; the fault mode fails | `make check-register-hold` (RTL) |
