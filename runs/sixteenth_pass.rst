@@ -199,3 +199,42 @@ outputs, none X or Z, reset values held, 9 output beats of 3 codewords
 known and correct. ``check-mbist-netlist``: MBIST_PASS 0x7FFFFF from ones
 and random starts, 23 of 23 injected faults each found alone,
 MBIST_CYCLES at most 2,574 (limit 8,000). All with ``CHECK_STAGE=final``.
+
+6. make signoff on runs 79 to 81
+================================
+
+``make signoff`` at commit ``6700787``, on the build folder of runs 79
+to 81, with its default four jobs a sign-off run. Every layout stage of
+the three levels found its inputs' content unchanged and was kept, so the
+command ran the three sign-off runs and the own checks on the layouts
+above:
+
+.. code-block:: text
+
+   step                    result
+   path_slice-final        PASS, 11 files present (stages kept)
+   list_manager-final      PASS, 11 files present (stages kept)
+   polar_decoder-final     PASS, 7 files present (stages kept)
+   signoff-path_slice      SIGNOFF PASS, 29 groups (record 17 of 17)
+   signoff-list_manager    SIGNOFF PASS, 29 groups (record 17 of 17)
+   signoff-polar_decoder   SIGNOFF PASS, 30 groups, last group (drc)
+                           at 5,332 s; port skew 23.3 ps at SS
+   flat-timing             8 of 8 sessions, setup +9.71 ps, hold +7.94 ps
+   check-floorplan         slice 67, list manager 104, top 57 items,
+                           0 failed on final.odb
+   check-slvt              0.0% of 181,504 cells
+   check-map               23 collars, 60 chains, longest 401 flops
+   check-scan-shift        60 chains, 21,609 flops
+   check-fourstate         6,945 samples, none X or Z
+   check-mbist-netlist     23 of 23 faults found alone
+   check-scan-ports        60 inputs and 60 outputs as listed
+   check-register-hold     least margin 9.71 clk periods against 6
+   summary                 PASS make signoff: 15 of 15 steps pass,
+                           12,482 s
+
+Without ``--record``, each sign-off run compared its figures with
+``runs/signoff.csv`` (the record group), and every figure of the three
+levels was within its tolerance of the figures recorded in sections 2
+and 4. The top's report gave the same port skew, setup, hold and IR drop
+as section 4. The layouts themselves were not rebuilt in this run: the
+layout steps from an empty build folder are those of sections 2 and 3.

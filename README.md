@@ -29,7 +29,10 @@ M6 wires over the macro row along its south edge.
 Every level gives **SIGNOFF PASS** on the current RTL: the path slice
 (run 79), the list manager (run 80) and the top on their final views
 (run 81), all three built at full size from the committed files into an
-empty build folder by the layout steps of `make signoff`.
+empty build folder by the layout steps of `make signoff`. On that build
+folder `make signoff` passes 15 of 15 steps (the layout stages kept by
+their content stamps, then the three sign-off runs and the own checks,
+12,482 s at four jobs a sign-off run).
 
 - Path slice, run 79: setup +10.8 ps at SS, hold +3.8 ps at FF, static
   IR drop VDD 0.50% and VSS 0.88%, port skew 19.6 ps.
