@@ -92,7 +92,9 @@ set cts_max_wire_length  30
 # buffer's registers hang on small leaves near the east edge and come out
 # of the tree builder ahead of that mean. The clock tree and global route
 # stages bring every port register that arrives more than 15 ps ahead of
-# the mean at the slow corner up to it (port_clocks.tcl).
+# the mean at the slow corner to within 15 ps of it, on their own estimates
+# (port_clocks.tcl); the routed tree can differ from them, and the ECO and
+# finish stages only report the offsets.
 set port_clock_window    15
 
 # ============================================================================
