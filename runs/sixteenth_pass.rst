@@ -238,3 +238,7 @@ levels was within its tolerance of the figures recorded in sections 2
 and 4. The top's report gave the same port skew, setup, hold and IR drop
 as section 4. The layouts themselves were not rebuilt in this run: the
 layout steps from an empty build folder are those of sections 2 and 3.
+
+After this run a comment in the top's settings changed (no setting did);
+since it is an input of every top stage, a build folder made before that
+change redoes the top's stages.
