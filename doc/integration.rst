@@ -31,8 +31,9 @@ stand are the path slice of run 79, the list manager of run 80 and the top
 of run 81 on their final views, all on the current RTL, and each level
 gives SIGNOFF PASS: the design is signed off. The hand-off views have not
 been written again from these runs, so the figures that come from the
-views (sections 2, 3, 5.1, 8 and 13) are still those of run 44 with the
-partitions of runs 34 and 35. Section 14 lists what stays open.
+views and from the layout they were written from (sections 2, 3, 5.1 and
+13) are still those of run 44 with the partitions of runs 34 and 35.
+Section 14 lists what stays open.
 
 2. Outline and placement
 ========================
@@ -733,10 +734,10 @@ the first bears on the chip.
 ======================================  ===========================================  ===============
 Item                                    Figure                                       Run
 ======================================  ===========================================  ===============
-Hand-off views not written from the     sections 2, 3, 5.1, 8 and 13 give run 44's   run 44
-signed-off runs                         figures
-M6 reserve for the top over the         none over the slice's macro row and          run 79
-slice's macro row                       keep-out, 79.56 x 30.10 um
+Hand-off views                          not written from runs 79 to 81; sections     run 44
+                                        2, 3, 5.1 and 13 give run 44's figures
+M6 reserve over the slice's macro row   none over the macro row and its keep-out,    run 79
+                                        79.56 x 30.10 um
 ======================================  ===========================================  ===============
 
 The M6 reserve lies inside the block: the top routes over the slices'
