@@ -28,7 +28,8 @@ M6 wires over the macro row along its south edge.
 
 Every level gives **SIGNOFF PASS** on the current RTL: the path slice
 (run 79), the list manager (run 80) and the top on their final views
-(run 81), all three built at full size from the committed files into an
+(run 81), all three built at full size from the files committed at
+`b549cd6` into an
 empty build folder by the layout steps of `make signoff`. On that build
 folder `make signoff` passes 15 of 15 steps (the layout stages kept by
 their content stamps, then the three sign-off runs and the own checks,
@@ -86,7 +87,7 @@ listed in `runs/table.rst` and their records.
 | Scan shift, every chain | each chain shifts | 60 chains, 21,609 flops through the top's ports, and each partition alone (slice 8 chains, 2,703 flops; list manager 20 chains, 8,002 flops) | `make check-scan-shift CHECK_STAGE=final` on the routed netlists of runs 79 to 81 |
 | MBIST on netlists | all 23 pass, faults alone | 0x7FFFFF from ones and random starts, each of 23 injected faults found alone, at most 2,574 cycles | `make check-mbist-netlist CHECK_STAGE=final` on the routed netlists of runs 79 to 81 |
 | Coverage | 90% of lines and branches | 100% and 100% | `runs/function.rst` |
-| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor, in the list manager's path state); slice 27 of 30 and 14 of 20 (9 survivors, listed in the sign-off report); list manager 28 of 30 and 20 of 20 (2 survivors) | sign-off of runs 81, 79 and 80 |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor, in the list manager's path state); slice 27 of 30 and 14 of 20 (9 survivors); list manager 28 of 30 and 20 of 20 (2 survivors) | sign-off of runs 81, 79 and 80 |
 | Static IR drop, partitions | 1% per rail in a partition | slice VDD 0.50%, VSS 0.88% with 0.544 um M6 pins (run 79); list manager VDD 0.44%, VSS 0.54% (run 80) | sign-off of runs 79 and 80 |
 | Static IR drop, top | 2% per rail at the top, fed at bumps | VDD 1.90% at (168.0, 261.1) um, VSS 1.22%, each bump fed as a 16 um pad at seven points (Integration Notes, section 4.2) | run 81 sign-off |
 | Flat timing | every mode, slow and fast | 8 of 8 mode and corner sessions pass: func, capture and mbist setup +9.71 ps at SS and hold +7.94 ps at FF, shift hold +23.78 ps at SS and +8.04 ps at FF, every net annotated, no loop | `make flat-timing CHECK_STAGE=final` on the routed netlists of runs 79 to 81 |
@@ -112,25 +113,26 @@ Open items and thin margins:
 - The list manager's setup at sign-off is +1.1 ps at SS (run 80), and the
   top's worst pin slew 318.7 ps against the kit's 320 ps (place13094/A at
   SS, run 81): both pass with little margin.
-- The top's port registers are brought to the mean clock arrival in the
-  clock tree and global route stages, on the estimates of those stages;
-  the ECO and finish stages report them and do not move them. On run 81
+- The top's port registers are brought to within 15 ps of the mean clock
+  arrival in the clock tree and global route stages, on the estimates of
+  those stages; the ECO and finish stages report them and do not balance
+  them. On run 81
   the routed tree put the worst one 23.3 ps ahead of the mean, where the
   global route's estimate had put it 14.9 ps ahead.
 - The flow does not repeat a layout bit for bit past the detailed route
   (the slice of run 79 matched an earlier build through its second ECO
   pass and then differed by 0.5 ps), so a rebuild can give other figures
   than those above.
-- Mutants that survive within the limits: 9 in the slice, 2 in the list
-  manager and 1 at the top, named in the sign-off reports; none has a
-  new test yet.
+- Mutants that survive within the limits at sign-off: 9 in the slice
+  (run 79), 2 in the list manager (run 80) and 1 at the top (run 81);
+  none has a new test yet.
 - The list manager's outputs are driven from a median 58 um and up to
   212 um inside it by cells sized for the 4 fF port load, as measured on
   run 62 and not measured since; the top buffers the slice inputs that
   they feed.
-- `make handoff` has not been run on runs 79 to 81, so the hand-off
-  figures in the Integration Notes are those of run 44, and no release
-  has been built.
+- `make handoff` has not been run on runs 79 to 81, so the delivered
+  views and the integration figures taken from them are those of run 44,
+  and no release has been built.
 
 ## Use
 
